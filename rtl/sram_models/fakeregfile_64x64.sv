@@ -1,0 +1,39 @@
+// Behavioral model of fakeregfile_64x64
+
+module fakeregfile_64x64 (
+  input  logic        rclk,
+  input  logic        wclk,
+  input  logic        ren_in,
+  input  logic [5:0]  raddr_in,
+  output logic [63:0] rdata_out,
+  input  logic        wen_in,
+  input  logic [5:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in
+);
+
+  logic [63:0] mem [64];
+
+  // Registered read
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= mem[raddr_in];
+    end
+  end
+
+  // Masked write
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // The macro gives no defined result for one address read and written in one cycle
+  always_ff @(posedge rclk) begin
+    if (ren_in && wen_in) begin
+      assert (raddr_in != waddr_in)
+        else $error("fakeregfile_64x64: read and write of address %0d in one cycle", raddr_in);
+    end
+  end
+
+endmodule
