@@ -253,8 +253,8 @@ A span is one segment of each channel from 0 to C-1 in ascending order, where C
 is ``CHANNELS`` (1 to 512). All channels of a span cover the same 192k samples
 of time, and a span starts with the ``first`` word of channel 0.
 
-The lane counts words from ``first``. ``pol``, ``last`` and the channel order
-are checked against that count, and a mismatch sets ``status_format_error``;
+The lane counts words from ``first``. ``first``, ``pol``, ``last`` and the
+channel order are checked against that count, and a mismatch sets ``status_format_error``;
 the words are still processed as the count places them. A word that arrives
 while the lane is idle before ``first`` is discarded.
 
@@ -296,7 +296,8 @@ pending and switches to the new set at the first block of its next
 integration. Every block is processed with one set in all its passes, and the
 set travels with it (``result_config``), so the fold switches with the first
 sample of that block. START also applies the staging registers, at once, to
-the enabled lanes. An APPLY while any enabled lane still shows
+the enabled lanes. A core reset selects set 0, so the first integration
+after START uses set 1. An APPLY while any enabled lane still shows
 ``status_apply_pending`` gets an ERROR response and changes nothing, so
 software polls ``STATUS`` between two APPLY commands.
 
@@ -396,7 +397,8 @@ to a core-side register gets an ERROR response.
      - ``FOLD_PHASE_LO`` b
      - RW
      - 0x0
-     - Phase of beam b at the first sample of the integration, bits 31:0
+     - Phase of beam b at the first sample of the integration where the
+       set takes effect, bits 31:0
    * - 0x044 + 16b
      - ``FOLD_PHASE_HI`` b
      - RW
@@ -465,7 +467,8 @@ order, and never interleave.
      - Bin j: [31:0] U, [63:32] V
 
 Sums are signed 32-bit values that saturate at -2^31 and 2^31 - 1. The
-saturated bit is set when any sum of the profile saturated. Integration
+saturated bit is set when an addition into any sum of the profile was
+clamped. Integration
 numbers count from 0 at START.
 
 Ordering where requests meet

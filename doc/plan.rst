@@ -11,6 +11,42 @@ FFT, a chirp multiply, an inverse FFT and requantization to 8+8 bits. The top
 first-order phase model into 256-bin profiles. The ports, registers and formats
 are in doc/interface.rst.
 
+Rates
+-----
+
+A lane runs one sample a cycle through one FFT engine on a fixed period of
+4L = 1,024 cycles (L = ``FFT_POINTS`` = 256). Each period holds four passes of
+256 samples: X forward of block n, Y inverse of block n-1, Y forward of block
+n, X inverse of block n. A block yields 2(L - 64) = 384 output samples, so a
+lane delivers 384 samples per 1,024 cycles, 421.875 MS/s at 1.125 GHz against
+the 400 MS/s that a beam needs (5.5% margin).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port or unit
+     - Load at full rate
+     - Capacity
+   * - Ingest, k = 1
+     - 512 words per 1,024 cycles
+     - 1 word a cycle
+   * - Ingest, large k
+     - 384 words per 1,024 cycles
+     - 1 word a cycle
+   * - Lane result port
+     - 192 pairs per 1,024 cycles (0.19 a cycle)
+     - 1 pair a cycle
+   * - Fold, one beam
+     - 0.19 sample a cycle
+     - 0.5 sample a cycle (read and write of one single-port bank)
+   * - Readout
+     - 4 x 513 words per integration (at least 0.1 s)
+     - 1 word a cycle
+
+The fold's worst case, a new bin every sample, still accepts 0.5 sample a
+cycle, so the fold never slows a lane in steady state. Bursts are absorbed by
+the output ring of four block slots.
+
 Arithmetic
 ----------
 
@@ -172,3 +208,52 @@ offset. The bin is phase[47:40]. Each of the four sums of the bin takes the
 sample's Stokes value with signed 32-bit saturation. A set takes effect at
 START (t0 = N) and at the first span of the integration where an APPLY takes
 effect.
+
+Chirp range and error
+~~~~~~~~~~~~~~~~~~~~~
+
+The 64-sample overlap bounds the dispersion smear within one channel to
+64 / 390.625 kHz = 163.8 us. With the dispersion constant 1 / 2.41e-4 MHz^2
+pc^-1 cm^3 s, the stated DM range is therefore 0 up to the DM at which a
+channel's smear reaches 163.8 us: 87 pc cm^-3 for a channel at 1.2 GHz,
+1,365 at 3 GHz and 50,500 at 10 GHz. Over this range the chirp phase reaches
+about 8 turns at the band edge, d1 stays below 1/4 turn, d2 reaches about
+2^-10 turn and d3 stays below 2^-27 turn, which sets the seed fields (d2 40 bits and d3 24 bits
+signed, with their LSB at 2^-48 turn, so that seed rounding adds under 2^-27
+turn over 256 steps). The phase index p12 rounds the phase to 2^-12 turn,
+which adds at most 2^-13 turn, and the cubic recurrence leaves a residual of
+the quartic term of about 2^-22 turn. The chirp phase therefore stays within
+2^-12 turn of the exact dedispersion chirp (up to a constant phase, which
+cancels in the Stokes parameters). model/check_model.py measures the worst
+case over the range: 1.22e-4 turn, half of 2^-12, almost all of it from the
+rounding of p12.
+
+The seeds fit the phase -K DM f^2 / (f0^2 (f0 + f)) - 32 f T turns, where K is
+the dispersion constant, f0 the channel's centre frequency, f the offset of
+bin q - 128 from it and T = 2.56 us the sample period. The linear term delays
+the output by 32 samples at the centre frequency, so that the smear of both
+band edges falls inside the 64 dropped samples: output time n of block j holds
+the centre frequency's segment sample 192j + n - 32.
+
+Accumulators
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Width
+     - Reason
+   * - Chirp P, D1, D2, D3
+     - 48 bits
+     - Turns mod 1 at 2^-48 turn, so the recurrence is exact
+   * - Fold phase
+     - 48 bits
+     - A step of 2^-48 turn per sample gives a period of up to 7 x 10^8 s
+   * - Stokes sums
+     - 32 bits signed, saturating
+     - A bin takes about 390,000 samples in 0.5 s over 512 channels, so
+       |X|^2 + |Y|^2 up to 5,000 on average still fits
+   * - Span count
+     - 32 bits
+     - 0.5 ms spans for 24 days

@@ -1,0 +1,192 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it. Each row below is a fault that was shown
+with a failing case, the fix that the specification now carries, and the test
+or run that covers it. Rows S1 to S4 come from a second reading of the plan,
+and rows F1 to F3 were found while the specification was written.
+
+Test names are runs of the top-level testbench (``+test=NAME``) or unit
+benches under tests/unit/. A cover entry marked "planned" has no passing run
+yet; the README's results table and tb/pending say which.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A single output macro per block cannot pair X and Y, which leave the
+       FFT 512 cycles apart: pairing needs 384 accesses in 256 cycles, and
+       ping-pong by block drains 192 pairs too slowly for a fold at 0.5
+       sample a cycle, so every other period is a bubble (211 MS/s).
+     - high
+     - One output macro per polarization, each a ring of four 64-word block
+       slots, four requantized samples packed per word, X and Y read in
+       parallel. The sequencer checks ring slot n mod 4 at the period start.
+     - ``workload`` prints ``lane_msps`` with the fold at its worst
+       acceptance rate
+   * - R2
+     - A registered ``result_ready`` at the lane pin makes the lane advance
+       on last cycle's ready while the top accepts on this cycle's, so a
+       one-cycle ready drop loses one word and repeats the next.
+     - high
+     - Lane and top outputs come from flip-flops, and a ready input drives
+       only the control of a two-entry skid buffer.
+     - ``stalls`` (random ready, exactly-once scoreboard)
+   * - R3
+     - Three 48-bit differences and a fold offset need 160 bits against a
+       128-bit seed word, and reseeding once per block is wrong because the
+       two inverse passes of a period can belong to different channels.
+     - medium
+     - Packed signed fields sign-extended to 48 bits (d1 48, d2 40, d3 24,
+       offset 16), no phase seed, widths derived from the 2^-12 turn bound.
+       Reseed at every inverse pass from the block's own word.
+     - model/check_model.py (phase error at the DM range's extremes),
+       ``seeds``
+   * - R4
+     - The 128-sample delay line holds 32 bits a sample, but stage 1 feeds
+       back a 17+17 difference (32767 - (-32768) = 65535), and per-sample
+       tags would need two bits more.
+     - medium
+     - Stage 1 always halves with rounding. Pass and valid tags sit in
+       registers per half-frame beside each line.
+     - tests/unit/fft_engine_tb.sv (full-scale alternating input,
+       bit-exact)
+   * - R5
+     - Negating after saturation turns a saturated -128 into -128 again, an
+       error of 255 LSB, and a chirp product such as 30000+30000i at 1/8
+       turn reaches 42,426.
+     - low
+     - (-1)^n is applied at 17 bits before rounding and saturation, and the
+       chirp multiplier saturates.
+     - ``saturate``
+   * - R6
+     - With lane pins on the south edge every lane wire and the ingest bus
+       cross a 10 to 12 um channel mouth: about 640 to 770 tracks for 736 to
+       916 wires.
+     - high
+     - Lane signal pins and ``clk`` on the east edge within 25 um of the
+       south edge, facing the column. Channels carry only ingest and readout,
+       and the lane's configuration port is narrow.
+     - Top global route with no overflow (planned)
+   * - R7
+     - A bubble period that marks all four passes invalid strands block n-1's
+       Y inverse pass when the stream pauses, so its 192 pairs and the last
+       profile never leave.
+     - medium
+     - The decision is per block: a started block's inverse passes always
+       run, and a bubble suppresses only the forward passes.
+     - ``stalls`` (stream stops after a k = 1 segment and after a span end)
+   * - R8
+     - Registering ``scan_en`` and ``test_mode`` at the lane pins puts them
+       on the scan chains, so clock-gate test enables and scan muxes follow
+       shifted data.
+     - high
+     - Both are static signals, buffered and held by case analysis in each
+       mode.
+     - Scan shift simulation of the lane and top netlists (planned)
+   * - R9
+     - Bump sites at (25 + 50i, 25 + 50j) overhang a 232 um die, and the fuse
+       keep-out triples the drop over ``u_lane1``, which a 1.8% top share
+       cannot hold.
+     - medium
+     - Bump array centered on the die, a 0.4% lane and 2.0% top share at
+       peak, denser top M7 and M8 around the keep-out, a power estimate
+       before the grid is sized.
+     - Static IR at both levels with bump sources (planned)
+   * - R10
+     - A fabric reset during a seed write clears its address and data after
+       the core has seen the request, so channel 0 gets zeros. A core reset
+       during a status read ends it with OKAY and data 0.
+     - high
+     - Holding registers with no reset, loaded only while idle. The core acts
+       only on a request seen after its own reset. A synchronized, stretched
+       core-reset flag ends a pending core-side access with ERROR.
+     - ``core_reset``, ``fabric_reset``, tests/unit/config_tb.sv
+   * - R11
+     - A span counter that restarts at 0 after a mid-stream core reset folds
+       every later sample early, and software cannot see where the reset
+       fell.
+     - medium
+     - After a core reset the lanes accept nothing until START names the
+       next span, and input is discarded up to that span's start.
+     - ``core_reset``
+   * - R12
+     - A 512-point FFT fits neither the 256-deep buffers nor the delay-line
+       macros, and the segment format 64 + 192k no longer matches.
+     - medium
+     - ``FFT_POINTS`` stays 256, which the macro set fixes, with an
+       elaboration check. The segment is 64 + (L-64)k.
+     - First synthesis cell count in doc/plan.rst
+   * - S1
+     - Streams stall independently, so a core reset can stop beam 0 in span
+       99 and beam 1 just inside span 100. START with span 100 then labels
+       beam 1's span 101 as 100, and beam 1 folds about 25 bins off for a
+       5 ms pulsar, with nothing to detect it.
+     - high
+     - Each ingest sideband carries the low four span bits
+       (``ingest<b>_span``, 16 pins, 200 of the 218 slots of the west mouth).
+       START names a span ahead of every beam, and each lane discards until
+       the ``first`` word of channel 0 whose span bits match.
+     - ``span_align``
+   * - S2
+     - An APPLY that takes effect at once mixes two phase models within one
+       profile, and a requantizer change between the X and Y inverse passes
+       of one block scales the polarizations differently.
+     - medium
+     - Each lane keeps an APPLY pending until the first block of its next
+       integration. The set travels with every block (``result_config``),
+       and every lane stage and the fold select their settings by it.
+     - ``apply``
+   * - S3
+     - A swap triggered by the first sample of the next span never happens
+       when the observation ends exactly at an integration boundary, so the
+       last profile stays in its bank until the next reset clears it.
+     - medium
+     - The lane flags the last sample of an integration
+       (``result_integration_last``), and the fold swaps after it without
+       waiting for another sample.
+     - ``stalls`` (stream stops after a span end)
+   * - S4
+     - A short core reset between the four beats of a seed write clears a
+       beat collector in the lane, so a wrong seed is stored, and it survives
+       later core resets.
+     - medium
+     - The four words are collected in the fabric domain and cross as one
+       request. Every beat on the lane's port carries its channel and beat
+       number, and only beats 0 to 3 in order write the word. SEED_WRITE
+       gets ERROR unless all four words were written since the last
+       SEED_WRITE or fabric reset.
+     - ``seeds``, tests/unit/config_tb.sv
+   * - F1
+     - A block's X inverse pass and its Y inverse pass lie a period apart, so
+       a seed write between them dedisperses the two polarizations with
+       different chirps.
+     - medium
+     - A block reads its seed word once, at its X inverse pass, and holds it
+       for its Y inverse pass and its fold offset.
+     - ``seeds`` (write racing the reseed read)
+   * - F2
+     - If the fold wrote a new phase model into the set that it believed was
+       idle, a second APPLY shortly after an integration boundary would
+       overwrite the set still used by samples in flight from the lanes.
+     - medium
+     - The lane shows an APPLY as pending until the first sample of the new
+       set has left its result port, and an APPLY while any enabled lane
+       shows one gets ERROR. The set index written is the one the lane does
+       not use.
+     - ``apply``
+   * - F3
+     - The overlap of 64 samples bounds the dispersion smear within one
+       channel. Beyond it the overlap-save output is corrupted however
+       exact the chirp is.
+     - medium
+     - The specification states the DM range by this bound, and the chirp
+       error is checked over that range.
+     - model/check_model.py
