@@ -357,7 +357,8 @@ to a core-side register gets an ERROR response.
      - ``ENABLE``
      - RW
      - 0x0
-     - [3:0] lane enable, applied with START
+     - [3:0] lane enable, taken at START; APPLY goes to the lanes enabled
+       at the last START
    * - 0x008
      - ``COMMAND``
      - WO, core
@@ -434,17 +435,21 @@ to a core-side register gets an ERROR response.
      - RO, core
      - 
      - [3:0] running, [7:4] discarding, [11:8] format error, [15:12] span
-       error, [19:16] apply pending, [23:20] profile saturated (sticky, per
-       beam), [24] seed write busy
+       error, [19:16] apply pending, [23:20] profile saturated (sticky per
+       beam until a core reset)
    * - 0x09C
      - ``CORE_STATE``
      - RO
      - 
-     - [0] core in reset, seen from the fabric side
+     - [0] core in reset, seen from the fabric side (also 1 for two cycles
+       after a fabric reset, until the synchronized flag is known)
 
 SEED_WRITE gets an ERROR response, and writes nothing, unless all four
-``SEED_DATA`` words have been written since the last SEED_WRITE or fabric
-reset. A read of a WO register returns 0.
+``SEED_DATA`` words have been written since the last SEED_WRITE that
+completed with OKAY, or since the fabric reset. A COMMAND write with neither
+or both command bits set gets ERROR. A read of a WO register returns 0, and a
+write to a RO register is ignored with OKAY. Every access to COMMAND,
+SEED_WRITE and STATUS takes at least one wait state.
 
 Profile format
 --------------
