@@ -276,7 +276,9 @@ Span numbering and start
 ------------------------
 
 After a core reset the lanes accept nothing (``ingest_ready`` low) until
-software issues START with ``START_SPAN`` = N. Each enabled lane then accepts
+software issues START with ``START_SPAN`` = N. START while any lane is running
+or discarding gets an ERROR response, because blocks of the old run would
+still be in flight, so a restart is a core reset followed by START. Each enabled lane then accepts
 and discards input until the ``first`` word of channel 0 whose ``span`` equals
 N mod 16. That segment begins span N, and each later ``first`` word of channel 0
 begins the next span. When a span begins, ``span`` must equal the lane's span

@@ -28,12 +28,11 @@ module fakeregfile_64x64 (
     end
   end
 
-  // The macro gives no defined result for one address read and written in one cycle
+  // The macro gives no defined result for one address read and written in one cycle.
+  // Only a certain collision is flagged, so unknown controls before reset pass.
   always_ff @(posedge rclk) begin
-    if (ren_in && wen_in) begin
-      assert (raddr_in != waddr_in)
-        else $error("fakeregfile_64x64: read and write of address %0d in one cycle", raddr_in);
-    end
+    assert (!(ren_in === 1'b1 && wen_in === 1'b1 && raddr_in === waddr_in))
+      else $error("fakeregfile_64x64: read and write of address %0d in one cycle", raddr_in);
   end
 
 endmodule

@@ -122,7 +122,6 @@ module cdd_top (
   logic [3:0]          set_index;
   logic [47:0]         set_phase;
   logic [47:0]         set_step;
-  logic [7:0]          set_blocks;
   logic [3:0]          fold_start;
   logic [31:0]         start_span;
 
@@ -292,7 +291,6 @@ module cdd_top (
     .set_index               (set_index[0]),
     .set_phase               (set_phase),
     .set_step                (set_step),
-    .set_blocks              (set_blocks),
     .start                   (fold_start[0]),
     .start_span              (start_span),
     .profile_data            (profile_data[64 * 0 +: 64]),
@@ -398,7 +396,6 @@ module cdd_top (
     .set_index               (set_index[1]),
     .set_phase               (set_phase),
     .set_step                (set_step),
-    .set_blocks              (set_blocks),
     .start                   (fold_start[1]),
     .start_span              (start_span),
     .profile_data            (profile_data[64 * 1 +: 64]),
@@ -504,7 +501,6 @@ module cdd_top (
     .set_index               (set_index[2]),
     .set_phase               (set_phase),
     .set_step                (set_step),
-    .set_blocks              (set_blocks),
     .start                   (fold_start[2]),
     .start_span              (start_span),
     .profile_data            (profile_data[64 * 2 +: 64]),
@@ -610,7 +606,6 @@ module cdd_top (
     .set_index               (set_index[3]),
     .set_phase               (set_phase),
     .set_step                (set_step),
-    .set_blocks              (set_blocks),
     .start                   (fold_start[3]),
     .start_span              (start_span),
     .profile_data            (profile_data[64 * 3 +: 64]),
@@ -774,7 +769,6 @@ module cdd_top (
     .set_index              (set_index),
     .set_phase              (set_phase),
     .set_step               (set_step),
-    .set_blocks             (set_blocks),
     .start                  (fold_start),
     .start_span             (start_span),
     .saturated              (saturated)

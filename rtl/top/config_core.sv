@@ -37,7 +37,6 @@ module config_core (
   output logic [3:0]        set_index,
   output logic [47:0]       set_phase,
   output logic [47:0]       set_step,
-  output logic [7:0]        set_blocks,
   output logic [3:0]        start,
   output logic [31:0]       start_span,
   input  logic [3:0]        saturated
@@ -63,7 +62,7 @@ module config_core (
   logic [3:0]  saturated_seen;
   logic        data_clock;
 
-  logic        apply_refused;
+  logic        request_refused;
   logic        step_cfg;
   logic        step_fold;
   logic        step_start;
@@ -71,8 +70,10 @@ module config_core (
   logic [11:0] step_address;
   logic [31:0] step_data;
 
-  // Refuse an APPLY while an enabled lane still holds the previous one
-  assign apply_refused = (action_kind == REQUEST_APPLY) & ((lanes_enabled & status_apply_pending) != 4'h0);
+  // Refuse an APPLY while an enabled lane still holds the previous one,
+  // and a START while any lane runs, because blocks of the old run are still in flight.
+  assign request_refused = ((action_kind == REQUEST_APPLY) & ((lanes_enabled & status_apply_pending) != 4'h0))
+                         | ((action_kind == REQUEST_START) & ((status_running | status_discard) != 4'h0));
 
   // Decode the step
   always_comb begin
@@ -143,12 +144,12 @@ module config_core (
 
       if (action_start) begin
         step <= 3'd0;
-        if ((action_kind == REQUEST_STATUS) || apply_refused) begin
+        if ((action_kind == REQUEST_STATUS) || request_refused) begin
           action_done <= 1'b1;
         end else begin
           busy <= 1'b1;
         end
-        if (action_kind == REQUEST_START) begin
+        if ((action_kind == REQUEST_START) && !request_refused) begin
           lanes_enabled <= held_enable;
         end
       end else if (busy) begin
@@ -178,7 +179,7 @@ module config_core (
     if (action_start) begin
       kind <= action_kind;
       config_in_use <= status_config;
-      action_error <= apply_refused;
+      action_error <= request_refused;
       action_data <= {1'b0, saturated_seen, status_apply_pending, status_span_error,
                       status_format_error, status_discard, status_running};
       case (action_kind)
@@ -192,7 +193,6 @@ module config_core (
       set_index <= ~config_in_use;
       set_phase <= held_fold_phase[step[1:0]];
       set_step <= held_fold_frequency[step[1:0]];
-      set_blocks <= held_segment_blocks;
       start_span <= held_start_span;
     end
   end

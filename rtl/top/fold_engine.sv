@@ -19,7 +19,6 @@ module fold_engine #(
   input  logic        set_index,
   input  logic [47:0] set_phase,
   input  logic [47:0] set_step,
-  input  logic [7:0]  set_blocks,
   input  logic        start,
   input  logic [31:0] start_span,
   output logic [63:0] profile_data,

@@ -145,7 +145,6 @@ module config_tb;
   logic [3:0]         set_index;
   logic [47:0]        set_phase;
   logic [47:0]        set_step;
-  logic [7:0]         set_blocks;
   logic [3:0]         fold_start;
   logic [31:0]        fold_start_span;
   logic [3:0]         saturated = 4'h0;
@@ -287,7 +286,6 @@ module config_tb;
     .set_index              (set_index),
     .set_phase              (set_phase),
     .set_step               (set_step),
-    .set_blocks             (set_blocks),
     .start                  (fold_start),
     .start_span             (fold_start_span),
     .saturated              (saturated)
@@ -355,7 +353,6 @@ module config_tb;
   logic        set_log_index  [LOG_SIZE];
   logic [47:0] set_log_phase  [LOG_SIZE];
   logic [47:0] set_log_step   [LOG_SIZE];
-  logic [7:0]  set_log_blocks [LOG_SIZE];
   int          start_count = 0;
   int          start_beam     [LOG_SIZE];
   logic [31:0] start_log_span [LOG_SIZE];
@@ -369,7 +366,6 @@ module config_tb;
           set_log_index[set_count] = set_index[beam];
           set_log_phase[set_count] = set_phase;
           set_log_step[set_count] = set_step;
-          set_log_blocks[set_count] = set_blocks;
           set_count++;
         end
         if (fold_start[beam]) begin
@@ -1107,7 +1103,6 @@ module config_tb;
       check(set_log_index[entry] == !status_config[beam], $sformatf("START: fold %0d set index", beam));
       check(set_log_phase[entry] == {16'h0A01 + 16'(beam), 32'h1000_0001 * (beam + 1)}, $sformatf("START: fold %0d phase", beam));
       check(set_log_step[entry] == {16'h0B01 + 16'(beam), 32'h2000_0003 * (beam + 1)}, $sformatf("START: fold %0d step", beam));
-      check(set_log_blocks[entry] == 8'h07, $sformatf("START: fold %0d blocks", beam));
     end
     check(start_count - starts_from == 3, "START: fold starts");
     for (int entry = starts_from; entry < start_count; entry++) begin
@@ -1145,7 +1140,6 @@ module config_tb;
       int beam;
       beam = set_beam[entry];
       check(beam != 2 && set_log_index[entry] == !status_config[beam], "APPLY: fold beam or set index");
-      check(set_log_blocks[entry] == 8'hFF, "APPLY: fold blocks");
       if (beam == 1) begin
         check(set_log_phase[entry] == {16'h0A02, 32'h7777_8888}, "APPLY: fold 1 phase");
       end
@@ -1214,6 +1208,12 @@ module config_tb;
     expect_read(STATUS, 32'h0096_C3A5, 1'b1);
     expect_read(STATUS, 32'h0096_C3A5, 1'b1);
     status_apply_pending = 4'h0;
+
+    // Refuse START while a lane runs
+    from = cfg_count;
+    write_word(COMMAND, 32'h2, 1'b1, waits);
+    clk_cycles(20);
+    check(cfg_count == from, "START carried out while a lane runs");
     $display("  %s", failures == failures_before ? "pass" : "FAIL");
 
     // Core-side registers in core reset

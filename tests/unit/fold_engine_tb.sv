@@ -26,7 +26,6 @@ module fold_engine_tb;
   logic        set_index [BEAMS];
   logic [47:0] set_phase [BEAMS];
   logic [47:0] set_step [BEAMS];
-  logic [7:0]  set_blocks [BEAMS];
   logic        start [BEAMS];
   logic [31:0] start_span [BEAMS];
   logic        saturated [BEAMS];
@@ -61,7 +60,6 @@ module fold_engine_tb;
       .set_index               (set_index[b]),
       .set_phase               (set_phase[b]),
       .set_step                (set_step[b]),
-      .set_blocks              (set_blocks[b]),
       .start                   (start[b]),
       .start_span              (start_span[b]),
       .profile_data            (profile_data[64 * b +: 64]),
@@ -290,7 +288,6 @@ module fold_engine_tb;
     set_index[b] = index;
     set_phase[b] = p0;
     set_step[b] = f;
-    set_blocks[b] = 8'(k);
     @(negedge clk);
     set_write[b] = 1'b0;
     set_phase[b] = 48'hx;
