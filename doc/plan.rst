@@ -47,6 +47,49 @@ The fold's worst case, a new bin every sample, still accepts 0.5 sample a
 cycle, so the fold never slows a lane in steady state. Bursts are absorbed by
 the output ring of four block slots.
 
+Lane schedule
+-------------
+
+The sequencer counts cycles 0 to 1,023 of each period and decides at cycle 0
+whether block n starts: its segment buffer must be full and output ring slot
+n mod 4 must have been read out. Otherwise both forward passes of the period
+are bubbles. The FFT engine's latency is 281 cycles, so each pass's output
+falls into the next pass window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycles of the period
+     - Activity
+   * - 4 to 259
+     - Segment buffer read, X of block n, frame of X forward starts at 7
+   * - 256 to 511
+     - Reorder Y read for the Y inverse pass of block n-1 (frame at 263)
+   * - 289 to 544
+     - Reorder X written with the X spectrum of block n
+   * - 516 to 771
+     - Segment buffer read, Y of block n (frame at 519); the buffer is freed
+       at 771
+   * - 760
+     - Seed word of block n read; held for both inverse passes
+   * - 768 to 1,023
+     - Reorder X read for the X inverse pass of block n (frame at 775)
+   * - 772 to 838
+     - Overlap copy of samples 192 to 255 into the other segment buffer,
+       with ingest ready low
+   * - 801 to 1,056
+     - Reorder Y written with the Y spectrum of block n
+   * - 1,063 to 1,315
+     - Output ring X written, one packed word every four cycles (next period)
+   * - 1,575 to 1,827
+     - Output ring Y written; the slot is readable after the last Y write
+
+Each reorder RAM thus has at least a whole pass between its write and its read
+window, and the schedule holds for an engine latency of up to about 500
+cycles. The output ring is read for X and Y at one address, at most one pair
+every two cycles, and writes take priority. The first sample of a block leaves
+about 1,830 cycles after the block starts.
+
 Arithmetic
 ----------
 
@@ -85,8 +128,8 @@ stages with delays 128, 64, ... 1. A frame is 256 samples in stream positions
 p = 0 to 255, with bits p7 (most significant) to p0. Stage s (1 to 8, delay
 D = 2^(8-s)) takes the pair u = x[g + i], v = x[g + i + D] of each group of 2D
 positions and gives y[g + i] = h(u + v) and y[g + i + D] = h(u - v), where h
-halves with rounding (``rnd(x, 1)``) when the stage scales and is ``sat16``
-otherwise. Then position p is rotated by the stage's twiddle W_M^e:
+halves with rounding and saturates (``sat16(rnd(x, 1))``) when the stage
+scales, since 32767 - (-32768) rounds to 32768, and is ``sat16`` otherwise. Then position p is rotated by the stage's twiddle W_M^e:
 
 .. list-table::
    :header-rows: 1

@@ -96,8 +96,8 @@ def plain_pass(re, im, inverse, scale_bits):
                 total = (u[0] + v[0], u[1] + v[1])
                 difference = (u[0] - v[0], u[1] - v[1])
                 if halving[stage]:
-                    total = (plain_round(total[0], 1), plain_round(total[1], 1))
-                    difference = (plain_round(difference[0], 1), plain_round(difference[1], 1))
+                    total = (plain_clamp(plain_round(total[0], 1)), plain_clamp(plain_round(total[1], 1)))
+                    difference = (plain_clamp(plain_round(difference[0], 1)), plain_clamp(plain_round(difference[1], 1)))
                 else:
                     total = (plain_clamp(total[0]), plain_clamp(total[1]))
                     difference = (plain_clamp(difference[0]), plain_clamp(difference[1]))

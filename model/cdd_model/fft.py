@@ -115,7 +115,7 @@ def _butterfly(re, im, stage, halve):
     diff_re = re[..., 0, :] - re[..., 1, :]
     diff_im = im[..., 0, :] - im[..., 1, :]
     if halve:
-        parts = [rnd(part, 1) for part in (sum_re, diff_re, sum_im, diff_im)]
+        parts = [sat16(rnd(part, 1)) for part in (sum_re, diff_re, sum_im, diff_im)]
     else:
         parts = [sat16(part) for part in (sum_re, diff_re, sum_im, diff_im)]
     out_re = np.stack(parts[0:2], axis=-2).reshape(shape[:-3] + (POINTS,))

@@ -1,0 +1,56 @@
+// FFT engine types and functions
+
+package fft_pkg;
+
+  // Frame attributes that travel with each frame
+  typedef struct packed {
+    logic       valid;
+    logic       inverse;
+    logic [3:0] scale;
+    logic [3:0] tag;
+  } fft_control_t;
+
+  // Rotation pipeline depths by kind
+  localparam int QUARTER_LATENCY = 1;
+  localparam int EIGHTH_LATENCY = 3;
+  localparam int GENERAL_LATENCY = 3;
+
+  // Cycles from the rotator input to its output after a stage
+  function automatic int rotation_latency(input int stage);
+    case (stage)
+      1, 5: return QUARTER_LATENCY;
+      2, 6: return EIGHTH_LATENCY;
+      3, 4, 7: return GENERAL_LATENCY;
+      default: return 0;
+    endcase
+  endfunction
+
+  // Cycles from a stage input to its output
+  function automatic int stage_latency(input int stage);
+    return (256 >> stage) + 1 + rotation_latency(stage);
+  endfunction
+
+  // Clamp to the signed 16-bit range
+  function automatic logic [15:0] saturate16(input logic signed [19:0] value);
+    if (value > 20'sd32767) begin
+      return 16'h7fff;
+    end
+    if (value < -20'sd32768) begin
+      return 16'h8000;
+    end
+    return value[15:0];
+  endfunction
+
+  // Negate with saturation
+  function automatic logic [15:0] negate16(input logic signed [15:0] value);
+    return saturate16(-20'(value));
+  endfunction
+
+  // Halve with rounding or keep, then saturate one butterfly output
+  function automatic logic [15:0] butterfly_scale(input logic signed [16:0] value, input logic halve);
+    logic signed [17:0] rounded;
+    rounded = 18'(value) + 18'sd1;
+    return saturate16(halve ? 20'(rounded >>> 1) : 20'(value));
+  endfunction
+
+endpackage
