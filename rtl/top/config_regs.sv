@@ -71,20 +71,20 @@ module config_regs (
 
   logic        start_span_clock;
 
-  // Values after this cycle's write, so that a read right behind a write sees it
-  function automatic logic hit(input logic [7:2] address);
-    return write_valid && (write_address == address);
-  endfunction
+  logic [63:0] write_hit;
 
-  assign enable_next = hit(ADDRESS_ENABLE) ? write_data[3:0] : lane_enable;
-  assign start_span_next = hit(ADDRESS_START_SPAN) ? write_data : start_span;
-  assign channels_next = hit(ADDRESS_CHANNELS) ? write_data[9:0] : channels;
-  assign segment_blocks_next = hit(ADDRESS_SEGMENT_BLOCKS) ? write_data[7:0] : segment_blocks;
-  assign integration_spans_next = hit(ADDRESS_INTEGRATION_SPANS) ? write_data[15:0] : integration_spans;
-  assign fft_scale_next = hit(ADDRESS_FFT_SCALE) ? write_data[7:0] : fft_scale;
-  assign requant_shift_next = hit(ADDRESS_REQUANT_SHIFT) ? write_data[3:0] : requant_shift;
-  assign seed_channel_next = hit(ADDRESS_SEED_TARGET) ? write_data[8:0] : seed_channel;
-  assign seed_mask_next = hit(ADDRESS_SEED_TARGET) ? write_data[19:16] : seed_mask;
+  // Decode this cycle's write, so that a read right behind a write sees it
+  assign write_hit = write_valid ? (64'h1 << write_address) : 64'h0;
+
+  assign enable_next = write_hit[ADDRESS_ENABLE] ? write_data[3:0] : lane_enable;
+  assign start_span_next = write_hit[ADDRESS_START_SPAN] ? write_data : start_span;
+  assign channels_next = write_hit[ADDRESS_CHANNELS] ? write_data[9:0] : channels;
+  assign segment_blocks_next = write_hit[ADDRESS_SEGMENT_BLOCKS] ? write_data[7:0] : segment_blocks;
+  assign integration_spans_next = write_hit[ADDRESS_INTEGRATION_SPANS] ? write_data[15:0] : integration_spans;
+  assign fft_scale_next = write_hit[ADDRESS_FFT_SCALE] ? write_data[7:0] : fft_scale;
+  assign requant_shift_next = write_hit[ADDRESS_REQUANT_SHIFT] ? write_data[3:0] : requant_shift;
+  assign seed_channel_next = write_hit[ADDRESS_SEED_TARGET] ? write_data[8:0] : seed_channel;
+  assign seed_mask_next = write_hit[ADDRESS_SEED_TARGET] ? write_data[19:16] : seed_mask;
 
   // Narrow registers
   always_ff @(posedge hclk) begin
@@ -112,7 +112,7 @@ module config_regs (
   // Start span
   cdd_clock_gate u_start_span_gate (
     .clk         (hclk),
-    .enable      (hit(ADDRESS_START_SPAN) | ~rst_n),
+    .enable      (write_hit[ADDRESS_START_SPAN] | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (start_span_clock)
   );
@@ -135,7 +135,7 @@ module config_regs (
 
     cdd_clock_gate u_gate (
       .clk         (hclk),
-      .enable      (hit(ADDRESS) | ~rst_n),
+      .enable      (write_hit[ADDRESS] | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (word_clock)
     );
@@ -148,7 +148,7 @@ module config_regs (
       end
     end
 
-    assign fold_next[word] = 32'(hit(ADDRESS) ? write_data[WIDTH-1:0] : value);
+    assign fold_next[word] = 32'(write_hit[ADDRESS] ? write_data[WIDTH-1:0] : value);
   end
 
   for (genvar beam = 0; beam < 4; beam++) begin : g_beam
@@ -166,7 +166,7 @@ module config_regs (
 
     cdd_clock_gate u_gate (
       .clk         (hclk),
-      .enable      (hit(ADDRESS) | ~rst_n),
+      .enable      (write_hit[ADDRESS] | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (word_clock)
     );
@@ -183,14 +183,14 @@ module config_regs (
     always_ff @(posedge hclk) begin
       if (!rst_n) begin
         written <= 1'b0;
-      end else if (hit(ADDRESS)) begin
+      end else if (write_hit[ADDRESS]) begin
         written <= 1'b1;
       end else if (seed_clear) begin
         written <= 1'b0;
       end
     end
 
-    assign seed_next[word] = hit(ADDRESS) ? write_data : value;
+    assign seed_next[word] = write_hit[ADDRESS] ? write_data : value;
     assign seed_data[32 * word +: 32] = value;
     assign seed_written[word] = written;
   end

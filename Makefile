@@ -1,0 +1,51 @@
+# Vegreville-CDD build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+-include tools/sim.mk
+include mk/synth.mk
+include mk/pnr.mk
+
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 4
+SIGNOFF_OUT = build/signoff-runs
+
+.PHONY: help test model-check cases unit signoff-function-lane signoff-function-top \
+        signoff-early-lane signoff-early-top
+
+help:
+	@echo "make test                  continuous integration steps (scripts/ci.py)"
+	@echo "make model-check           reference model self-check"
+	@echo "make cases                 regenerate the testbench cases from the model"
+	@echo "make unit                  unit benches"
+	@echo "make synth-lane place-lane synthesis and placement of the lane"
+	@echo "make signoff-function-lane sign-off of lock, design and bench (also -top)"
+	@echo "make signoff-early-lane    early sign-off of constraints and taps (also -top)"
+
+# Continuous integration
+test:
+	python3 scripts/ci.py
+
+# Reference model and testbench cases
+model-check:
+	python3 model/check_model.py
+
+cases:
+	python3 model/make_cases.py
+	python3 tests/unit/gen_fft_vectors.py
+
+# Sign-off of the sources
+signoff-function-lane:
+	$(SIGNOFF) run signoff/cdd_lane.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(SIGNOFF_OUT)/cdd_lane.function
+
+signoff-function-top:
+	$(SIGNOFF) run signoff/cdd_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(SIGNOFF_OUT)/cdd_top.function
+
+# Early sign-off of constraints and taps
+signoff-early-lane: place-lane
+	$(SIGNOFF) run signoff/cdd_lane.toml -j $(SIGNOFF_JOBS) --early build/cdd_lane/placed.def --out $(SIGNOFF_OUT)/cdd_lane.early
+
+signoff-early-top: synth-top
+	$(SIGNOFF) run signoff/cdd_top.toml -j $(SIGNOFF_JOBS) --early build/cdd_top/synth/cdd_top.v --out $(SIGNOFF_OUT)/cdd_top.early

@@ -1,0 +1,44 @@
+include = "signoff/cdd_lane.limits.toml"
+design = "designs/cdd_lane.json"
+
+[files]
+synth = "build/cdd_lane/synth/cdd_lane.v"
+def = "build/cdd_lane/final/cdd_lane.def"
+gds = "build/cdd_lane/final/cdd_lane.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cdd_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cdd_lane.shift.sdc"]
+
+[[timing.port]]
+name = "*"
+input_pct = [0, 55]
+output_pct = [0, 55]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/sram_models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/sram_models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/sram_models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/sram_models/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after placement"
