@@ -1,0 +1,11 @@
+# Layout picture
+
+source [file join [file dirname [info script]] common.tcl]
+read_physical
+read_def $::env(DEF_IN)
+
+# draw cells, macros and pins without the power grid, at a scale that shows
+# single cells
+set width [expr {max(1600, int([ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]] / 0.11))}]
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $::env(IMAGE_OUT)

@@ -1,0 +1,148 @@
+# Top power grid and bumps
+
+source [file join [file dirname [info script]] .. common.tcl]
+open_stage
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set core_x0 [um [$core xMin]]
+set core_y0 [um [$core yMin]]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set center_x [expr {$die_width / 2}]
+set center_y [expr {$die_height / 2}]
+lassign $pnr(keepout) keep_x0 keep_y0 keep_x1 keep_y1
+set keep_x0 [expr {$center_x + $keep_x0}]
+set keep_x1 [expr {$center_x + $keep_x1}]
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails, the cells' straps on M5 and M6, and the mesh on M7 and M8; each set
+# has its VDD strap a quarter pitch in and its VSS strap half a pitch on
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch $pnr(rail_pitch) -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch $pnr(rail_pitch) -offset 0 -followpins
+foreach layer {M5 M6 M7 M8} {
+  set width $pnr([string tolower $layer]_width)
+  set pitch $pnr([string tolower $layer]_pitch)
+  add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch \
+    -spacing [expr {$pitch / 2 - $width}] -starts_with POWER -offset [expr {$pitch / 4}]
+}
+
+# double the M7 and M8 straps around the keep-out with sets on the whole pitch
+foreach {layer start low high} [list M7 $core_x0 [expr {$keep_x0 - $pnr(keepout_band)}] \
+    [expr {$keep_x1 + $pnr(keepout_band)}] M8 $core_y0 $core_y0 [expr {$keep_y1 + $pnr(keepout_band)}]] {
+  set width $pnr([string tolower $layer]_width)
+  set pitch $pnr([string tolower $layer]_pitch)
+  set first [expr {ceil(($low - $start) / $pitch) * $pitch}]
+  add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch \
+    -spacing [expr {$pitch / 2 - $width}] -starts_with POWER -offset $first \
+    -number_of_straps [expr {int(ceil(($high - $start - $first) / $pitch))}]
+}
+
+# M9 runs in pairs under each bump column, VDD west of the column's center
+set m9_vdd [expr {$center_x + $pnr(bump_pitch) / 2 - $pnr(m9_pitch) / 4 - $core_x0}]
+add_pdn_stripe -grid core -layer M9 -width $pnr(m9_width) -pitch $pnr(m9_pitch) \
+  -spacing [expr {$pnr(m9_pitch) / 2 - $pnr(m9_width)}] -starts_with POWER \
+  -offset [expr {$m9_vdd - floor($m9_vdd / $pnr(m9_pitch)) * $pnr(m9_pitch)}]
+
+# vias, spaced for the deck's cut rules above M6
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# lanes join the mesh at their M6 straps, fold banks at their M4 bars
+define_pdn_grid -name lanes -voltage_domains CORE -macro -cells $pnr(blocks) -grid_over_boundary
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells $pnr(macro_masters) \
+  -halo [list $pnr(macro_halo) $pnr(macro_halo)]
+add_pdn_connect -grid memories -layers {M4 M5}
+
+pdngen -dont_add_pins
+
+# clear M9 out of the fuse keep-out and block it there
+set keep [odb::Rect [dbu $keep_x0] [dbu $keep_y0] [dbu $keep_x1] [dbu $keep_y1]]
+set m9 [[ord::get_db_tech] findLayer M9]
+set cut 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      set rect [odb::Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {![$keep overlaps $rect]} {
+        continue
+      }
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        if {[[$via getTopLayer] getName] ne "M9"} {
+          continue
+        }
+        odb::dbSBox_destroy $box
+        incr cut
+        continue
+      }
+      if {[$box getTechLayer] ne $m9} {
+        continue
+      }
+      if {[$box yMax] > [$keep yMax]} {
+        odb::dbSBox_create $swire $m9 [$box xMin] [$keep yMax] [$box xMax] [$box yMax] STRIPE
+      }
+      odb::dbSBox_destroy $box
+      incr cut
+    }
+  }
+}
+odb::dbObstruction_create $block $m9 [$keep xMin] [$keep yMin] [$keep xMax] [$keep yMax]
+puts "pdn: $cut M9 shapes cut out of the keep-out"
+
+# bumps on every site whose pad fits the die and misses the keep-out; each is
+# a pin on its net's M9 strap under the pad
+set half [expr {$pnr(bump_pad) / 2}]
+set bumps {}
+foreach net_name {VDD VSS} {
+  set bterm($net_name) [odb::dbBTerm_create [$block findNet $net_name] $net_name]
+  $bterm($net_name) setSigType [expr {$net_name eq "VDD" ? "POWER" : "GROUND"}]
+  $bterm($net_name) setIoType INOUT
+}
+set reach_x [expr {int(floor(($center_x - $half) / $pnr(bump_pitch) - 0.5))}]
+set reach_y [expr {int(floor(($center_y - $half) / $pnr(bump_pitch) - 0.5))}]
+for {set column [expr {-$reach_x - 1}]} {$column <= $reach_x} {incr column} {
+  for {set row [expr {-$reach_y - 1}]} {$row <= $reach_y} {incr row} {
+    set x [expr {$center_x + ($column + 0.5) * $pnr(bump_pitch)}]
+    set y [expr {$center_y + ($row + 0.5) * $pnr(bump_pitch)}]
+    if {$x - $half < 0 || $x + $half > $die_width || $y - $half < 0 || $y + $half > $die_height} {
+      continue
+    }
+    if {$x + $half > $keep_x0 && $x - $half < $keep_x1 && $y + $half > $keep_y0 && $y - $half < $keep_y1} {
+      continue
+    }
+    set net_name [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
+    set strap [expr {$net_name eq "VDD" ? $x - $pnr(m9_pitch) / 4 : $x + $pnr(m9_pitch) / 4}]
+    set pin [odb::dbBPin_create $bterm($net_name)]
+    odb::dbBox_create $pin $m9 [dbu [expr {$strap - $pnr(m9_width) / 2}]] [dbu [expr {$y - $half}]] \
+      [dbu [expr {$strap + $pnr(m9_width) / 2}]] [dbu [expr {$y + $half}]]
+    $pin setPlacementStatus FIRM
+    lappend bumps [format "%s %.3f %.3f" $net_name $x $y]
+  }
+}
+
+# list the bumps for the sign-off's supply points
+set stream [open $reports/bumps.txt w]
+puts $stream [join $bumps \n]
+close $stream
+write_figures $reports/pdn.txt [list \
+  bumps [llength $bumps] \
+  vdd_bumps [llength [lsearch -all $bumps VDD*]] \
+  vss_bumps [llength [lsearch -all $bumps VSS*]] \
+  keepout_um [format "%.3f %.3f %.3f %.3f" $keep_x0 $keep_y0 $keep_x1 $keep_y1] \
+  m9_cut_shapes $cut]
+
+save_stage
