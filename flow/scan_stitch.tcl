@@ -10,6 +10,9 @@ set chain_report [expr {[info exists ::env(CHAIN_REPORT)] ? $::env(CHAIN_REPORT)
 set lane_report [expr {[info exists ::env(LANE_CHAINS)] ? $::env(LANE_CHAINS) :
   [file join [file dirname $flow_dir] build cdd_lane scan chains.txt]}]
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_R]
+if {$lockup_master eq "NULL"} {
+  error "scan: no lockup latch cell DLLx1_ASAP7_75t_R"
+}
 set max_length 2100
 
 # Chains of a level: index, clock port, lane chain it passes through
@@ -95,9 +98,9 @@ proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
-# Orders units ({x y flops}) in stripes that alternate direction; the four
-# corners to start from are tried, and the walk that starts nearest begin_at and
-# ends nearest end_at is kept
+# Orders units ({x y flops}) in stripes of alternating direction. All four
+# starting corners are tried, and the walk that starts nearest begin_at and ends
+# nearest end_at is kept.
 proc serpentine {units {begin_at {}} {end_at {}}} {
   if {[llength $units] < 2} {
     return $units
@@ -137,10 +140,13 @@ proc serpentine {units {begin_at {}} {end_at {}}} {
   return $best
 }
 
-# Orders the units of one chain: the largest clock branch is walked flop by
-# flop, and every other branch goes in whole where its center falls, so that
-# each branch change costs two lockup latches at most
+# Orders the units of one chain. The largest clock branch is walked flop by
+# flop, and each other branch goes in whole where its center lies, which costs
+# two lockup latches a branch.
 proc order_chain {units begin_at end_at} {
+  if {[llength $units] == 0} {
+    return {}
+  }
   set groups [dict create]
   foreach unit $units {
     dict lappend groups $::flop_branch([lindex $unit 2 0]) $unit
@@ -189,7 +195,7 @@ proc cut {units sizes} {
   set target 0
   set index 0
   foreach unit $units {
-    if {$index < [llength $sizes] - 1 && $filled >= $target + [lindex $sizes $index]} {
+    while {$index < [llength $sizes] - 1 && $filled >= $target + [lindex $sizes $index]} {
       lappend pieces $piece
       set piece {}
       set target [expr {$target + [lindex $sizes $index]}]
@@ -263,7 +269,7 @@ dict for {root names} $flops_by_root {
 }
 puts "scan: [dict size $second_stage_of] synchronizers kept in order"
 
-# chain ends: input and output ports, and the lane pins a chain passes through
+# find the chain ends: ports, and the lane pins a chain passes through
 foreach {index root lane} $chains {
   set in_port($index) [$block findBTerm "scan_in\[$index\]"]
   set out_port($index) [$block findBTerm "scan_out\[$index\]"]
@@ -285,7 +291,7 @@ foreach {index root lane} $chains {
   }
 }
 
-# lengths of the lane chains, from the lane's own report
+# read the lengths of the lane chains from the lane's report
 set lane_length [dict create]
 if {$level eq "top"} {
   set stream [open $lane_report]
@@ -320,9 +326,8 @@ dict for {root units} $units_by_root {
     error "scan: no chain for the flops on $root"
   }
 
-  # chains through a lane take the flops nearest its scan inputs, up to an even length
-  set flop_count [unit_size $units]
-  set total $flop_count
+  # give chains through a lane the flops nearest its scan inputs, up to an even length
+  set total [unit_size $units]
   foreach index $through {
     set lane_index [lindex $chain_lane($index) 1]
     if {![dict exists $lane_length $lane_index]} {
@@ -348,24 +353,25 @@ dict for {root units} $units_by_root {
     set rest {}
     set need [tcl::mathop::+ {*}$wanted]
     foreach entry $near {
-      if {[unit_size $taken] < $need} {
+      if {$need > 0} {
         lappend taken [lindex $entry 1]
+        incr need -[llength [lindex $entry 1 2]]
       } else {
         lappend rest [lindex $entry 1]
       }
     }
     set units $rest
-    set members [lsort -command {apply {{a b} {
-      expr {[lindex $::end_at($a) 1] - [lindex $::end_at($b) 1]}}}} $members]
+    set members [lmap pair [lsort -integer -index 1 [lmap index $members {
+      list $index [lindex $end_at($index) 1]}]] {lindex $pair 0}]
     foreach index $members piece [cut [serpentine $taken] $wanted] {
       dict set pieces $index $piece
     }
   }
 
-  # chains of the level's own flops split the rest evenly
+  # split the rest evenly among the level's own chains
   if {[llength $own] > 0} {
-    set members [lsort -command {apply {{a b} {
-      expr {[lindex $::begin_at($a) 1] - [lindex $::begin_at($b) 1]}}}} $own]
+    set members [lmap pair [lsort -integer -index 1 [lmap index $own {
+      list $index [lindex $begin_at($index) 1]}]] {lindex $pair 0}]
     foreach index $members piece [cut [serpentine $units] [even_sizes [unit_size $units] [llength $own]]] {
       dict set pieces $index $piece
     }
@@ -433,9 +439,7 @@ proc lockup_latch {net launch_clock from to} {
   [$latch findITerm D] connect $net
   [$latch findITerm CLK] connect $launch_clock
   [$latch findITerm Q] connect $out
-  set a [[$block findInst $from] getLocation]
-  set b [[$block findInst $to] getLocation]
-  $latch setLocation [expr {([lindex $a 0] + [lindex $b 0]) / 2}] [expr {([lindex $a 1] + [lindex $b 1]) / 2}]
+  $latch setLocation [expr {([lindex $from 0] + [lindex $to 0]) / 2}] [expr {([lindex $from 1] + [lindex $to 1]) / 2}]
   $latch setPlacementStatus PLACED
   return $out
 }
@@ -444,6 +448,7 @@ proc lockup_latch {net launch_clock from to} {
 set report {}
 set order {}
 set lockups 0
+set wire 0
 set tie_net [$block findNet scan_tie_low]
 foreach {index root lane} $chains {
   set units [expr {[dict exists $pieces $index] ? [dict get $pieces $index] : {}}]
@@ -456,10 +461,11 @@ foreach {index root lane} $chains {
   set previous ""
   set position 0
   set chain_lockups 0
+  set point $begin_at($index)
   foreach name $flops {
     set inst [$block findInst $name]
     if {$previous ne "" && $flop_branch($previous) ne $flop_branch($name)} {
-      set net [lockup_latch $net $flop_clock($previous) $previous $name]
+      set net [lockup_latch $net $flop_clock($previous) $flop_location($previous) $flop_location($name)]
       incr chain_lockups
     }
     reconnect [$inst findITerm SI] $net
@@ -469,17 +475,20 @@ foreach {index root lane} $chains {
       [$inst findITerm QN] connect $net
     }
     lappend order [list $index [incr position] $name]
+    set wire [expr {$wire + [distance $point $flop_location($name)]}]
+    set point $flop_location($name)
     set previous $name
   }
   set length [llength $flops]
+  set own_flops $length
   set first [lindex $flops 0]
   set last [lindex $flops end]
 
-  # a chain through a lane enters it behind a lockup latch and leaves on its scan output
+  # enter the lane behind a lockup latch and leave on its scan output
   if {$lane ne ""} {
     lassign [dict get $lane_length [lindex $lane 1]] lane_flops lane_first lane_last
     if {$length > 0} {
-      set net [lockup_latch $net $flop_clock($previous) $previous [lindex $lane 0]]
+      set net [lockup_latch $net $flop_clock($previous) $flop_location($previous) $end_at($index)]
       incr chain_lockups
       reconnect $lane_in($index) $net
     } else {
@@ -493,6 +502,7 @@ foreach {index root lane} $chains {
     set last [lindex $lane 0]/$lane_last
     incr length $lane_flops
   }
+  set wire [expr {$wire + [distance $point $end_at($index)]}]
   drive_port $out_port($index) $net
 
   # refuse an end on a synchronizer's first stage and an overlong chain
@@ -508,7 +518,7 @@ foreach {index root lane} $chains {
     error "scan: chain $index is empty"
   }
   incr lockups $chain_lockups
-  lappend report [list $index $length $first $last [expr {$length % 2}] $root $chain_lockups]
+  lappend report [list $index $length $first $last [expr {$length % 2}] $root $chain_lockups $own_flops]
   puts [format "scan: chain %2d on %-4s %5d flops, %2d lockup latches" $index $root $length $chain_lockups]
 }
 
@@ -541,7 +551,11 @@ proc enable_depth {net} {
 }
 
 # check that every select follows scan_en, and count the tree's nets
-set enable_net [[$block findBTerm scan_en] getNet]
+set enable_port [$block findBTerm scan_en]
+if {$enable_port eq "NULL" || [$enable_port getNet] eq "NULL"} {
+  error "scan: no net on port scan_en"
+}
+set enable_net [$enable_port getNet]
 set select_nets [dict create]
 foreach inst [$block getInsts] {
   if {![regexp $kit(scan_pattern) [[$inst getMaster] getName]]} {
@@ -571,7 +585,7 @@ if {$tie_net ne "NULL"} {
 # write the chain report and the scan order with each flop's inversion
 file mkdir [file dirname $chain_report]
 set stream [open $chain_report w]
-puts $stream "# chain length first last parity clock lockups"
+puts $stream "# chain length first last parity clock lockups own_flops"
 foreach line $report {
   puts $stream [join $line " "]
 }
@@ -585,6 +599,7 @@ foreach entry $order {
 close $stream
 puts "scan: report in $chain_report"
 write_figures $reports/scan_stitch.txt [list scan_chains [llength $report] scan_lockups $lockups \
+  scan_wire_um [format %.0f [um $wire]] \
   scan_longest [tcl::mathfunc::max {*}[lmap line $report {lindex $line 1}]] \
   scan_shortest [tcl::mathfunc::min {*}[lmap line $report {lindex $line 1}]]]
 

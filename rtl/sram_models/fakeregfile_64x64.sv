@@ -31,7 +31,7 @@ module fakeregfile_64x64 (
   // The macro gives no defined result for one address read and written in one cycle.
   // Only a certain collision is flagged, so unknown controls before reset pass.
   always_ff @(posedge rclk) begin
-    assert (!(ren_in === 1'b1 && wen_in === 1'b1 && raddr_in === waddr_in))
+    assert (!(ren_in === 1'b1 && wen_in === 1'b1 && !$isunknown({raddr_in, waddr_in}) && raddr_in == waddr_in))
       else $error("fakeregfile_64x64: read and write of address %0d in one cycle", raddr_in);
   end
 

@@ -1,0 +1,9 @@
+--timescale 1ns/1ps
+
+-f rtl/files_top.f
+tb/models/ICGx1_ASAP7_75t_R.sv
+rtl/sram_models/fakeram_256x64.sv
+rtl/sram_models/fakeram_256x128.sv
+rtl/sram_models/fakeram7_256x32.sv
+rtl/sram_models/fakeregfile_64x64.sv
+tests/xcheck/xcheck_tb.sv
