@@ -1,0 +1,22 @@
+# Simulator command and bench recipes
+
+SIM = poppy
+SIM_SEED ?= 1
+SIM_THREADS ?= 2
+SIM_PERIOD_NS ?= 0.88889
+SIM_RUN = $(SIM) sim --threads $(SIM_THREADS) --timescale 1ns/1ps -f tb/cdd_tb.f --top cdd_tb --seed $(SIM_SEED)
+SIM_OUT = build/bench/sim
+BENCH_TESTS = workload core_reset fabric_reset stalls saturate fold apply seeds span_align format
+
+.PHONY: bench
+
+# Run one bench test, for example make bench-stalls
+bench-%:
+	@mkdir -p $(SIM_OUT)
+	@echo "bench: $*"
+	@$(SIM_RUN) +test=$* +period_ns=$(SIM_PERIOD_NS) > $(SIM_OUT)/$*.log 2>&1; status=$$?; \
+	  tail -n 2 $(SIM_OUT)/$*.log; \
+	  [ $$status -eq 0 ] && [ "$$(tail -n 1 $(SIM_OUT)/$*.log)" = "BENCH PASS" ]
+
+# Run every bench test
+bench: $(addprefix bench-,$(BENCH_TESTS))
