@@ -67,6 +67,8 @@
   "bench": {
     "top": "cdd_tb",
     "files": [
+      "tb/ingest_driver.sv",
+      "tb/readout_monitor.sv",
       "tb/cdd_tb.sv"
     ],
     "inc": [],
@@ -83,7 +85,8 @@
       "+test=fold",
       "+test=apply",
       "+test=seeds",
-      "+test=span_align"
+      "+test=span_align",
+      "+test=format"
     ],
     "timescale": "1ns/1ps"
   },
@@ -91,7 +94,10 @@
   "model": "model/cdd_model/top.py",
   "macros": [
     "cdd_lane",
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "fakeregfile_64x64"
   ],
   "platform": "asap7",
   "flow": {

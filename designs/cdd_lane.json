@@ -55,6 +55,8 @@
       "rtl/top/ingest_slice.sv",
       "rtl/top/readout.sv",
       "rtl/top/stokes.sv",
+      "tb/ingest_driver.sv",
+      "tb/readout_monitor.sv",
       "tb/cdd_tb.sv"
     ],
     "inc": [],
@@ -71,7 +73,8 @@
       "+test=fold",
       "+test=apply",
       "+test=seeds",
-      "+test=span_align"
+      "+test=span_align",
+      "+test=format"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_lane0"

@@ -339,8 +339,9 @@ AHB-Lite registers
 Only 32-bit accesses to word-aligned addresses below 0x100 are supported;
 any other size, or an unused address, gets an ERROR response. Registers in the
 fabric domain answer with no wait state. Commands and status reads cross to the
-core and answer with wait states. While the core is in reset, every access
-to a core-side register gets an ERROR response.
+core and answer with wait states. While the core is in reset, and for 15 core
+cycles after its synchronized release, every access to a core-side register
+gets an ERROR response.
 
 .. list-table::
    :header-rows: 1
@@ -524,4 +525,7 @@ abandoned is either carried out whole or not at all.
 
 No port accepts a transfer while the logic behind it is in reset: the ingest
 ports and the readout port during a core reset, the AHB port during a fabric
-reset (``ahb_hreadyout`` high and no register written).
+reset (``ahb_hreadyout`` high and no register written). Each reset is
+released through a two-flop synchronizer, so the logic behind it leaves reset
+two edges of its own clock after the reset pin rises, and a transfer in those
+cycles is ignored in the same way.

@@ -90,6 +90,140 @@ cycles. The output ring is read for X and Y at one address, at most one pair
 every two cycles, and writes take priority. The first sample of a block leaves
 about 1,830 cycles after the block starts.
 
+Sizes
+-----
+
+The first synthesis counted 32,427 cells in a lane and 27,099 in the top's
+own logic, against estimates of 27,000 and 16,500. The lane's excess is in the
+FFT engine (about 21,700 cells, with three-stage rotators in eight stages),
+and the top's in the four fold engines (about 5,300 cells each). Both lie well
+within the limits' ceilings, so the macro set and ``FFT_POINTS`` = 256 stand,
+and the planned sizes below use the measured areas.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lane
+     - Top
+   * - Standard-cell area at sizing (um2)
+     - 5,182
+     - 4,924
+   * - Macro area (um2)
+     - 6,788 (10 macros)
+     - 11,236 (8 fold banks)
+   * - Utilization target
+     - 53%
+     - 52% of the core less the lane outlines
+   * - Core (um)
+     - 194.56 x 116.10
+     - 499.50 x 248.67
+   * - Die (um)
+     - 196.72 x 118.26
+     - 501.66 x 250.83
+
+Lane utilization is cell and macro area, with scan flops and before the
+clock tree and repair, over the lane's core. Top utilization is the top's own
+cell and macro area over the core less the four lane outlines.
+
+Floorplan
+---------
+
+The top is a 2:1 rectangle. Lanes 0 and 1 are on the west side (north and
+south), lanes 2 and 3 on the east side, placed N, FS, FN and S, so that each
+lane's south edge faces a horizontal channel and its east edge faces the
+central column. The channels are 11.88 um wide and carry only the ingest buses
+from the west edge and the readout bus to the east edge. Their mouths hold
+those ports: 200 ingest pins and 67 readout pins on M4 and M6 at two tracks a
+pin, where 12 um gives 125 M4 and 93 M6 slots. The column is 106 um wide.
+The fold banks stand in two rows of four at its north and south ends, each
+beam's two banks facing each other across an 18.5 um channel that holds that
+beam's fold pipeline. AHB-Lite, test, clock and reset pins are on the north
+edge within 80 um of the center.
+
+In the lane the ten macros hang from the north edge in pairs, west to east:
+seed memories, reorder buffers stacked over the FFT delay lines, segment
+buffers and output buffers. Each pair faces its pins (on M4, at one side edge)
+onto a 19.2 um channel of logic, whose cell density is capped at 40%, so that
+the hold buffers of the macro pins fit and the multipliers stay in the open
+logic region to the south. The lane's 191 signal pins and ``clk`` are on its
+east edge, on M4 and M6, all within 24 um of the south edge, so in every
+orientation they face the column's middle band.
+
+Power grid
+----------
+
+The lane grid has M1 and M2 rails, M5 straps (0.12 um at a 5.4 um pitch) and
+M6 straps (0.288 um at 10.8 um), symmetric about both center lines, so one
+grid meets the top's M7 in all four orientations. The M6 straps are the lane's
+supply pins. The straps leave 89.3% of the M5 tracks and 91.8% of the M6
+tracks free for signals, above the 85% that the multipliers need.
+
+The top adds M7 (0.544 um at 10.8 um), M8 (1.0 um at 12 um) and M9 (1.6 um
+pairs under the bump columns), with M7 and M8 at half pitch within 20 um of
+the fuse keep-out. VDD and VSS bumps alternate at a 50 um pitch on sites 25 um
+plus a multiple of 50 um from the die's center lines. Every site whose
+16 x 16 um pad lies inside the die and outside the keep-out carries a bump: 38
+bumps, 19 of each rail, in four rows of ten less the two in the keep-out. The
+keep-out runs from 120 um to 40 um west of the vertical center line and from
+the south edge to 80 um. It holds no bump and no M9, and it lies over
+``u_lane1``, which is therefore the worst placement for IR drop.
+
+The static IR limit is 3% per rail at 1.25 times peak power, which is 2.4% at
+the workload's peak. It is shared as 0.4% inside the lane and 2.0% from the
+bumps to the lane pins and top cells.
+
+Clocks, resets and scan
+-----------------------
+
+``clk`` enters at the north edge over the column and is built as one tree
+whose root is at the die's center. The lane clock pins are near the center,
+so lane latency is balanced against the top's flops through the lane's timing
+views. ``hclk`` drives only the AHB slave and the fabric side of the
+configuration crossing. Clock gates are ICG cells behind ``cdd_clock_gate``
+with the test enable driven by ``scan_en``.
+
+Each reset enters a synchronizer of its own domain that asserts at once and
+releases after two edges. Every other flop takes a synchronous reset from it,
+so every flop but the four synchronizer flops is a scan flop. In test mode the
+synchronizers are bypassed from the reset pins.
+
+There are four chains in each lane and four in the top (three on ``clk``, one
+on ``hclk``), 20 in all. Top chain 4b + i runs through lane b's chain i. No
+chain ends on a synchronizer's first stage, and a lockup latch sits where a
+chain changes clock branch.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Outside
+     - Inside
+   * - Ingest, each beam
+     - 400 ps in and out
+     - 489 ps less uncertainty
+   * - Readout
+     - 355 ps in and out
+     - 534 ps less uncertainty
+   * - AHB-Lite, on ``hclk``
+     - 2.0 ns in and out
+     - 2.0 ns less uncertainty
+   * - Lane ports
+     - 55% of the period (489 ps)
+     - 400 ps less uncertainty
+
+Every lane port is registered at its pin, so the paths between the levels are
+short flop-to-flop paths. The lane gives its ports 55% of the period outside,
+which leaves the top room for its register slices and the wire across the
+column. The crossings between ``hclk`` and ``clk`` are bounded at one core
+period by a maximum delay that ignores clock latency, with hold removed: the
+handshake's request and acknowledge pass through two-flop synchronizers, and
+the holding registers that they qualify are stable for at least two core
+cycles before they are read.
+
 Arithmetic
 ----------
 

@@ -1,0 +1,100 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is at the slow
+corner (SS, 0.63 V, 100 C) with 5% OCV and 27 ps of setup uncertainty, in ps.
+Hold is given once the clock tree is built. Area is standard-cell area in
+um2 without the macros. A record of each run is in the file named in the
+last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - synth-1
+     - lane
+     - 8d1f8e5
+     - synthesis
+     - -66.9 (ideal clocks)
+     - -17,736
+     - 
+     - 
+     - 
+     - 4,699
+     - synthesis-1.rst
+   * - synth-1
+     - top
+     - 8d1f8e5
+     - synthesis
+     - -98.8 (ideal clocks)
+     - -20,911
+     - 
+     - 
+     - 
+     - 4,339
+     - synthesis-1.rst
+   * - place-1
+     - lane
+     - d296bed
+     - global placement
+     - -59.4
+     - 
+     - 
+     - 
+     - 
+     - 
+     - placement-1.rst
+   * - place-2
+     - lane
+     - d296bed
+     - global placement
+     - +0.2
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - placement-1.rst
+   * - place-3
+     - lane
+     - d296bed
+     - global placement
+     - -43.5 and -137.7
+     - 
+     - 
+     - 
+     - 
+     - 
+     - placement-1.rst
+   * - place-4
+     - lane
+     - 8d9d74d
+     - global placement
+     - +27.9
+     - 0
+     - 
+     - 
+     - 
+     - 5,182
+     - placement-1.rst
+   * - place-4
+     - top
+     - 8d9d74d
+     - global placement
+     - +58.1
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - placement-1.rst

@@ -1,0 +1,9 @@
+-f rtl/files_top.f
+rtl/sram_models/fakeram7_256x32.sv
+rtl/sram_models/fakeram_256x128.sv
+rtl/sram_models/fakeram_256x64.sv
+rtl/sram_models/fakeregfile_64x64.sv
+tb/models/ICGx1_ASAP7_75t_R.sv
+tb/ingest_driver.sv
+tb/readout_monitor.sv
+tb/cdd_tb.sv
