@@ -82,6 +82,10 @@ set_clock_latency 0 [all_clocks]
 # Derate late cell delays 5% beyond the constraints to leave room for what placement loses
 set_timing_derate -late -cell_delay 1.10
 
+# Aim the layout estimate below the period and derate it, since the estimate
+# alone stops relaxing a path when it just meets the clock
+set_layout_estimate -figures {derate 0.1 aim 0.965}
+
 # Keep instantiated clock gates, also those that are always enabled
 set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 puts "synth: [llength $gates] clock gates kept"
