@@ -53,7 +53,7 @@ Lane schedule
 The sequencer counts cycles 0 to 1,023 of each period and decides at cycle 0
 whether block n starts: its segment buffer must be full and output ring slot
 n mod 4 must have been read out. Otherwise both forward passes of the period
-are bubbles. The FFT engine's latency is 281 cycles, so each pass's output
+are bubbles. The FFT engine's latency is 286 cycles, so each pass's output
 falls into the next pass window.
 
 .. list-table::
@@ -63,32 +63,32 @@ falls into the next pass window.
      - Activity
    * - 4 to 259
      - Segment buffer read, X of block n, frame of X forward starts at 7
-   * - 256 to 511
+   * - 255 to 510
      - Reorder Y read for the Y inverse pass of block n-1 (frame at 263)
-   * - 289 to 544
+   * - 294 to 549
      - Reorder X written with the X spectrum of block n
    * - 516 to 771
      - Segment buffer read, Y of block n (frame at 519); the buffer is freed
        at 771
    * - 760
      - Seed word of block n read; held for both inverse passes
-   * - 768 to 1,023
+   * - 767 to 1,022
      - Reorder X read for the X inverse pass of block n (frame at 775)
    * - 772 to 838
      - Overlap copy of samples 192 to 255 into the other segment buffer,
        with ingest ready low
-   * - 801 to 1,056
+   * - 806 to 1,061
      - Reorder Y written with the Y spectrum of block n
-   * - 1,063 to 1,315
+   * - 1,068 to 1,320
      - Output ring X written, one packed word every four cycles (next period)
-   * - 1,575 to 1,827
+   * - 1,580 to 1,832
      - Output ring Y written; the slot is readable after the last Y write
 
 Each reorder RAM thus has at least a whole pass between its write and its read
 window, and the schedule holds for an engine latency of up to about 500
 cycles. The output ring is read for X and Y at one address, at most one pair
 every two cycles, and writes take priority. The first sample of a block leaves
-about 1,830 cycles after the block starts.
+about 1,835 cycles after the block starts.
 
 Sizes
 -----

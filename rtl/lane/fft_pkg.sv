@@ -12,8 +12,8 @@ package fft_pkg;
 
   // Rotation pipeline depths by kind
   localparam int QUARTER_LATENCY = 1;
-  localparam int EIGHTH_LATENCY = 3;
-  localparam int GENERAL_LATENCY = 3;
+  localparam int EIGHTH_LATENCY = 4;
+  localparam int GENERAL_LATENCY = 4;
 
   // Cycles from the rotator input to its output after a stage
   function automatic int rotation_latency(input int stage);
@@ -46,11 +46,22 @@ package fft_pkg;
     return saturate16(-20'(value));
   endfunction
 
-  // Halve with rounding or keep, then saturate one butterfly output
-  function automatic logic [15:0] butterfly_scale(input logic signed [16:0] value, input logic halve);
-    logic signed [17:0] rounded;
-    rounded = 18'(value) + 18'sd1;
-    return saturate16(halve ? 20'(rounded >>> 1) : 20'(value));
+  // Add or subtract two parts, then halve with rounding or keep, and saturate. The rounding
+  // one rides in the adder, and only the difference 32767 - (-32768) overflows when halved.
+  function automatic logic [15:0] butterfly(
+    input logic signed [15:0] first,
+    input logic signed [15:0] second,
+    input logic               subtract,
+    input logic               halve
+  );
+    logic [17:0] total;
+    logic        overflow;
+    total = 18'(first) + (subtract ? ~18'(second) : 18'(second)) + 18'({halve & subtract, halve ^ subtract});
+    overflow = halve ? !total[17] && total[16] : total[16] != total[15];
+    if (overflow) begin
+      return (total[17] && !halve) ? 16'h8000 : 16'h7fff;
+    end
+    return halve ? total[16:1] : total[15:0];
   endfunction
 
 endpackage

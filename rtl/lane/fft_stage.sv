@@ -54,10 +54,6 @@ module fft_stage
   logic signed [15:0] u_im;
   logic signed [15:0] v_re;
   logic signed [15:0] v_im;
-  logic signed [16:0] sum_re;
-  logic signed [16:0] sum_im;
-  logic signed [16:0] difference_re;
-  logic signed [16:0] difference_im;
   logic [31:0]        sum;
   logic [31:0]        difference;
   logic [31:0]        butterfly_data;
@@ -71,12 +67,8 @@ module fft_stage
   assign v_im = in_data[31:16];
 
   // Add and subtract
-  assign sum_re = u_re + v_re;
-  assign sum_im = u_im + v_im;
-  assign difference_re = u_re - v_re;
-  assign difference_im = u_im - v_im;
-  assign sum = {butterfly_scale(sum_im, halve), butterfly_scale(sum_re, halve)};
-  assign difference = {butterfly_scale(difference_im, halve), butterfly_scale(difference_re, halve)};
+  assign sum = {butterfly(u_im, v_im, 1'b0, halve), butterfly(u_re, v_re, 1'b0, halve)};
+  assign difference = {butterfly(u_im, v_im, 1'b1, halve), butterfly(u_re, v_re, 1'b1, halve)};
 
   // Feed the first half into the line and the differences after it
   assign line_write = second_half ? difference : in_data;
@@ -96,30 +88,49 @@ module fft_stage
     end
   end
 
+  logic rotation_inverse;
+
+  // Take the direction of a new frame one cycle before the butterfly output does, for the
+  // rotations that register their choice of terms ahead of the data
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rotation_inverse <= 1'b0;
+    end else if (running && position == 8'(DELAY - 1)) begin
+      rotation_inverse <= in_control.inverse;
+    end
+  end
+
   // Rotate the butterfly output
   if (STAGE == 1 || STAGE == 5) begin : g_quarter
     localparam int TOP = (STAGE == 1) ? 7 : 3;
 
     logic [7:0]         rotation_position;
     logic               turn;
+    logic               swap_re;
+    logic               swap_im;
+    logic               negate_re;
+    logic               negate_im;
     logic signed [15:0] a;
     logic signed [15:0] b;
-    logic [31:0]        turned;
 
-    // Decode the turn one cycle ahead of the data
+    // Decode the turn one cycle ahead of the data, into choices for each part, to rotate
+    // by -j forward and +j inverse
     assign rotation_position = position - 8'(DELAY);
+    assign turn = rotation_position[TOP] & rotation_position[TOP - 1];
 
     always_ff @(posedge clk) begin
-      turn <= rotation_position[TOP] & rotation_position[TOP - 1];
+      swap_re <= turn & !rotation_inverse;
+      negate_re <= turn & rotation_inverse;
+      swap_im <= turn & rotation_inverse;
+      negate_im <= turn & !rotation_inverse;
     end
 
-    // Rotate by -j forward and +j inverse
     assign a = butterfly_data[15:0];
     assign b = butterfly_data[31:16];
-    assign turned = butterfly_control.inverse ? {a, negate16(b)} : {negate16(a), b};
 
     always_ff @(posedge clk) begin
-      out_data <= turn ? turned : butterfly_data;
+      out_data[15:0] <= negate_re ? negate16(b) : (swap_re ? b : a);
+      out_data[31:16] <= negate_im ? negate16(a) : (swap_im ? a : b);
     end
   end else if (STAGE == 2 || STAGE == 6) begin : g_eighth
     localparam int TOP = (STAGE == 2) ? 7 : 3;
@@ -127,8 +138,8 @@ module fft_stage
     logic [7:0] rotation_position;
     logic [1:0] exponent;
 
-    // Decode the exponent one cycle ahead of the data
-    assign rotation_position = position - 8'(DELAY);
+    // Decode the exponent two cycles ahead of the data, since the rotator registers its choice of terms
+    assign rotation_position = position - 8'(DELAY - 1);
 
     always_ff @(posedge clk) begin
       exponent <= rotation_position[TOP - 2] ? {rotation_position[TOP - 1], rotation_position[TOP]} : 2'd0;
@@ -138,16 +149,17 @@ module fft_stage
       .clk      (clk),
       .in_data  (butterfly_data),
       .exponent (exponent),
-      .inverse  (butterfly_control.inverse),
+      .inverse  (rotation_inverse),
       .out_data (out_data)
     );
   end else if (STAGE == 3 || STAGE == 4 || STAGE == 7) begin : g_general
-    logic [7:0]         twiddle_position;
-    logic signed [16:0] cosine;
-    logic signed [16:0] sine;
+    logic [7:0]       twiddle_position;
+    logic [1:0][16:0] cosine;
+    logic [1:0][16:0] sine;
+    logic [31:0]      butterfly_copy;
 
-    // Start the twiddle lookup two cycles ahead of the data
-    assign twiddle_position = position - 8'(DELAY - 1);
+    // Start the twiddle lookup three cycles ahead of the data
+    assign twiddle_position = position - 8'(DELAY - 2);
 
     fft_twiddle #(
       .STAGE (STAGE)
@@ -158,9 +170,14 @@ module fft_stage
       .sine     (sine)
     );
 
+    // Copy the butterfly output for the imaginary part of the rotation, which halves the load on each
+    always_ff @(posedge clk) begin
+      butterfly_copy <= second_half ? sum : line_read;
+    end
+
     fft_rotator u_rotator (
       .clk      (clk),
-      .in_data  (butterfly_data),
+      .in_data  ({butterfly_copy, butterfly_data}),
       .cosine   (cosine),
       .sine     (sine),
       .inverse  (butterfly_control.inverse),

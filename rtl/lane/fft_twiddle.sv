@@ -3,25 +3,38 @@
 module fft_twiddle #(
   parameter int STAGE = 4
 ) (
-  input  logic               clk,
-  input  logic [7:0]         position,
-  output logic signed [16:0] cosine,
-  output logic signed [16:0] sine
+  input  logic             clk,
+  input  logic [7:0]       position,
+  output logic [1:0][16:0] cosine,
+  output logic [1:0][16:0] sine
 );
 
   logic [7:0]         exponent;
   logic signed [16:0] rom_cosine;
   logic signed [16:0] rom_sine;
 
-  // Form the exponent of W256 for the position
-  always_ff @(posedge clk) begin
-    if (STAGE == 4) begin
-      exponent <= position[3:0] * {position[4], position[5], position[6], position[7]};
-    end else if (STAGE == 3) begin
-      exponent <= position[4] ? {1'b0, position[5], position[6], position[7], 4'd0} : 8'd0;
-    end else begin
-      exponent <= position[0] ? {1'b0, position[1], position[2], position[3], 4'd0} : 8'd0;
+  // Form the exponent of W256 for the position, in two cycles
+  if (STAGE == 4) begin : g_full
+    logic [7:0] held_position;
+
+    // Register the position before the product of its halves
+    always_ff @(posedge clk) begin
+      held_position <= position;
+      exponent <= held_position[3:0] * {held_position[4], held_position[5], held_position[6], held_position[7]};
     end
+  end else begin : g_sparse
+    localparam int LOW = (STAGE == 3) ? 4 : 0;
+
+    logic [3:0] held_position;
+    logic [2:0] turn;
+
+    // Register only the three exponent bits that vary, so that the table keeps eight entries
+    always_ff @(posedge clk) begin
+      held_position <= position[LOW + 3:LOW];
+      turn <= held_position[0] ? {held_position[1], held_position[2], held_position[3]} : 3'd0;
+    end
+
+    assign exponent = {1'b0, turn, 4'd0};
   end
 
   twiddle_rom u_rom (
@@ -30,9 +43,10 @@ module fft_twiddle #(
     .sine     (rom_sine)
   );
 
+  // Register one copy of each twiddle for each part of the rotation, which halves the load on each
   always_ff @(posedge clk) begin
-    cosine <= rom_cosine;
-    sine <= rom_sine;
+    cosine <= {2{rom_cosine}};
+    sine <= {2{rom_sine}};
   end
 
 endmodule

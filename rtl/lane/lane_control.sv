@@ -188,6 +188,7 @@ module lane_control (
   // Count the period, free-running from reset
   logic [9:0] phase;
   logic [9:0] forward_phase;
+  logic [9:0] reorder_phase;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -250,7 +251,7 @@ module lane_control (
     end
   end
 
-  // Read the forward passes four cycles ahead of the inverse ones, which have the
+  // Read the forward passes five cycles after the inverse ones, which have the
   // multiplier in their path, so that both reach the engine at the same time
   assign forward_phase = phase - 10'd4;
   assign forward_read = current_valid && !forward_phase[8];
@@ -262,18 +263,20 @@ module lane_control (
   assign block_release = current_valid && phase == 10'd771;
   assign block_release_buffer = current_buffer;
 
-  // Read Y of the previous block, then X of the current one, for the inverse passes
-  assign reorder_read = phase[8] && (phase[9] ? current_valid : previous_valid);
-  assign reorder_pol = !phase[9];
-  assign reorder_address = phase[7:0];
+  // Read Y of the previous block, then X of the current one, for the inverse passes,
+  // one cycle before each pass window
+  assign reorder_phase = phase + 10'd1;
+  assign reorder_read = reorder_phase[8] && (reorder_phase[9] ? current_valid : previous_valid);
+  assign reorder_pol = !reorder_phase[9];
+  assign reorder_address = reorder_phase[7:0];
 
-  // Read the seed word ahead of the X inverse pass and reseed two cycles before each inverse pass
+  // Read the seed word ahead of the X inverse pass and reseed three cycles before each inverse pass
   assign seed_read = current_valid && phase == 10'd760;
   assign seed_channel = current_channel;
   assign offset_slot = current_slot;
-  assign reseed = phase[8:0] == 9'd254;
+  assign reseed = phase[8:0] == 9'd253;
 
-  // Steer the engine input, which is loaded six cycles after the inverse read
+  // Steer the engine input, which is loaded seven cycles after the inverse read
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       input_inverse <= 1'b1;
@@ -282,7 +285,7 @@ module lane_control (
     end
   end
 
-  // Mark each frame, with position 0 seven cycles after the inverse read
+  // Mark each frame, with position 0 eight cycles after the inverse read
   logic [1:0] pass;
   logic       pass_valid;
   logic       pass_config;

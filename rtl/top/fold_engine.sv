@@ -67,6 +67,9 @@ module fold_engine #(
   // Phase
   logic        restart;
   logic        channel_start;
+  logic        s1_restart;
+  logic        s1_resume;
+  logic        s1_base_write;
   logic [47:0] step_selected;
   logic [47:0] phase_selected;
   logic [47:0] phase_next;
@@ -77,8 +80,6 @@ module fold_engine #(
   // Sample pipeline
   logic        s1_valid;
   logic [31:0] s1_data;
-  logic [7:0]  s1_block;
-  logic [7:0]  s1_index;
   logic [15:0] s1_offset;
   logic        s1_config;
   logic        s1_span_last;
@@ -87,7 +88,6 @@ module fold_engine #(
   logic [31:0] s2_data;
   logic [15:0] s2_offset;
   logic        s3_valid;
-  logic [31:0] s3_data;
   logic [7:0]  s3_bin;
   logic        s4_valid;
   logic [7:0]  s4_bin;
@@ -251,24 +251,39 @@ module fold_engine #(
   // Capture the accepted sample
   always_ff @(posedge clk) begin
     s1_data <= sample_data;
-    s1_block <= sample_block;
-    s1_index <= sample_index;
     s1_offset <= sample_offset;
     s1_config <= sample_config;
     s1_span_last <= sample_span_last;
     s1_integration_last <= sample_integration_last;
   end
 
+  // Decide the phase update as the sample is accepted, so that the wide selects behind the phase
+  // adder are driven by registers. The state read here is final then, because samples come at most
+  // every other cycle.
+  assign restart = fresh | (sample_config != previous_config);
+  assign channel_start = (sample_block == 8'd0) & (sample_index == 8'd0);
+
+  always_ff @(posedge clk) begin
+    s1_restart <= restart;
+    s1_resume <= channel_start & ~after_span_last;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s1_base_write <= 1'b0;
+    end else begin
+      s1_base_write <= accept & (restart | (channel_start & after_span_last));
+    end
+  end
+
   // Restart the phase on a new set, the span base on a new channel
-  assign restart = fresh | (s1_config != previous_config);
-  assign channel_start = (s1_block == 8'd0) & (s1_index == 8'd0);
   assign step_selected = s1_config ? set1_step : set0_step;
   assign phase_selected = s1_config ? set1_phase : set0_phase;
 
   always_comb begin
-    if (restart) begin
+    if (s1_restart) begin
       phase_next = phase_selected;
-    end else if (channel_start & ~after_span_last) begin
+    end else if (s1_resume) begin
       phase_next = span_base;
     end else begin
       phase_next = phase + step_selected;
@@ -279,9 +294,9 @@ module fold_engine #(
   always_ff @(posedge clk) begin
     if (s1_valid) begin
       phase <= phase_next;
-      if (restart | (channel_start & after_span_last)) begin
-        span_base <= phase_next;
-      end
+    end
+    if (s1_base_write) begin
+      span_base <= phase_next;
     end
   end
 
@@ -343,7 +358,6 @@ module fold_engine #(
   always_ff @(posedge clk) begin
     s2_data <= s1_data;
     s2_offset <= s1_offset;
-    s3_data <= s2_data;
     s3_bin <= turn_sum[15:8];
     s4_bin <= s3_bin;
     s5_bin <= s4_bin;
@@ -376,10 +390,10 @@ module fold_engine #(
     end
   end
 
-  // Form the Stokes parameters
+  // Form the Stokes parameters in three stages from s2, so that they meet the bank word in s5
   stokes u_stokes (
     .clk         (clk),
-    .sample_data (s3_data),
+    .sample_data (s2_data),
     .stokes_i    (stokes_i),
     .stokes_q    (stokes_q),
     .stokes_u    (stokes_u),
