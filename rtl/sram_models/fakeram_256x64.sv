@@ -11,12 +11,16 @@ module fakeram_256x64 (
 
   logic [63:0] mem [256];
 
-  // Read first, then write; output holds while disabled
+  // Read, or write; output holds while disabled
+  // Read data of a write cycle is undefined in the macro, so the model returns
+  // the inverted old word to make any use of it show in simulation.
   always_ff @(posedge clk) begin
     if (ce_in) begin
-      rd_out <= mem[addr_in];
       if (we_in) begin
         mem[addr_in] <= wd_in;
+        rd_out <= ~mem[addr_in];
+      end else begin
+        rd_out <= mem[addr_in];
       end
     end
   end
