@@ -20,3 +20,17 @@ bench-%:
 
 # Run every bench test
 bench: $(addprefix bench-,$(BENCH_TESTS))
+
+# Unit benches: file list tests/*/<name>.f, bench <name>_tb
+UNIT_BENCHES = fft_engine cdd_lane fold_engine config xcheck
+UNIT_OUT = build/unit
+
+unit-%:
+	@mkdir -p $(UNIT_OUT)
+	@echo "unit: $*"
+	@list=$$(ls tests/*/$*.f) && $(SIM) sim --threads $(SIM_THREADS) -f $$list --top $*_tb --seed $(SIM_SEED) \
+	  > $(UNIT_OUT)/$*.log 2>&1; status=$$?; \
+	  tail -n 1 $(UNIT_OUT)/$*.log; \
+	  [ $$status -eq 0 ] && tail -n 1 $(UNIT_OUT)/$*.log | grep -q "PASS$$"
+
+unit: $(addprefix unit-,$(UNIT_BENCHES))
