@@ -7,6 +7,7 @@ include tools/tools.mk
 -include tools/sim.mk
 include mk/synth.mk
 include mk/pnr.mk
+include mk/checks.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
