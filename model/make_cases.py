@@ -646,11 +646,12 @@ def case_apply():
     return case
 
 
-def profiles_with_seed_versions(stream, versions, choose, settings, beam):
-    """Fold one beam whose blocks use different seed memories.
+def results_with_seed_versions(stream, versions, choose, settings, beam):
+    """Lane results of one beam whose blocks use different seed memories.
 
     versions: seed memories; choose(span, channel) gives the version index
-    that the block of that span and channel uses.
+    that the block of that span and channel uses. Returns the results and
+    the set epochs.
     """
     runs = [run_lane(stream, memory, settings, beam) for memory in versions]
     results = {name: np.array(values) for name, values in runs[0][0].items()}
@@ -659,25 +660,58 @@ def profiles_with_seed_versions(stream, versions, choose, settings, beam):
         select = pick == number
         for name in results:
             results[name][select] = other[name][select]
+    return results, runs[0][1]["epochs"]
+
+
+def fold_results(results, epochs, beam):
     values = stokes(results["xr"], results["xi"], results["yr"], results["yi"])
-    folded = fold_samples(results, values, runs[0][1]["epochs"], beam)
-    return [profile_words(beam, profile) for profile in folded]
+    return [profile_words(beam, profile) for profile in fold_samples(results, values, epochs, beam)]
+
+
+def profiles_with_seed_versions(stream, versions, choose, settings, beam):
+    return fold_results(*results_with_seed_versions(stream, versions, choose, settings, beam), beam)
+
+
+def check_stale_offsets(name, results, epochs, beam):
+    """Raise unless a stale fold offset in any output ring slot changes every profile it enters.
+
+    Block n of a lane passes through ring slot n mod 4. For each slot, the
+    blocks of that slot are given the fold offset of the block after, and
+    then of the block before, and every profile that holds such a block
+    must change.
+    """
+    reference = fold_results(results, epochs, beam)
+    complete = list(np.unique(results["integration"][results["integration_last"] != 0]))
+    block = np.cumsum(results["index"] == 0) - 1
+    offsets = results["offset"][results["index"] == 0]
+    for slot in range(4):
+        for step in (1, -1):
+            moving = (block % 4 == slot) & (block + step >= 0) & (block + step < len(offsets))
+            moved = dict(results)
+            moved["offset"] = np.where(moving, offsets[np.clip(block + step, 0, len(offsets) - 1)], results["offset"])
+            profiles = fold_results(moved, epochs, beam)
+            for integration in np.unique(results["integration"][moving]):
+                number = complete.index(integration) if integration in complete else None
+                if number is not None and profiles[number] == reference[number]:
+                    raise ValueError(f"{name}: beam {beam} profile {number} hides a stale fold offset in ring slot {slot}")
 
 
 def case_seeds():
     """Seed writes during traffic, refused seed writes and races with the reseed read.
 
-    C = 2, k = 1, M = 1, spans 2 to 11 with N = 2; every lane starts with
-    its own pulsar's seeds. Ingest offers nine words in twenty cycles, a
-    little less than a lane takes, so that each block starts soon after its
-    last word arrives. After profile 0 the bench writes SEED_DATA 0, 1 and 3
-    and SEED_WRITE (ERROR), then SEED_DATA 0 and 1, a fabric reset, SEED_DATA
-    2 and 3, SEED_TARGET and SEED_WRITE (ERROR); both carry a word that
-    would spoil channel 0. Race r (value 0 races) writes a new realistic
+    C = 2, k = 1, M = 1, spans 2 to 11 with N = 2. Every lane starts with its
+    own pulsar's seeds, whose fold offsets are set far apart, and the case
+    checks that a block given the fold offset of its neighbour in any output
+    ring slot would change a profile. Ingest offers nine words in twenty
+    cycles, a little less than a lane takes, so that each block starts soon
+    after its last word arrives. After profile 0 the bench writes SEED_DATA 0,
+    1 and 3 and SEED_WRITE (ERROR), then SEED_DATA 0 and 1, a fabric reset,
+    SEED_DATA 2 and 3, SEED_TARGET and SEED_WRITE (ERROR); both carry a word
+    that would spoil channel 0. Race r (value 0 races) writes a new realistic
     word to channel 1 of every lane value 1 + r cycles after beam 0's stream
     reaches mark r, the end of channel 1 of span index 3 + r. That block may
-    use the old or the new word, and later blocks use the new one, so
-    profile 3 + r of each beam has the old-word result as its alternate.
+    use the old or the new word, and later blocks use the new one, so profile
+    3 + r of each beam has the old-word result as its alternate.
     """
     case = Case("seeds", case_seeds.__doc__)
     rng = np.random.default_rng(606)
@@ -688,7 +722,8 @@ def case_seeds():
         fold_phase=[0, 0x111100000000, 0x222200000000, 0x333300000000],
         fold_freq=[pulsar_step(PULSE_PERIOD), pulsar_step(2.2e-3), pulsar_step(11e-3), pulsar_step(0.9e-3)],
     )
-    seeds = [pulsar_seeds(dm, channels) for dm in (8.0, 36.0, 77.0, 126.0)]
+    offsets = [[0x2100, 0x6D80], [0x9A40, 0x1C00], [0xC3C0, 0x5300], [0x4E00, 0xE4A0]]
+    seeds = [pulsar_seeds(dm, channels, offsets[beam]) for beam, dm in enumerate((8.0, 36.0, 77.0, 126.0))]
     race_words = [pulsar_seeds(dm, channels)[1] for dm in (18.0, 104.0, 3.0, 65.0, 137.0, 29.0)]
     garbage = 0x0123456789ABCDEF_FEDCBA9876543210
     for beam in range(BEAMS):
@@ -722,7 +757,9 @@ def case_seeds():
                 return passed
             return passed + (1 if span - start - first_race in range(races) else 0)
 
-        primary = profiles_with_seed_versions(stream, versions, choose, settings, beam)
+        results, epochs = results_with_seed_versions(stream, versions, choose, settings, beam)
+        check_stale_offsets("seeds", results, epochs, beam)
+        primary = fold_results(results, epochs, beam)
         old = profiles_with_seed_versions(stream, versions, lambda s, c: choose(s, c, True), settings, beam)
         case.profiles[beam] = primary
         for race in range(races):
@@ -780,17 +817,26 @@ def case_span_align():
 
 
 def case_core_reset():
-    """Core reset alone in traffic, and a restart.
+    """Core reset between the data words of a seed word, a core reset in traffic, and a restart.
 
-    C = 2, k = 1, M = 2, spans 3 to 9 with N = 3. The bench waits until every
-    stream has passed mark 0 (span 6, channel 0) and profile 0 has left,
-    with the streams held at mark 1 (span 6, channel 1), so integration 1 is
-    incomplete. It then resets the core alone and checks that program 1
-    reads back every register of program 0, that STATUS, COMMAND and
-    SEED_WRITE get ERROR (program 2 loads a word that would spoil channel 0),
-    and writes START_SPAN = 8 (program 3). START is issued in the first hclk
-    cycle after rst_n rises. The lanes discard the rest of span 6 and span
-    7, so integration 0 of the restart covers spans 8 and 9.
+    C = 2, k = 1, M = 2, spans 3 to 9 with N = 3. Before START the bench
+    writes SEED_DATA 0 and 1 of a new word for channel 1 of every lane
+    (program 4), resets the core alone, waits until CORE_STATE shows it out
+    of reset and 20 core cycles more, and writes SEED_DATA 2 and 3,
+    SEED_TARGET and SEED_WRITE (program 5), which must complete with OKAY.
+    Every profile uses that word for channel 1, and the case checks that
+    the old word, or the new word with its low half cleared or taken from
+    the word before, would change profile 0 of every beam.
+
+    The bench then waits until every stream has passed mark 0 (span 6,
+    channel 0) and profile 0 has left, with the streams held at mark 1
+    (span 6, channel 1), so integration 1 is incomplete. It resets the core
+    alone and checks that program 1 reads back every register of programs 0,
+    4 and 5 (back to back), that STATUS, COMMAND and SEED_WRITE get ERROR
+    (program 2 loads a word that would spoil channel 0), and writes
+    START_SPAN = 8 (program 3). START is issued in the first hclk cycle
+    after rst_n rises. The lanes discard the rest of span 6 and span 7, so
+    integration 0 of the restart covers spans 8 and 9.
     """
     case = Case("core_reset", case_core_reset.__doc__)
     rng = np.random.default_rng(808)
@@ -808,13 +854,36 @@ def case_core_reset():
         case.mark(beam, 0, segment_position(case.streams[beam], 3, 0, channels))
         case.mark(beam, 1, segment_position(case.streams[beam], 3, 1, channels))
     setup = setup_ops(config, seeds, case.enable, start)
+    split = pulsar_seeds(118.0, channels, [0, 0x9C40])[1]
+    split_low = seed_data_ops(split, 1, 0xF, beats=(0, 1), target=False)
+    split_high = seed_data_ops(split, 1, 0xF, beats=(2, 3)) + [write_op(SEED_WRITE, 0, "SEED_WRITE")]
     case.program("setup", setup)
-    case.program("registers kept", verify_ops(setup))
+    case.program("registers kept", verify_ops(setup + split_low + split_high))
     case.program("seed data", seed_data_ops(0xFFFF0000FFFF0000_0000FFFF0000FFFF, 0, 0xF))
     case.program("restart span", [write_op(START_SPAN, restart, "START_SPAN")])
+    case.program("split word, data words 0 and 1", split_low)
+    case.program("split word, data words 2 and 3", split_high)
+
+    # Make sure that profile 0 tells the split word from a lost or stale low half
+    low = (1 << 64) - 1
+    last_data = {address: data for _, address, data, _ in setup if address in (SEED_DATA, SEED_DATA + 4)}
+    stale_low = last_data[SEED_DATA] | (last_data[SEED_DATA + 4] << 32)
+    settings = model_settings(config, start, case.enable)
+    for beam in range(BEAMS):
+        stream = case.streams[beam].expand(0, case.marks[(beam, 1)])
+        wrong = {"the old word": seeds[beam][1], "a cleared low half": split & ~low,
+                 "the low half of the word before": (split & ~low) | stale_low}
+        seeds[beam] = seeds[beam][:1] + [split] + seeds[beam][2:]
+        reference, _, _ = run_beam(beam, stream, seed_memory(seeds[beam]), settings)
+        for name, word in wrong.items():
+            memory = seed_memory(seeds[beam])
+            memory[1] = word
+            other, _, _ = run_beam(beam, stream, memory, settings)
+            if profile_words(beam, other[0]) == profile_words(beam, reference[0]):
+                raise ValueError(f"core_reset: beam {beam} cannot tell the split word from {name}")
+
     memories = [seed_memory(words) for words in seeds]
-    before = run_top(model_settings(config, start, case.enable),
-                     [s.expand(0, case.marks[(b, 1)]) for b, s in enumerate(case.streams)], memories)
+    before = run_top(settings, [s.expand(0, case.marks[(b, 1)]) for b, s in enumerate(case.streams)], memories)
     after = run_top(model_settings(config, restart, case.enable),
                     [s.expand(case.marks[(b, 0)]) for b, s in enumerate(case.streams)], memories)
     for beam in range(BEAMS):
@@ -830,7 +899,9 @@ def case_fabric_reset():
     """Fabric reset alone in traffic and in every phase of core-side accesses.
 
     C = 2, k = 1, M = 1, spans 1 to 11 with N = 1 (integrations 0 to 10),
-    FOLD_FREQ = 0 and the same seeds in every lane. After profile 0 the
+    FOLD_FREQ = 0 and the same seeds in every lane. Before START the bench
+    checks read data and responses in back-to-back transfer sequences of
+    its own, and runs program 0 back to back. After profile 0 the
     bench resets the fabric alone and checks the register reset values while
     the core runs on. It then runs value 0 rounds, round r in integration
     value 1 + r with the streams held at the first word of the next
