@@ -34,3 +34,11 @@ define check_equivalence
 	  if [ $$status -ne 0 ]; then echo "equivalence: $(1) failed with exit $$status"; exit 1; fi
 	@touch $(2)/synth/equivalent
 endef
+
+# Check that the tools are installed
+.PHONY: tool-check
+tool-check:
+	@for tool in $(SYNTHESIS) $(PLACE_AND_ROUTE) $(EQUIVALENCE) poppy; do \
+	  command -v $$tool > /dev/null || { echo "tools: $$tool is not installed"; exit 1; }; \
+	  echo "tools: $$($$tool --version 2>&1 | head -n 1)"; \
+	done
