@@ -26,6 +26,10 @@ TOP_SETTINGS = async_resets=1 $(if $(LANE_VIEW),view=$(LANE_VIEW),blackbox=cdd_l
 
 synth-lane: $(LANE_SYNTH)/cdd_lane.v
 synth-top: $(TOP_SYNTH)/cdd_top.v
+
+# The layout flow names the netlists by their absolute paths
+$(abspath $(LANE_SYNTH)/cdd_lane.v): $(LANE_SYNTH)/cdd_lane.v
+$(abspath $(TOP_SYNTH)/cdd_top.v): $(TOP_SYNTH)/cdd_top.v
 equiv-lane: $(LANE_SYNTH)/equivalent
 equiv-top: $(TOP_SYNTH)/equivalent
 
