@@ -50,3 +50,9 @@ signoff-early-lane: place-lane
 
 signoff-early-top: synth-top
 	$(SIGNOFF) run signoff/cdd_top.toml -j $(SIGNOFF_JOBS) --early build/cdd_top/synth/cdd_top.v --out $(SIGNOFF_OUT)/cdd_top.early
+
+# Placed design checks: constraints that match nothing, unconstrained
+# endpoints, illegal macros and unconnected supplies
+check-place-%: place-%
+	@$(call PNR_RUN,$*,$(PNR_FLOW)/check_place.tcl,$(PNR_OUT_$*)/pnr/check_place.log,DB_IN=$(PNR_OUT_$*)/pnr/7_place.odb); \
+	  status=$$?; grep -E "^(PASS|FAIL)|^check_place" $(PNR_OUT_$*)/pnr/check_place.log; exit $$status

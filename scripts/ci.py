@@ -13,7 +13,7 @@ STEPS = [
     ("unit benches", "make unit", 900),
     ("sign-off function, lane", "make signoff-function-lane", 2400),
     ("sign-off function, top", "make signoff-function-top", 2400),
-    ("lane through global placement", "make place-lane", 2400),
+    ("lane through global placement", "make check-place-lane", 2400),
     ("lane equivalence", "make equiv-lane", 1800),
     ("floorplan targets", "make check-floorplan-lane", 300),
     ("early sign-off, lane", "make signoff-early-lane", 1200),
