@@ -1,11 +1,11 @@
 # Block views
 
 source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/timing.tcl
 set corner $::env(CORNER)
 open_stage $corner
-read_constraints $::env(VIEW_SDC) 0
-set_routing_layers -signal $pnr(min_layer)-$pnr(max_layer)
-estimate_parasitics -placement
+read_tree_constraints $::env(VIEW_SDC) 0
+read_spef $::env(SPEF_IN)
 
 # write the timing of this corner alone, and the outline once
 set_clock_latency -source 0 [all_clocks]

@@ -1,4 +1,4 @@
-# Layout up to global placement
+# Layout from the floorplan to the routed GDS and the block views
 
 PNR_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
@@ -16,12 +16,19 @@ LANE_NETLIST ?= $(PNR_ROOT)/build/cdd_lane/synth/cdd_lane.v
 LANE_SDC ?= $(PNR_ROOT)/constraints/cdd_lane.func.sdc
 TOP_NETLIST ?= $(PNR_ROOT)/build/cdd_top/synth/cdd_top.v
 TOP_SDC ?= $(PNR_ROOT)/constraints/cdd_top.func.sdc
+LANE_SHIFT_SDC ?= $(PNR_ROOT)/constraints/cdd_lane.shift.sdc
+TOP_SHIFT_SDC ?= $(PNR_ROOT)/constraints/cdd_top.shift.sdc
 
 PNR_FLOW := $(PNR_ROOT)/flow
 PNR_COMMON := $(PNR_FLOW)/common.tcl $(PNR_FLOW)/asap7.tcl
 PNR_STAMP = $(PYTHON) $(PNR_FLOW)/stamp.py
 PNR_CORNERS := slow fast typical
 LANE_VIEWS := $(PNR_ROOT)/build/cdd_lane/views
+PNR_KIT = $(FLOW_HOME)/platforms/asap7
+PNR_KIT_LEFS = $(PNR_KIT)/lef/asap7_tech_1x_201209.lef $(foreach flavor,R L SL,$(PNR_KIT)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+PNR_KIT_GDS = $(foreach flavor,R L SL,$(PNR_KIT)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+PNR_TIMING = $(PNR_FLOW)/timing.tcl
+comma := ,
 
 # per level: name, folder, settings, netlist, constraints, block views
 PNR_NAME_lane := cdd_lane
@@ -32,13 +39,26 @@ PNR_NETLIST_lane = $(LANE_NETLIST)
 PNR_NETLIST_top = $(TOP_NETLIST)
 PNR_SDC_lane = $(LANE_SDC)
 PNR_SDC_top = $(TOP_SDC)
+PNR_SHIFT_SDC_lane = $(LANE_SHIFT_SDC)
+PNR_SHIFT_SDC_top = $(TOP_SHIFT_SDC)
 PNR_VIEWS_lane :=
 PNR_VIEWS_top := $(LANE_VIEWS)
 PNR_VIEW_FILES_lane :=
 PNR_VIEW_FILES_top := $(LANE_VIEWS)/cdd_lane.lef $(foreach corner,$(PNR_CORNERS),$(LANE_VIEWS)/cdd_lane_$(corner).lib)
+PNR_MACRO_LEFS_lane := $(foreach master,fakeram_256x64 fakeram_256x128 fakeram7_256x32 fakeregfile_64x64,$(PNR_KIT)/lef/$(master).lef)
+PNR_MACRO_LEFS_top := $(PNR_KIT)/lef/fakeram_256x128.lef $(LANE_VIEWS)/cdd_lane.lef
+PNR_BLOCK_GDS_lane :=
+PNR_BLOCK_GDS_top := $(PNR_ROOT)/build/cdd_lane/final/cdd_lane.gds
+
+# Scan stitching, or a plain copy of the database where the script is
+# absent. The top's chains pass through the lane's.
+PNR_SCAN_STITCH := $(or $(wildcard $(PNR_FLOW)/scan_stitch.tcl),$(PNR_FLOW)/pass.tcl)
+PNR_SCAN_INPUTS_lane :=
+PNR_SCAN_INPUTS_top := $(if $(wildcard $(PNR_FLOW)/scan_stitch.tcl),$(PNR_ROOT)/build/cdd_lane/scan/chains.txt)
+PNR_SCAN_ENV = LEVEL=$1 CHAIN_REPORT=$(PNR_OUT_$1)/scan/chains.txt LANE_CHAINS=$(PNR_OUT_lane)/scan/chains.txt
 
 PNR_ENV = FLOW_HOME=$(FLOW_HOME) DESIGN=$(PNR_NAME_$1) SETTINGS=$(PNR_FLOW)/$1/settings.tcl \
-  NETLIST=$(PNR_NETLIST_$1) SDC=$(PNR_SDC_$1) BLOCK_VIEWS=$(PNR_VIEWS_$1) \
+  NETLIST=$(PNR_NETLIST_$1) SDC=$(PNR_SDC_$1) SHIFT_SDC=$(PNR_SHIFT_SDC_$1) BLOCK_VIEWS=$(PNR_VIEWS_$1) \
   REPORTS=$(PNR_OUT_$1)/pnr/reports
 
 # Runs one stage script of a level: $1 level, $2 stage, $3 log, then variables
@@ -46,14 +66,15 @@ PNR_RUN = cd $(PNR_ROOT) && env $(call PNR_ENV,$1) $4 $(PNR_PIN) $(PNR) $(PNR_FL
   || { tail -20 $3; echo "pnr: $2 failed, log in $3"; exit 1; }
 
 # A stage: $1 level, $2 name, $3 script, $4 database before it, $5 settings
-# sections, $6 further inputs. It reruns when the content of an input changes.
+# sections, $6 further inputs, $7 further variables. It reruns when the
+# content of an input changes.
 define PNR_STAGE
 $(PNR_OUT_$1)/pnr/$2.sum: $4 $6 FORCE
 	@$$(PNR_STAMP) $$@ $3 $(PNR_COMMON) $(PNR_FLOW)/$1/settings.tcl:design,$5 $4 $6 '=$$(PNR) $$(PNR_FLAGS)'
 
 $(PNR_OUT_$1)/pnr/$2.odb: $(PNR_OUT_$1)/pnr/$2.sum
 	@echo "pnr: $(PNR_NAME_$1) $2"
-	@$$(call PNR_RUN,$1,$3,$(PNR_OUT_$1)/pnr/$2.log,DB_IN=$4 DB_OUT=$$@ DEF_OUT=$(PNR_OUT_$1)/placed.def)
+	@$$(call PNR_RUN,$1,$3,$(PNR_OUT_$1)/pnr/$2.log,DB_IN=$4 DB_OUT=$$@ DEF_OUT=$(PNR_OUT_$1)/placed.def $7)
 endef
 
 # Stages of a level: $1 level
@@ -65,6 +86,10 @@ $(call PNR_STAGE,$1,4_taps,$(PNR_FLOW)/taps.tcl,$(PNR_OUT_$1)/pnr/3_macros.odb,t
 $(call PNR_STAGE,$1,5_pdn,$(PNR_FLOW)/$1/pdn.tcl,$(PNR_OUT_$1)/pnr/4_taps.odb,pdn)
 $(call PNR_STAGE,$1,6_pins,$(PNR_FLOW)/$1/pins.tcl,$(PNR_OUT_$1)/pnr/5_pdn.odb,pins)
 $(call PNR_STAGE,$1,7_place,$(PNR_FLOW)/place.tcl,$(PNR_OUT_$1)/pnr/6_pins.odb,place,$(PNR_SDC_$1))
+
+$(call PNR_STAGE,$1,8_scan,$(PNR_SCAN_STITCH),$(PNR_OUT_$1)/pnr/7_place.odb,scan,$(PNR_SCAN_INPUTS_$1),$(PNR_SCAN_ENV))
+$(call PNR_STAGE,$1,9_cts,$(PNR_FLOW)/cts.tcl,$(PNR_OUT_$1)/pnr/8_scan.odb,cts,$(PNR_SDC_$1) $(PNR_SHIFT_SDC_$1) $(PNR_TIMING))
+$(call PNR_STAGE,$1,10_route,$(PNR_FLOW)/route.tcl,$(PNR_OUT_$1)/pnr/9_cts.odb,cts$(comma)route,$(PNR_SDC_$1) $(PNR_SHIFT_SDC_$1) $(PNR_TIMING))
 
 # the placed design as DEF, its timing and its picture
 $(PNR_OUT_$1)/placed.def: $(PNR_OUT_$1)/pnr/7_place.odb
@@ -89,36 +114,89 @@ $(PNR_OUT_$1)/placed.png: $(PNR_OUT_$1)/pnr/placed_png.sum
 	  QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(PNR_OUT_$1)/pnr/runtime $(PNR_PIN) $(PICTURE_TOOL) \
 	  -exit -no_init $(PNR_FLOW)/image.tcl > $(PNR_OUT_$1)/pnr/image.log 2>&1 && test -s $$@ \
 	  || { tail -20 $(PNR_OUT_$1)/pnr/image.log; exit 1; }
+
+# the final layout, netlist and parasitics
+$(PNR_OUT_$1)/pnr/final.sum: $(PNR_OUT_$1)/pnr/10_route.odb $(PNR_SDC_$1) $(PNR_SHIFT_SDC_$1) FORCE
+	@$$(PNR_STAMP) $$@ $(PNR_FLOW)/finish.tcl $(PNR_COMMON) $(PNR_TIMING) \
+	  $(PNR_FLOW)/$1/settings.tcl:design,cts,finish $(PNR_OUT_$1)/pnr/10_route.odb $(PNR_SDC_$1) \
+	  $(PNR_SHIFT_SDC_$1) '=$$(PNR) $$(PNR_FLAGS)'
+
+$(PNR_OUT_$1)/final/$(PNR_NAME_$1).def: $(PNR_OUT_$1)/pnr/final.sum
+	@echo "pnr: $(PNR_NAME_$1) final"
+	@$$(call PNR_RUN,$1,$(PNR_FLOW)/finish.tcl,$(PNR_OUT_$1)/pnr/final.log,DB_IN=$(PNR_OUT_$1)/pnr/10_route.odb \
+	  FINAL_DIR=$(PNR_OUT_$1)/final)
+
+$(PNR_OUT_$1)/final/$(PNR_NAME_$1).odb $(PNR_OUT_$1)/final/$(PNR_NAME_$1).v \
+$(PNR_OUT_$1)/final/$(PNR_NAME_$1).spef: $(PNR_OUT_$1)/final/$(PNR_NAME_$1).def
+	@test -f $$@ && touch $$@
+
+# the GDS, with the platform's layer map, the kit's cells and the blocks' own
+# streams, in which the memories stay black boxes
+$(PNR_OUT_$1)/final/$(PNR_NAME_$1).gds: $(PNR_OUT_$1)/final/$(PNR_NAME_$1).def $(PNR_FLOW)/gds.py \
+  $(PNR_BLOCK_GDS_$1)
+	@echo "pnr: $(PNR_NAME_$1) gds"
+	@$(PNR_PIN) $(PYTHON) $(PNR_FLOW)/gds.py --def $$< --design $(PNR_NAME_$1) \
+	  --tech $(PNR_KIT)/KLayout/asap7.lyt --lef $(PNR_KIT_LEFS) $(PNR_MACRO_LEFS_$1) \
+	  --gds $(PNR_KIT_GDS) $(PNR_BLOCK_GDS_$1) --allow-empty 'fake.*' --out $$@ \
+	  > $(PNR_OUT_$1)/pnr/gds.log 2>&1 || { tail -20 $(PNR_OUT_$1)/pnr/gds.log; rm -f $$@; exit 1; }
+
+$(PNR_OUT_$1)/final/$(PNR_NAME_$1).png: $(PNR_OUT_$1)/final/$(PNR_NAME_$1).def $(PNR_FLOW)/route_image.tcl
+	@echo "pnr: $(PNR_NAME_$1) routed picture"
+	@cd $(PNR_ROOT) && env $(call PNR_ENV,$1) DEF_IN=$$< IMAGE_OUT=$$@ \
+	  QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(PNR_OUT_$1)/pnr/runtime $(PNR_PIN) $(PICTURE_TOOL) \
+	  -exit -no_init $(PNR_FLOW)/route_image.tcl > $(PNR_OUT_$1)/pnr/route_image.log 2>&1 && test -s $$@ \
+	  || { tail -20 $(PNR_OUT_$1)/pnr/route_image.log; exit 1; }
+
+# views of the routed level for the level above, one session a corner, from
+# constraints without driving cells
+$(PNR_OUT_$1)/views/$(PNR_NAME_$1).sdc: $(PNR_SDC_$1) $(PNR_FLOW)/strip_driving_cell.py
+	@mkdir -p $$(@D)
+	@$(PYTHON) $(PNR_FLOW)/strip_driving_cell.py $$< $$@
+
+$(PNR_OUT_$1)/views/$(PNR_NAME_$1)_%.sum: $(PNR_OUT_$1)/final/$(PNR_NAME_$1).odb \
+  $(PNR_OUT_$1)/final/$(PNR_NAME_$1).spef $(PNR_OUT_$1)/views/$(PNR_NAME_$1).sdc FORCE
+	@$$(PNR_STAMP) $$@ $(PNR_FLOW)/abstract.tcl $(PNR_COMMON) $(PNR_TIMING) \
+	  $(PNR_FLOW)/$1/settings.tcl:design,cts $(PNR_OUT_$1)/final/$(PNR_NAME_$1).odb \
+	  $(PNR_OUT_$1)/final/$(PNR_NAME_$1).spef $(PNR_OUT_$1)/views/$(PNR_NAME_$1).sdc '=$$(PNR) $$(PNR_FLAGS)'
+
+$(PNR_OUT_$1)/views/$(PNR_NAME_$1)_%.lib: $(PNR_OUT_$1)/views/$(PNR_NAME_$1)_%.sum
+	@echo "pnr: $(PNR_NAME_$1) view $$*"
+	@$$(call PNR_RUN,$1,$(PNR_FLOW)/abstract.tcl,$(PNR_OUT_$1)/views/$$*.log,DB_IN=$(PNR_OUT_$1)/final/$(PNR_NAME_$1).odb \
+	  SPEF_IN=$(PNR_OUT_$1)/final/$(PNR_NAME_$1).spef CORNER=$$* VIEW_SDC=$(PNR_OUT_$1)/views/$(PNR_NAME_$1).sdc \
+	  VIEW_OUT=$(PNR_OUT_$1)/views)
+
+$(PNR_OUT_$1)/views/$(PNR_NAME_$1).lef: $(PNR_OUT_$1)/views/$(PNR_NAME_$1)_slow.lib
+	@test -f $$@ && touch $$@
+
+.PRECIOUS: $(PNR_OUT_$1)/views/$(PNR_NAME_$1)_%.sum
 endef
 
 $(eval $(call PNR_LEVEL,lane))
 $(eval $(call PNR_LEVEL,top))
 
-# lane views for the top, one session a corner, from constraints without
-# driving cells
-$(LANE_VIEWS)/cdd_lane.sdc: $(LANE_SDC) $(PNR_FLOW)/strip_driving_cell.py
-	@mkdir -p $(@D)
-	@$(PYTHON) $(PNR_FLOW)/strip_driving_cell.py $< $@
-
-$(LANE_VIEWS)/cdd_lane_%.sum: $(PNR_OUT_lane)/pnr/7_place.odb $(LANE_VIEWS)/cdd_lane.sdc FORCE
-	@$(PNR_STAMP) $@ $(PNR_FLOW)/abstract.tcl $(PNR_COMMON) $(PNR_FLOW)/lane/settings.tcl:design,place \
-	  $(PNR_OUT_lane)/pnr/7_place.odb $(LANE_VIEWS)/cdd_lane.sdc '=$(PNR) $(PNR_FLAGS)'
-
-$(LANE_VIEWS)/cdd_lane_%.lib: $(LANE_VIEWS)/cdd_lane_%.sum
-	@echo "pnr: cdd_lane view $*"
-	@$(call PNR_RUN,lane,$(PNR_FLOW)/abstract.tcl,$(LANE_VIEWS)/$*.log,DB_IN=$(PNR_OUT_lane)/pnr/7_place.odb \
-	  CORNER=$* VIEW_SDC=$(LANE_VIEWS)/cdd_lane.sdc VIEW_OUT=$(LANE_VIEWS))
-
-$(LANE_VIEWS)/cdd_lane.lef: $(LANE_VIEWS)/cdd_lane_slow.lib
+$(PNR_OUT_lane)/scan/chains.txt: $(PNR_OUT_lane)/pnr/8_scan.odb
 	@test -f $@ && touch $@
 
 PNR_PLACED = $(PNR_OUT_$1)/placed.def $(PNR_OUT_$1)/pnr/reports/placed_timing.txt $(PNR_OUT_$1)/placed.png
+PNR_GDS = $(PNR_OUT_$1)/final/$(PNR_NAME_$1).gds
+PNR_VIEWS = $(PNR_OUT_$1)/views/$(PNR_NAME_$1).lef $(foreach corner,$(PNR_CORNERS),$(PNR_OUT_$1)/views/$(PNR_NAME_$1)_$(corner).lib)
+PNR_FINAL = $(call PNR_GDS,$1) $(PNR_OUT_$1)/final/$(PNR_NAME_$1).png $(call PNR_VIEWS,$1)
 
 floorplan-lane: $(PNR_OUT_lane)/pnr/6_pins.odb
 place-lane: $(call PNR_PLACED,lane)
-abstract-lane: $(PNR_VIEW_FILES_top)
+cts-lane: $(PNR_OUT_lane)/pnr/9_cts.odb
+route-lane: $(PNR_OUT_lane)/pnr/10_route.odb
+gds-lane: $(call PNR_GDS,lane)
+views-lane: $(call PNR_VIEWS,lane)
+abstract-lane: views-lane
+final-lane: $(call PNR_FINAL,lane)
 floorplan-top: $(PNR_OUT_top)/pnr/6_pins.odb
 place-top: $(call PNR_PLACED,top)
+cts-top: $(PNR_OUT_top)/pnr/9_cts.odb
+route-top: $(PNR_OUT_top)/pnr/10_route.odb
+gds-top: $(call PNR_GDS,top)
+views-top: $(call PNR_VIEWS,top)
+final-top: $(call PNR_FINAL,top)
 
 # hold the placed design to the floorplan and scan targets
 check-floorplan-lane: $(PNR_OUT_lane)/placed.def
@@ -126,8 +204,7 @@ check-floorplan-lane: $(PNR_OUT_lane)/placed.def
 check-floorplan-top: $(PNR_OUT_top)/placed.def
 	$(PYTHON) $(PNR_ROOT)/scripts/check_floorplan.py top $<
 
-.PRECIOUS: $(LANE_VIEWS)/cdd_lane_%.sum
-
-.PHONY: floorplan-lane place-lane abstract-lane floorplan-top place-top \
+.PHONY: floorplan-lane place-lane cts-lane route-lane gds-lane views-lane abstract-lane final-lane \
+  floorplan-top place-top cts-top route-top gds-top views-top final-top \
   check-floorplan-lane check-floorplan-top FORCE
 FORCE:

@@ -53,3 +53,39 @@ set pnr(pin_band) 24.0
 
 # place
 set pnr(place_density) 0.65
+
+# cts
+# Clock wires are estimated on M5, where the tree is routed, and the tree is
+# built of low-threshold buffers.
+set pnr(clock_layer) M5
+set pnr(clock_buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set pnr(clock_root) BUFx12_ASAP7_75t_L
+set pnr(max_skew) 30
+set pnr(clock_slew) 50
+set pnr(center_roots) {}
+set pnr(port_buffer) BUFx2_ASAP7_75t_R
+# The test controls sit under case analysis, which hides their nets from the
+# estimates and the limit checks.
+set pnr(test_controls) {scan_en test_mode}
+# Nets keep a fifth of their slew limit in hand for what routing adds, as
+# the test controls cross the whole die.
+set pnr(slew_margin) 20
+set pnr(macro_clock_pins) {clk rclk wclk}
+set pnr(setup_margin) 10
+# Hold inside the lane reads a few ps worse at the top, so the lane keeps more.
+set pnr(hold_margin) 10
+
+# route
+# Signals start on M2 as in the kit's own flow, since M1 holds the cells' pins.
+set pnr(clock_min_layer) M4
+set pnr(layer_adjustment) 0.25
+# Port paths lost about 10 ps of hold from the global routes to extraction.
+set pnr(route_hold_margin) 20
+# Fill comes in every threshold flavor, since a gap may only take cells of
+# the flavor beside it.
+set pnr(fillers) {DECAPx*_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# finish
+set pnr(physical_cells) {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL
+  FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
+set pnr(image_width) 1200

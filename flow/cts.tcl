@@ -1,0 +1,175 @@
+# Clock tree
+
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/timing.tcl
+open_corners
+set_mode func
+read_constraints $::env(SDC)
+set_routing_layers -signal $pnr(min_layer)-$pnr(max_layer)
+estimate_parasitics -placement
+set block [ord::get_db_block]
+
+# buffer the ports, and by hand the test controls, which buffer_ports leaves
+# out with the clocks
+buffer_ports -buffer_cell $pnr(port_buffer)
+foreach port $pnr(test_controls) {
+  set net [[$block findBTerm $port] getNet]
+  insert_buffer -buffer_cell $pnr(port_buffer) -net [$net getName] \
+    -buffer_name ${port}_input -net_name ${port}_buffered
+}
+
+# repair the limits with the test controls free of their case analysis,
+# since the estimates leave out the wires of constant nets
+unset_case_analysis [get_ports $pnr(test_controls)]
+estimate_parasitics -placement
+repair_design -slew_margin $pnr(slew_margin)
+read_constraints $::env(SDC)
+
+# drop the pin channels' density limits, which served global placement and
+# which the legalizer would take as hard blockages
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+detailed_placement
+check_placement
+write_figures $reports/legal.txt [concat [cell_figures] [slack_figures]]
+
+# take the memories' clock pins off the clock nets
+set held {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] in $pnr(blocks)} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in $pnr(macro_clock_pins) && [$iterm getNet] ne "NULL"} {
+      lappend held $iterm [$iterm getNet]
+      $iterm disconnect
+    }
+  }
+}
+puts "cts: [expr {[llength $held] / 2}] memory clock pins held off the tree"
+
+# start the trees of the listed clocks from a buffer at the die center
+set die [$block getDieArea]
+set center [list [um [expr {([$die xMin] + [$die xMax]) / 2}]] [um [expr {([$die yMin] + [$die yMax]) / 2}]]]
+foreach port $pnr(center_roots) {
+  set net [[$block findBTerm $port] getNet]
+  insert_buffer -buffer_cell $pnr(clock_root) -net [$net getName] -location $center \
+    -buffer_name ${port}_root -net_name ${port}_root
+}
+
+# build the trees with M5 wires in mind
+set_wire_rc -clock -layer $pnr(clock_layer)
+clock_tree_synthesis -buf_list $pnr(clock_buffers) -root_buf $pnr(clock_root) \
+  -max_skew $pnr(max_skew) -max_slew $pnr(clock_slew)
+
+# Leaf nets under a clock net, each with the net of the tree buffer that
+# drives it, where a leaf net reaches a register clock pin
+proc leaf_nets {net} {
+  global kit
+  set leaves {}
+  set visit [list $net ""]
+  while {[llength $visit]} {
+    set visit [lassign $visit net parent]
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp $kit(scan_pattern) $master] || [regexp $kit(flop_pattern) $master]} {
+        set leaf 1
+      } elseif {[string match BUF* $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend visit [$output getNet] $net
+          }
+        }
+      }
+    }
+    if {$leaf && $parent ne ""} {
+      lappend leaves $net $parent
+    }
+  }
+  return $leaves
+}
+
+# Driving cell of a net and its center
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      set box [$inst getBBox]
+      return [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  return {}
+}
+
+# Hang each memory on a buffer of its own beside its clock pins, a copy of
+# the nearest leaf driver fed from that driver's input net, so that the
+# memory is clocked with the registers around it. A pin on a leaf net itself
+# came out over 100 ps late at the slow corner behind a long wire.
+set pins_of [dict create]
+foreach {iterm net} $held {
+  dict lappend pins_of [[$iterm getInst] getName] $iterm $net
+}
+dict for {name pins} $pins_of {
+  lassign $pins iterm net
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best {}
+  set best_distance -1
+  foreach {leaf parent} [leaf_nets $net] {
+    lassign [driver_of $leaf] driver driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best [list $parent [[$driver getMaster] getName]]
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no leaf of [$net getName] for $name"
+  }
+  lassign $best parent master
+  set clean [regsub -all {[^A-Za-z0-9_]} $name _]
+  # name the buffer apart from its net, since a netlist cannot hold both under one name
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${clean}_clock_buffer]
+  set clock_net [odb::dbNet_create $block ${clean}_clock]
+  $clock_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $clock_net
+  foreach {iterm net} $pins {
+    $iterm connect $clock_net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s on %s through a %s, %.1f um from the nearest leaf driver" $name \
+    [$parent getName] $master [um $best_distance]]
+}
+
+# time against the tree, with port budgets from the mean arrival
+read_modes $::env(SDC) $::env(SHIFT_SDC)
+estimate_parasitics -placement
+report_clock_skew > $reports/cts_skew.rpt
+report_clock_latency >> $reports/cts_skew.rpt
+write_figures $reports/tree.txt [concat [cell_figures] [slack_figures] [clock_figures]]
+
+# repair setup, then hold in both modes at both corners with some margin
+repair_timing -setup -setup_margin $pnr(setup_margin)
+repair_timing -hold -hold_margin $pnr(hold_margin)
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# report the stage
+report_paths $reports/cts_timing.rpt
+report_clock_skew >> $reports/cts_skew.rpt
+write_figures $reports/cts.txt [concat [cell_figures] [slack_figures] [clock_figures]]
+
+save_stage
