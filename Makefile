@@ -14,7 +14,7 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_OUT = build/signoff-runs
 
 .PHONY: help test model-check cases unit signoff-function-lane signoff-function-top \
-        signoff-early-lane signoff-early-top
+        signoff-early-lane signoff-early-top signoff signoff-lane signoff-top project-checks
 
 help:
 	@echo "make test                  continuous integration steps (scripts/ci.py)"
@@ -24,6 +24,7 @@ help:
 	@echo "make synth-lane place-lane synthesis and placement of the lane"
 	@echo "make signoff-function-lane sign-off of lock, design, bench and mutants (also -top)"
 	@echo "make signoff-early-lane    early sign-off of constraints and taps (also -top)"
+	@echo "make signoff               both levels to GDS, the whole sign-off and the project's checks"
 
 # Continuous integration
 test:
@@ -56,3 +57,15 @@ signoff-early-top: synth-top
 check-place-%: place-%
 	@$(call PNR_RUN,$*,$(PNR_FLOW)/check_place.tcl,$(PNR_OUT_$*)/pnr/check_place.log,DB_IN=$(PNR_OUT_$*)/pnr/7_place.odb); \
 	  status=$$?; grep -E "^(PASS|FAIL)|^check_place" $(PNR_OUT_$*)/pnr/check_place.log; exit $$status
+
+# Whole sign-off: each level to GDS, the sign-off command one level at a time,
+# then the checks that the command does not make
+signoff: signoff-lane signoff-top project-checks
+
+signoff-lane: final-lane
+	$(SIGNOFF) run signoff/cdd_lane.toml -j $(SIGNOFF_JOBS) --out build/signoff/cdd_lane
+
+signoff-top: signoff-lane final-top
+	$(SIGNOFF) run signoff/cdd_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/cdd_top
+
+project-checks: unit flat-timing ir-maps figures-lane figures-top
