@@ -22,17 +22,19 @@ define synthesize
 	@grep -h "FLOW-040" $(4)/synth.log || true
 endef
 
-# Prove a level's netlist equal to its RTL: $(call check_equivalence,TOP,LEVEL_DIR,CLOCKS)
+# Prove a level's netlist equal to its RTL: $(call check_equivalence,TOP,LEVEL_DIR,CLOCKS[,NETLIST])
+# NETLIST, relative to LEVEL_DIR, is a layout stage's netlist with scan flops, proved with
+# scan_en held at 0; without it the synthesized netlist is proved.
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real
 # level folder and reads the synthesis results one folder below.
 define check_equivalence
-	@echo "equivalence: $(1)"
-	@rm -f $(2)/synth/equivalent
-	@tclsh tools/eqcheck/job.tcl $(1) $(2) "$(3)" > $(2)/synth/eqcheck.job
-	@cd "$$(realpath $(2))" && $(EQUIVALENCE) --config synth/eqcheck.job > synth/eqcheck.out 2>&1; \
-	  status=$$?; grep -h "Verdict" synth/eqcheck.out; \
+	@echo "equivalence: $(1) $(or $(4),synth/$(1).v)"
+	@rm -f $(2)/$(or $(dir $(4)),synth/)equivalent
+	@tclsh tools/eqcheck/job.tcl $(1) $(2) "$(3)" $(4) > $(2)/$(or $(dir $(4)),synth/)eqcheck.job
+	@cd "$$(realpath $(2))" && $(EQUIVALENCE) --config $(or $(dir $(4)),synth/)eqcheck.job > $(or $(dir $(4)),synth/)eqcheck.out 2>&1; \
+	  status=$$?; grep -h "Verdict" $(or $(dir $(4)),synth/)eqcheck.out; \
 	  if [ $$status -ne 0 ]; then echo "equivalence: $(1) failed with exit $$status"; exit 1; fi
-	@touch $(2)/synth/equivalent
+	@touch $(2)/$(or $(dir $(4)),synth/)equivalent
 endef
 
 # Check that the tools are installed

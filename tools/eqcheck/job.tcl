@@ -1,9 +1,9 @@
 # Equivalence job for one level
 
 # Paths in the job count from the level's build folder, and the synthesis results lie one folder below it.
-lassign $argv top level_dir clocks
+lassign $argv top level_dir clocks netlist
 if {$clocks eq ""} {
-  error "usage: tclsh job.tcl TOP LEVEL_DIR CLOCKS"
+  error "usage: tclsh job.tcl TOP LEVEL_DIR CLOCKS ?NETLIST?"
 }
 set folder synth
 source [file join [file dirname [info script]] .. libraries.tcl]
@@ -28,7 +28,11 @@ proc quoted {items} {
 
 puts "input_paths:"
 puts "  - [quoted [list $folder/reference.v $folder/reference.v.boxes]]"
-puts "  - [quoted [list $folder/$top.v $folder/reference.v.boxes]]"
+if {$netlist eq ""} {
+  puts "  - [quoted [list $folder/$top.v $folder/reference.v.boxes]]"
+} else {
+  puts "  - [quoted [list $netlist $folder/reference.v.boxes]]"
+}
 puts "verilog_design1_top: '$top'"
 puts "verilog_design2_top: '$top'"
 puts "liberty_files: [quoted [concat $cell_libs $macro_libs]]"
@@ -41,8 +45,17 @@ puts "clock: [quoted $clocks]"
 if {[llength $clocks] > 1} {
   puts "control_rule: off"
 }
-puts "hints: [quoted [list $folder/stages]]"
+# A layout netlist carries scan flops, compared in functional mode, and
+# its registers no longer match the synthesis stages
+if {$netlist eq ""} {
+  puts "hints: [quoted [list $folder/stages]]"
+} else {
+  puts "constants: {scan_en: 0, test_mode: 0}"
+  puts "reset: {rst_n: 0}"
+  puts "reset_cycles: 2"
+}
 puts "threads: 4"
 puts "budget_wall_s: 3600"
-puts "report_json: '$folder/eqcheck.json'"
-puts "log_file: '$folder/eqcheck.log'"
+set out [expr {$netlist eq "" ? $folder : [file dirname $netlist]}]
+puts "report_json: '$out/eqcheck.json'"
+puts "log_file: '$out/eqcheck.log'"
