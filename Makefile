@@ -69,3 +69,11 @@ signoff-top: signoff-lane final-top
 	$(SIGNOFF) run signoff/cdd_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/cdd_top
 
 project-checks: unit flat-timing ir-maps figures-lane figures-top
+
+# Prove the placed lane, scan flops and repair included, equal to its RTL
+build/cdd_lane/placed/cdd_lane.v: place-lane
+	@mkdir -p $(@D)
+	@$(call PNR_RUN,lane,$(PNR_FLOW)/write_netlist.tcl,$(@D)/write_netlist.log,DB_IN=$(PNR_OUT_lane)/pnr/7_place.odb NETLIST_OUT=$(abspath $@))
+
+equiv-placed-lane: build/cdd_lane/placed/cdd_lane.v synth-lane
+	$(call check_equivalence,cdd_lane,build/cdd_lane,clk,placed/cdd_lane.v)

@@ -42,3 +42,13 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock branch to another"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the lane takes its resets already synchronized from the top and has no test logic of its own, so test_mode only keeps the lane's test ports alike with the top's"
