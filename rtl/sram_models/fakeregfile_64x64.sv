@@ -29,9 +29,15 @@ module fakeregfile_64x64 (
   end
 
   // The macro gives no defined result for one address read and written in one cycle.
-  // Only a certain collision is flagged, so unknown controls before reset pass.
+  // Only a certain collision is flagged, and none in the first 16 edges, since the
+  // controls may start at any value before the reset has reached their flops.
+  logic [4:0] edges = 5'd0;
+
   always_ff @(posedge rclk) begin
-    assert (!(ren_in === 1'b1 && wen_in === 1'b1 && !$isunknown({raddr_in, waddr_in}) && raddr_in == waddr_in))
+    if (!edges[4]) begin
+      edges <= edges + 5'd1;
+    end
+    assert (!edges[4] || !(ren_in === 1'b1 && wen_in === 1'b1 && !$isunknown({raddr_in, waddr_in}) && raddr_in == waddr_in))
       else $error("fakeregfile_64x64: read and write of address %0d in one cycle", raddr_in);
   end
 
