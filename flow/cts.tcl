@@ -9,14 +9,48 @@ set_routing_layers -signal $pnr(min_layer)-$pnr(max_layer)
 estimate_parasitics -placement
 set block [ord::get_db_block]
 
-# buffer the ports, and by hand the test controls, which buffer_ports leaves
-# out with the clocks
+# buffer the ports, and by hand each input that buffer_ports leaves out
+# (the test controls under case analysis, and inputs with a buffer among
+# other loads), but the clocks
 buffer_ports -buffer_cell $pnr(port_buffer)
-foreach port $pnr(test_controls) {
-  set net [[$block findBTerm $port] getNet]
-  insert_buffer -buffer_cell $pnr(port_buffer) -net [$net getName] \
-    -buffer_name ${port}_input -net_name ${port}_buffered
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
 }
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND} ||
+      [$bterm getName] in $clock_ports || $net eq "NULL"} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+  insert_buffer -buffer_cell $pnr(port_buffer) -net [$net getName] \
+    -buffer_name ${name}_input -net_name ${name}_buffered
+}
+
+# keep the port buffers through the repairs, which take out buffers that
+# do not pay for themselves
+set kept 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+}
+puts "cts: $kept port buffers kept"
 
 # repair the limits with the test controls free of their case analysis,
 # since the estimates leave out the wires of constant nets
