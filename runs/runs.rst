@@ -98,3 +98,47 @@ last column.
      - 
      - 
      - placement-1.rst
+   * - synth-2
+     - lane
+     - bde3d73
+     - synthesis
+     - +47.4 (ideal clocks)
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - synthesis-1.rst
+   * - route-1
+     - lane
+     - 8268c96
+     - routed GDS
+     - +34.9
+     - 0
+     - +8.7 (FF)
+     - 3
+     - 6 (router)
+     - 5,702
+     - routing-1.rst
+   * - route-1
+     - top
+     - 8268c96
+     - routed GDS
+     - +89.0
+     - 0
+     - +10.0 (FF)
+     - 1
+     - 14 (router)
+     - 5,767
+     - routing-1.rst
+   * - signoff-lane-1
+     - lane
+     - d8126f6
+     - whole sign-off
+     - +46.8
+     - 0
+     - +6.3 (FF)
+     - 
+     - 0 (sign-off)
+     - 5,707
+     - signoff-lane-1.rst
