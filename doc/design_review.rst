@@ -8,8 +8,8 @@ or run that covers it. Rows S1 to S4 come from a second reading of the plan,
 and rows F1 to F3 were found while the specification was written.
 
 Test names are runs of the top-level testbench (``+test=NAME``) or unit
-benches under tests/unit/. A cover entry marked "planned" has no passing run
-yet; the README's results table and tb/pending say which.
+benches under tests/unit/. All named testbench runs pass. Where a cover entry
+names a run that is still open, signoff/pending lists it.
 
 .. list-table::
    :header-rows: 1
@@ -74,7 +74,8 @@ yet; the README's results table and tb/pending say which.
      - Lane signal pins and ``clk`` on the east edge within 25 um of the
        south edge, facing the column. Channels carry only ingest and readout,
        and the lane's configuration port is narrow.
-     - Top global route with no overflow (planned)
+     - Top global route (route-1): overflow 10,471 tracks before repair,
+       1 after; 14 router markers remain, 12 at the lanes' M6 pin edges
    * - R7
      - A bubble period that marks all four passes invalid strands block n-1's
        Y inverse pass when the stream pauses, so its 192 pairs and the last
@@ -90,7 +91,8 @@ yet; the README's results table and tb/pending say which.
      - high
      - Both are static signals, buffered and held by case analysis in each
        mode.
-     - Scan shift simulation of the lane and top netlists (planned)
+     - Scan shift simulation through all 20 chains of the placed and
+       stitched lane and top netlists (tests/scan)
    * - R9
      - Bump sites at (25 + 50i, 25 + 50j) overhang a 232 um die, and the fuse
        keep-out triples the drop over ``u_lane1``, which a 1.8% top share
@@ -99,7 +101,8 @@ yet; the README's results table and tb/pending say which.
      - Bump array centered on the die, a 0.4% lane and 2.0% top share at
        peak, denser top M7 and M8 around the keep-out, a power estimate
        before the grid is sized.
-     - Static IR at both levels with bump sources (planned)
+     - Static IR of the lane at sign-off (1.89%, over its 0.4% share, open);
+       the top's with bump sources is not run yet
    * - R10
      - A fabric reset during a seed write clears its address and data after
        the core has seen the request, so channel 0 gets zeros. A core reset
