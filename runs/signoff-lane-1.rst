@@ -66,8 +66,11 @@ Every gate-level run failed from the all-ones start. Before the reset reaches
 the flops, the stage 1 delay line's read and write enables are both high at
 address 63, and the register file model's collision check stopped the run.
 The collision is harmless, since no data is used before reset, so the model
-now starts its check after 16 edges. Neither fix has been through a whole
-sign-off yet.
+now starts its check after 16 edges. A run of ``structure`` and ``gatesim``
+alone on the same layout (commit 0c6db46) then passed both: 7 of 7 structure
+items, and all 20 gate-level runs on the synthesized and the final netlist,
+from three random starts and from all ones. Neither fix has been through a
+whole sign-off yet.
 
 The IR drop is three to five times the lane's share. The worst points are the
 FFT delay-line macros in the middle of the lane, fed through the M5 straps
