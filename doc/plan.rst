@@ -153,11 +153,20 @@ orientation they face the column's middle band.
 Power grid
 ----------
 
-The lane grid has M1 and M2 rails, M5 straps (0.12 um at a 5.4 um pitch) and
-M6 straps (0.288 um at 10.8 um), symmetric about both center lines, so one
-grid meets the top's M7 in all four orientations. The M6 straps are the lane's
-supply pins. The straps leave 89.3% of the M5 tracks and 91.8% of the M6
-tracks free for signals, above the 85% that the multipliers need.
+The lane grid has M1 and M2 rails, M5 straps (0.12 um, one of each net every
+2.7 um) and M6 straps (0.16 um, one of each net every 5.4 um), symmetric about
+both center lines, so one grid meets the top's M7 in all four orientations.
+The M6 straps are the lane's supply pins. Each memory has M5 straps of its own
+(0.216 um, one of each net every 1.08 um) that land on its M4 supply bars, so
+its current enters through more than a hundred vias. The core straps leave
+78.9% of the M5 tracks and 87.8% of the M6 tracks free for signals.
+
+Inside the lane the drop is set by the rails. A cell's current runs along an
+M1 and M2 rail pair of about 28 ohm/um to the nearest stack of vias up to M5
+(about 20 ohm), so a strap of each net every 2.7 um keeps every cell within
+1.35 um of a stack. Clock buffers draw 20 to 35 uW each, which is enough to
+drop 2 mV on a rail fed from one side, so the clock tree keeps them at least
+4 um from a memory's edge, where the rows end.
 
 The top adds M7 (0.544 um at 10.8 um), M8 (1.0 um at 12 um) and M9 (1.6 um
 pairs under the bump columns), with M7 and M8 at half pitch within 20 um of

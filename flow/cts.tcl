@@ -181,11 +181,59 @@ dict for {name pins} $pins_of {
   foreach {iterm net} $pins {
     $iterm connect $clock_net
   }
+  # Set the buffer off the memory's edge, since the rows there end at the
+  # halo and a cell at a row's end takes its current from one side only
+  set memory [[$iterm getInst] getBBox]
+  if {abs($x - [$memory xMin]) < abs($x - [$memory xMax])} {
+    set x [expr {[$memory xMin] - [dbu $pnr(macro_buffer_offset)]}]
+  } else {
+    set x [expr {[$memory xMax] + [dbu $pnr(macro_buffer_offset)]}]
+  }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   puts [format "cts: %s on %s through a %s, %.1f um from the nearest leaf driver" $name \
     [$parent getName] $master [um $best_distance]]
 }
+
+# Move the tree's buffers off the row ends beside the memories, where a
+# rail takes its current from one side only and a buffer's current alone
+# drops more than the lane's IR share
+set memories {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ni $pnr(blocks)} {
+    lappend memories [$inst getBBox]
+  }
+}
+set reach [dbu $pnr(macro_buffer_offset)]
+set moved 0
+foreach inst [$block getInsts] {
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output $iterm
+    }
+  }
+  if {$output eq "" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK" ||
+      [[$inst getMaster] isBlock]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set width [[$inst getMaster] getWidth]
+  foreach memory $memories {
+    if {$y < [$memory yMin] || $y > [$memory yMax]} {
+      continue
+    }
+    if {$x + $width > [$memory xMin] - $reach && $x < [$memory xMin]} {
+      set x [expr {[$memory xMin] - $reach - $width}]
+      incr moved
+    } elseif {$x < [$memory xMax] + $reach && $x + $width > [$memory xMax]} {
+      set x [expr {[$memory xMax] + $reach}]
+      incr moved
+    }
+  }
+  $inst setLocation $x $y
+}
+puts "cts: $moved clock buffers moved off the row ends beside the memories"
 
 # time against the tree, with port budgets from the mean arrival
 read_modes $::env(SDC) $::env(SHIFT_SDC)

@@ -434,8 +434,10 @@ def check(level, def_path, lef_paths, report):
             info = library.get("layers", {}).get(layer)
             if not tracks or not info or "width" not in info:
                 raise Unreadable(f"no tracks or LEF rules for {layer}")
+            # the wider straps over the memories carry no signal tracks of their own
+            strap_width = number(settings, f"{layer.lower()}_width")
             straps = [((w[2][0] + w[2][2]) / 2 if axis == "X" else (w[2][1] + w[2][3]) / 2, w[1])
-                      for w in layout["wires"] if w[0] == layer]
+                      for w in layout["wires"] if w[0] == layer and abs(w[1] - strap_width) < 1e-6]
             blocked = sum(1 for t in tracks if any(
                 abs(t - c) < width / 2 + info["width"] / 2 + info["spacing"] - 1e-6 for c, width in straps))
             free = 1 - blocked / len(tracks)

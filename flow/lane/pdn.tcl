@@ -35,15 +35,23 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# memories take the M5 straps on their M4 supply bars
+# Cover each memory with dense M5 straps of its own, since its whole current
+# enters through the vias where M5 crosses its M4 supply bars.
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells $pnr(macro_masters) \
   -halo [list $pnr(macro_halo) $pnr(macro_halo)]
+foreach net {VDD VSS} shift {0 0.5} {
+  add_pdn_stripe -grid memories -layer M5 -width $pnr(macro_m5_width) -pitch $pnr(macro_m5_pitch) \
+    -nets $net -offset [expr {$pnr(macro_m5_offset) + $shift * $pnr(macro_m5_pitch)}]
+}
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
 
 pdngen
 
-# Strap centers of one net on one layer, in microns across the straps
-proc strap_centers {net_name layer} {
+# Strap centers of one net on one layer, in microns across the straps; the
+# straps over the memories, which are wider, are left out, as they are no
+# supply pins and no signal needs M5 over a memory
+proc strap_centers {net_name layer width} {
   set centers {}
   set net [[ord::get_db_block] findNet $net_name]
   foreach swire [$net getSWires] {
@@ -52,10 +60,10 @@ proc strap_centers {net_name layer} {
         continue
       }
       if {[[$box getTechLayer] getDirection] eq "VERTICAL"} {
-        if {[$box getDX] < [$box getDY]} {
+        if {[$box getDX] < [$box getDY] && [$box getDX] == [dbu $width]} {
           lappend centers [um [expr {([$box xMin] + [$box xMax]) / 2}]]
         }
-      } elseif {[$box getDY] < [$box getDX]} {
+      } elseif {[$box getDY] < [$box getDX] && [$box getDY] == [dbu $width]} {
         lappend centers [um [expr {([$box yMin] + [$box yMax]) / 2}]]
       }
     }
@@ -64,9 +72,9 @@ proc strap_centers {net_name layer} {
 }
 
 # check that the straps mirror onto themselves about both center lines
-foreach {layer center} [list M5 $center_x M6 $center_y] {
+foreach {layer center width} [list M5 $center_x $pnr(m5_width) M6 $center_y $pnr(m6_width)] {
   foreach net {VDD VSS} {
-    set centers [strap_centers $net $layer]
+    set centers [strap_centers $net $layer $width]
     foreach position $centers {
       set mirror [expr {2 * $center - $position}]
       set found 0
@@ -95,7 +103,7 @@ proc free_track_share {layer width pitch} {
   } else {
     set tracks [$grid getGridY]
   }
-  set straps [concat [strap_centers VDD $layer] [strap_centers VSS $layer]]
+  set straps [concat [strap_centers VDD $layer $width] [strap_centers VSS $layer $width]]
   set reach [expr {$width / 2 + $wire / 2 + $spacing}]
   set blocked 0
   foreach track $tracks {

@@ -40,11 +40,19 @@ set pnr(tap_distance) 25
 # Straps are symmetric about the lane's center lines, so that one grid
 # serves every orientation at the top.
 set pnr(rail_pitch) 0.54
+# A strap of each net every 2.7 um on M5 keeps every cell within 1.35 um of
+# a via stack to its rail, which the clock buffers need to stay inside the
+# lane's IR share; M6 at 5.4 um keeps every M5 run short. That leaves
+# about 79% of the M5 tracks and 88% of the M6 tracks to signals.
 set pnr(m5_width) 0.12
-set pnr(m5_pitch) 5.4
-set pnr(m6_width) 0.288
-set pnr(m6_pitch) 10.8
-set pnr(free_tracks) 0.85
+set pnr(m5_pitch) 2.7
+set pnr(m6_width) 0.16
+set pnr(m6_pitch) 5.4
+set pnr(free_tracks) 0.75
+# memory straps
+set pnr(macro_m5_width) 0.216
+set pnr(macro_m5_pitch) 1.08
+set pnr(macro_m5_offset) 0.27
 
 # pins
 set pnr(pin_layers) {M4 M6}
@@ -70,6 +78,8 @@ set pnr(test_controls) {scan_en test_mode}
 # Nets keep a fifth of their slew limit in hand for what routing adds, as
 # the test controls cross the whole die.
 set pnr(slew_margin) 20
+# Clock buffers stay this far from a memory's edge, off the row ends.
+set pnr(macro_buffer_offset) 4.0
 set pnr(macro_clock_pins) {clk rclk wclk}
 set pnr(setup_margin) 10
 # Hold inside the lane reads a few ps worse at the top, so the lane keeps more.

@@ -53,6 +53,11 @@ set pnr(bump_pad) 16.0
 # Fuse keep-out: x from the die's vertical center line, y from the south edge.
 set pnr(keepout) {-120.0 0.0 -40.0 80.0}
 set pnr(keepout_band) 20.0
+set pnr(lane_halo) {1.0 0.0}
+# bank straps
+set pnr(macro_m5_width) 0.216
+set pnr(macro_m5_pitch) 1.08
+set pnr(macro_m5_offset) 0.27
 
 # pins
 set pnr(pin_layers) {M4 M6}
@@ -82,6 +87,8 @@ set pnr(test_controls) {scan_en test_mode}
 # Nets keep a fifth of their slew limit in hand for what routing adds, as
 # the test controls cross the whole die.
 set pnr(slew_margin) 20
+# Clock buffers stay this far from a bank's edge, off the row ends.
+set pnr(macro_buffer_offset) 4.0
 set pnr(macro_clock_pins) {clk}
 set pnr(setup_margin) 10
 set pnr(hold_margin) 5
