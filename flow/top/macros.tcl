@@ -59,14 +59,16 @@ if {$bank_channel < $pnr(macro_channel)} {
   error [format "macros: fold bank channels of %.2f um, %.2f needed" $bank_channel $pnr(macro_channel)]
 }
 
+# Places the banks in four columns; the two middle columns abut, as two
+# positions each snapped to the site grid would leave a gap narrower than
+# the spacing rule between their obstructions
+set bank_x(west,first) [expr {$x0 + [snap_up [expr {$column_x0 - $x0}] $site]}]
+set bank_x(west,second) [expr {$x0 + [snap_up [expr {$bank_x(west,first) + $bank_width + $bank_channel - $x0}] $site]}]
+set bank_x(east,first) [expr {$bank_x(west,second) + $bank_width}]
+set bank_x(east,second) [expr {$x0 + [snap_up [expr {$bank_x(east,first) + $bank_width + $bank_channel - $x0}] $site]}]
+
 # place each beam's pair at its end of the column, facing across a channel
 foreach row $pnr(bank_rows) side $pnr(bank_sides) {first second} $banks {
-  if {$side eq "west"} {
-    set x $column_x0
-  } else {
-    set x [expr {$column_x0 + 2 * $bank_width + $bank_channel}]
-  }
-  set x [expr {$x0 + [snap_up [expr {$x - $x0}] $site]}]
   if {$row eq "north"} {
     set y [expr {$y1 - $bank_height}]
     set direction down
@@ -74,10 +76,9 @@ foreach row $pnr(bank_rows) side $pnr(bank_sides) {first second} $banks {
     set y $y0
     set direction up
   }
-  place_instance $first $x $y MY
+  place_instance $first $bank_x($side,first) $y MY
   align_pins_to_tracks $first M4 $direction
-  set x [expr {$x0 + [snap_up [expr {$x + $bank_width + $bank_channel - $x0}] $site]}]
-  place_instance $second $x $y R0
+  place_instance $second $bank_x($side,second) $y R0
   align_pins_to_tracks $second M4 $direction
 }
 

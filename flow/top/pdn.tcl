@@ -57,12 +57,23 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# lanes join the mesh at their M6 straps, fold banks at their M4 bars
-define_pdn_grid -name lanes -voltage_domains CORE -macro -cells $pnr(blocks) -grid_over_boundary
+# Join the lanes at their M6 straps. The top's own M6 straps end a halo
+# short of a lane, since ending at its edge left them closer to the lane's
+# M6 pins than the end-of-line spacing allows.
+define_pdn_grid -name lanes -voltage_domains CORE -macro -cells $pnr(blocks) -grid_over_boundary \
+  -halo $pnr(lane_halo)
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
+
+# Cover each fold bank with dense M5 straps of its own, since its whole
+# current enters through the vias where M5 crosses its M4 supply bars.
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells $pnr(macro_masters) \
   -halo [list $pnr(macro_halo) $pnr(macro_halo)]
+foreach net {VDD VSS} shift {0 0.5} {
+  add_pdn_stripe -grid memories -layer M5 -width $pnr(macro_m5_width) -pitch $pnr(macro_m5_pitch) \
+    -nets $net -offset [expr {$pnr(macro_m5_offset) + $shift * $pnr(macro_m5_pitch)}]
+}
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
 
 pdngen -dont_add_pins
 
