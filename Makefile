@@ -12,6 +12,8 @@ include mk/checks.mk
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
 SIGNOFF_OUT = build/signoff-runs
+# --record renews runs/signoff.csv from a whole run
+SIGNOFF_FLAGS ?=
 
 .PHONY: help test model-check cases unit signoff-function-lane signoff-function-top \
         signoff-early-lane signoff-early-top signoff signoff-lane signoff-top project-checks
@@ -63,10 +65,10 @@ check-place-%: place-%
 signoff: signoff-lane signoff-top project-checks
 
 signoff-lane: final-lane
-	$(SIGNOFF) run signoff/cdd_lane.toml -j $(SIGNOFF_JOBS) --out build/signoff/cdd_lane
+	$(SIGNOFF) run signoff/cdd_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/cdd_lane
 
 signoff-top: signoff-lane final-top
-	$(SIGNOFF) run signoff/cdd_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/cdd_top
+	$(SIGNOFF) run signoff/cdd_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/cdd_top
 
 project-checks: unit flat-timing ir-maps figures-lane figures-top
 

@@ -208,3 +208,28 @@ check-floorplan-top: $(PNR_OUT_top)/placed.def
   floorplan-top place-top cts-top route-top gds-top views-top final-top \
   check-floorplan-lane check-floorplan-top FORCE
 FORCE:
+
+# Hand-off views of a level: layout, abstract, timing views by corner,
+# netlist, parasitics and constraints by mode, with a list of checksums
+HANDOFF_OUT := $(PNR_ROOT)/build/handoff
+HANDOFF_FILES = $(call PNR_FINAL,$1) $(PNR_OUT_$1)/final/$(PNR_NAME_$1).v $(PNR_OUT_$1)/final/$(PNR_NAME_$1).spef \
+  $(PNR_OUT_$1)/final/$(PNR_NAME_$1).def $(PNR_SDC_$1) $(PNR_SHIFT_SDC_$1)
+
+handoff-%: final-%
+	@rm -rf $(HANDOFF_OUT)/$(PNR_NAME_$*)
+	@mkdir -p $(HANDOFF_OUT)/$(PNR_NAME_$*)
+	@for file in $(filter-out %.png,$(call HANDOFF_FILES,$*)); do \
+	  test -s $$file || { echo "handoff: missing $$file"; exit 1; }; \
+	  cp $$file $(HANDOFF_OUT)/$(PNR_NAME_$*)/; \
+	done
+	@cd $(HANDOFF_OUT)/$(PNR_NAME_$*) && sha256sum * > SHA256SUMS
+	@echo "handoff: $(PNR_NAME_$*) views in $(HANDOFF_OUT)/$(PNR_NAME_$*)"; cat $(HANDOFF_OUT)/$(PNR_NAME_$*)/SHA256SUMS
+
+handoff: handoff-lane handoff-top
+
+# Feed points of the top's bumps for the sign-off's IR analysis
+bump-sources: $(PNR_OUT_top)/pnr/5_pdn.odb
+	$(PYTHON) $(PNR_ROOT)/scripts/bump_sources.py $(PNR_OUT_top)/pnr/reports/bumps.txt \
+	  --out $(PNR_ROOT)/signoff/cdd_top.bumps.toml
+
+.PHONY: handoff bump-sources

@@ -1,4 +1,4 @@
-include = "signoff/cdd_top.limits.toml"
+include = ["signoff/cdd_top.limits.toml", "signoff/cdd_top.bumps.toml"]
 design = "design.json"
 
 [files]
