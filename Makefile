@@ -24,7 +24,7 @@ help:
 	@echo "make cases                 regenerate the testbench cases from the model"
 	@echo "make unit                  unit benches"
 	@echo "make synth-lane place-lane synthesis and placement of the lane"
-	@echo "make signoff-function-lane sign-off of lock, design, bench and mutants (also -top)"
+	@echo "make signoff-function-lane sign-off of lock, design, bench, coverage and mutants (also -top)"
 	@echo "make signoff-early-lane    early sign-off of constraints and taps (also -top)"
 	@echo "make signoff               both levels to GDS, the whole sign-off and the project's checks"
 
@@ -42,10 +42,10 @@ cases:
 
 # Sign-off of the sources
 signoff-function-lane:
-	$(SIGNOFF) run signoff/cdd_lane.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/cdd_lane.function
+	$(SIGNOFF) run signoff/cdd_lane.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/cdd_lane.function
 
 signoff-function-top:
-	$(SIGNOFF) run signoff/cdd_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/cdd_top.function
+	$(SIGNOFF) run signoff/cdd_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/cdd_top.function
 
 # Early sign-off of constraints and taps
 signoff-early-lane: place-lane

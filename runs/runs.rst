@@ -142,3 +142,36 @@ last column.
      - 0 (sign-off)
      - 5,707
      - signoff-lane-1.rst
+   * - route-2
+     - lane
+     - 1f41c0e
+     - routed GDS
+     - +38.3
+     - 0
+     - +11.5 (FF)
+     - 8
+     - 6 (router)
+     - 5,702
+     - signoff-lane-2.rst
+   * - route-2
+     - top
+     - 1f41c0e
+     - routed GDS
+     - +95.0
+     - 0
+     - +9.9 (FF)
+     - 5
+     - 0 (router)
+     - 5,822
+     - signoff-lane-2.rst
+   * - signoff-lane-2
+     - lane
+     - 1f41c0e
+     - whole sign-off, PASS
+     - +48.6
+     - 0
+     - +11.7 (FF)
+     - 
+     - 0 (sign-off)
+     - 5,693
+     - signoff-lane-2.rst

@@ -1,5 +1,7 @@
 include = ["signoff/cdd_top.limits.toml", "signoff/cdd_top.bumps.toml"]
 design = "design.json"
+# The top's checks read the four lanes' layouts as well.
+patience = 3
 
 [files]
 synth = "build/cdd_top/synth/cdd_top.v"
