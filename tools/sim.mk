@@ -34,3 +34,23 @@ unit-%:
 	  [ $$status -eq 0 ] && tail -n 1 $(UNIT_OUT)/$*.log | grep -q "PASS$$"
 
 unit: $(addprefix unit-,$(UNIT_BENCHES))
+
+# Scan shift test of a routed netlist at 100 MHz: every chain of the level,
+# the top's through its lanes
+SCAN_OUT = build/scan
+SCAN_NETLISTS_lane = build/cdd_lane/final/cdd_lane.v
+SCAN_NETLISTS_top = build/cdd_top/final/cdd_top.v build/cdd_lane/final/cdd_lane.v
+
+scan-shift-%: final-%
+	@echo "scan shift: cdd_$* routed netlist"
+	@python3 tests/scan/make_filelist.py --top cdd_$* --netlist $(SCAN_NETLISTS_$*) \
+	  --chains build/cdd_$*/scan/chains.txt --out $(SCAN_OUT)/$* > $(SCAN_OUT)-$*.log 2>&1 \
+	  || { cat $(SCAN_OUT)-$*.log; exit 1; }
+	@$(SIM) sim --threads $(SIM_THREADS) -f $(SCAN_OUT)/$*/scan.f --top scan_shift_tb --seed $(SIM_SEED) \
+	  > $(SCAN_OUT)/$*/scan.log 2>&1; status=$$?; \
+	  grep -E "^scan:" $(SCAN_OUT)/$*/scan.log | tail -n 24; tail -n 1 $(SCAN_OUT)/$*/scan.log; \
+	  [ $$status -eq 0 ] && [ "$$(tail -n 1 $(SCAN_OUT)/$*/scan.log)" = "SCAN PASS" ]
+
+scan-shift: scan-shift-lane scan-shift-top
+
+.PHONY: scan-shift
