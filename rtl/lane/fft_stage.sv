@@ -41,9 +41,19 @@ module fft_stage
     end
   end
 
-  // Check that frames follow each other every 256 cycles
+  // Check that frames follow each other every 256 cycles. The check waits
+  // for a reset, since a register that starts at random may show the reset
+  // released before one has acted.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && running) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen && running) begin
       frame_period: assert (in_start == (count == 8'd0));
     end
   end

@@ -414,8 +414,17 @@ module output_buffer (
     end
   end
 
+  // Check after the first reset, since the state before it is arbitrary
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       skid_has_room: assert (!(read_returned && spare_valid && !entry_load));
     end
   end

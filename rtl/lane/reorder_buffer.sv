@@ -78,8 +78,17 @@ module reorder_buffer (
     spectrum <= macro_read[returned_pol];
   end
 
+  // Check after the first reset, since the state before it is arbitrary
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       no_collision: assert ((write_enable & read_enable) == 2'b00);
     end
   end

@@ -117,9 +117,18 @@ module segment_buffer (
 
   assign forward_sample = returned_pol ? macro_read[returned_buffer][63:32] : macro_read[returned_buffer][31:0];
 
-  // The lane's buffer states keep every other pair of requests apart
+  // The lane's buffer states keep every other pair of requests apart. The
+  // checks wait for a reset, since the state before it is arbitrary.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       copy_not_paused: assert (!(forward_read && copy_read && forward_buffer == copy_source));
       copy_before_ingest: assert (!(copy_returned && ingest_write && ingest_buffer != returned_source));
       ingest_not_read: assert (!(forward_read && ingest_write && forward_buffer == ingest_buffer));
