@@ -70,6 +70,7 @@
       "+test=fabric_reset",
       "+test=stalls",
       "+test=saturate",
+      "+test=fft_overflow",
       "+test=fold",
       "+test=apply",
       "+test=seeds",

@@ -10,6 +10,7 @@ MODEL = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, MODEL)
 
 from cdd_model import channel_seed, config_set, fold_offset, profile_words, run_beam, run_top, seed_beats  # noqa: E402
+from cdd_model import fft as model_fft  # noqa: E402
 from cdd_model.fold import fold_samples  # noqa: E402
 from cdd_model.lane import run_lane  # noqa: E402
 from cdd_model.stokes import stokes  # noqa: E402
@@ -562,6 +563,67 @@ def case_saturate():
     return case
 
 
+def case_fft_overflow():
+    """Differences of 32767 - (-32768) in the first FFT stage.
+
+    C = 2, k = 1, M = 1, spans 6 and 7 with N = 6, at full rate. Every beam
+    gets samples at the ends of the 16-bit range, so about a quarter of the
+    stage 1 differences of each forward pass are 32767 - (-32768), which
+    halves to 32767 and must not wrap to -32768. FFT_SCALE = 0xFF and
+    REQUANT_SHIFT = 2 keep almost every requantized sample inside the 8-bit
+    range, and the case checks that a stage 1 that wraps would change every
+    profile.
+    """
+    case = Case("fft_overflow", case_fft_overflow.__doc__)
+    rng = np.random.default_rng(1111)
+    channels, blocks, spans, start = 2, 1, 2, 6
+    config = config_set(
+        channels=channels, segment_blocks=blocks, integration_spans=1, fft_scale=0xFF, requant_shift=2,
+        fold_phase=[0, 0x400000000000, 0x800000000000, 0xC00000000000],
+        fold_freq=[1 << 40, pulsar_step(PULSE_PERIOD), pulsar_step(2.1e-3), 1 << 40],
+    )
+    seeds = [pulsar_seeds(dm, channels) for dm in (15.0, 45.0, 75.0, 105.0)]
+    for beam in range(BEAMS):
+        length = series_length(blocks, spans)
+        regular_stream(case.streams[beam], full_scale(rng, (channels, length)),
+                       full_scale(rng, (channels, length)), blocks, start, spans)
+    case.program("setup", setup_ops(config, seeds, case.enable, start))
+    settings = model_settings(config, start, case.enable)
+    streams = [s.expand() for s in case.streams]
+    memories = [seed_memory(words) for words in seeds]
+    case.profiles = run_top(settings, streams, memories)
+
+    # Make sure that every profile tells the saturated difference from a wrapped one
+    butterfly = model_fft._butterfly
+    saturate = model_fft.sat16
+
+    def wrap16(value):
+        return (np.asarray(value, dtype=np.int64) + 32768) % 65536 - 32768
+
+    def wrapping_butterfly(re, im, stage, halve):
+        if stage != 1:
+            return butterfly(re, im, stage, halve)
+        model_fft.sat16 = wrap16
+        try:
+            return butterfly(re, im, stage, halve)
+        finally:
+            model_fft.sat16 = saturate
+
+    model_fft._butterfly = wrapping_butterfly
+    try:
+        wrapped = run_top(settings, streams, memories)
+    finally:
+        model_fft._butterfly = butterfly
+    for beam in range(BEAMS):
+        if len(case.profiles[beam]) != spans:
+            raise ValueError(f"fft_overflow: beam {beam} gives {len(case.profiles[beam])} profiles, expected {spans}")
+        for number, (profile, other) in enumerate(zip(case.profiles[beam], wrapped[beam])):
+            if profile == other:
+                raise ValueError(f"fft_overflow: profile {number} of beam {beam} cannot tell a wrapped difference")
+    case.watchdog = 60000
+    return case
+
+
 def case_fold():
     """Fold corner cases and an integration that ends behind a stalled readout.
 
@@ -1009,6 +1071,7 @@ CASE_BUILDERS = {
     "fabric_reset": case_fabric_reset,
     "stalls": case_stalls,
     "saturate": case_saturate,
+    "fft_overflow": case_fft_overflow,
     "fold": case_fold,
     "apply": case_apply,
     "seeds": case_seeds,
