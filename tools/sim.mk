@@ -6,7 +6,7 @@ SIM_THREADS ?= 2
 SIM_PERIOD_NS ?= 0.88889
 SIM_RUN = $(SIM) sim --threads $(SIM_THREADS) --timescale 1ns/1ps -f tb/cdd_tb.f --top cdd_tb --seed $(SIM_SEED)
 SIM_OUT = build/bench/sim
-BENCH_TESTS = workload core_reset fabric_reset stalls saturate fold apply seeds span_align format
+BENCH_TESTS = workload core_reset fabric_reset stalls saturate fft_overflow fold apply seeds span_align format
 
 .PHONY: bench
 
