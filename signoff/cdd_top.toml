@@ -51,12 +51,57 @@ name = "fakeregfile_64x64"
 model = ["rtl/sram_models/fakeregfile_64x64.sv"]
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "cdd_lane/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched after placement"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after placement, through the lanes' own chains, whose scan inputs the RTL ties low"
 
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock branch to another"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the AHB-Lite slave takes every transfer alone, whatever its burst type and protection, and tells a transfer by HTRANS[1] (NONSEQ or SEQ), as the interface specification states"
+
+# Configuration crossing: a four-phase handshake carries each request from
+# the fabric to the core with its data held in fabric registers, and the
+# result back
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_cdc.request", "u_config_cdc.acknowledge", "u_config_cdc.core_reset_flag"]
+reason = "request and acknowledge of the configuration handshake, and the core reset flag, each through a two-flop synchronizer into the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_cdc.held_*"]
+reason = "request data held in fabric registers from the request until the acknowledge; the core takes it only after its request synchronizer has risen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_core.action_error", "u_config_core.action_data"]
+reason = "the core's result, held from the acknowledge until the next request; the fabric reads it only after its acknowledge synchronizer has risen"
+
+# Resets: each enters a synchronizer of its own clock that asserts at once
+# and releases on the clock
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2"]
+reason = "core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["hresetn"]
+to = ["u_fabric_reset.stage1", "u_fabric_reset.stage2"]
+reason = "fabric reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["rst_n", "hresetn"]
+reason = "with test_mode held at 0 the reset bypass mux passes only the synchronizer's output; synthesis builds the mux as a hazard-free OA222 whose consensus term still joins the raw reset to the output, though it cannot change it"
