@@ -48,6 +48,47 @@ add_pdn_connect -grid memories -layers {M5 M6}
 
 pdngen
 
+# Replace the vias on the memories' M4 bars with ones whose M4 pad is three
+# minimum widths tall. The generated pads fill the bar's height of four
+# (0.096 um), which rule M4.W.3 forbids where the memory's own drawing is
+# absent, as in the top's GDS.
+set tech [ord::get_db_tech]
+set bar_via [odb::dbVia_create $block memory_bar_via]
+odb::dbBox_create $bar_via [$tech findLayer M4] [dbu -0.108] [dbu -0.036] [dbu 0.108] [dbu 0.036]
+odb::dbBox_create $bar_via [$tech findLayer M5] [dbu -0.108] [dbu -0.023] [dbu 0.108] [dbu 0.023]
+foreach x {-0.058 0.0 0.058} {
+  odb::dbBox_create $bar_via [$tech findLayer V4] [dbu [expr {$x - 0.012}]] [dbu -0.012] \
+    [dbu [expr {$x + 0.012}]] [dbu 0.012]
+}
+set replaced 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box getBlockVia] eq "NULL"} {
+        continue
+      }
+      set via [$box getBlockVia]
+      if {[[$via getBottomLayer] getName] ne "M4" || [[$via getTopLayer] getName] ne "M5"} {
+        continue
+      }
+      set bar 0
+      foreach shape [$via getBoxes] {
+        if {[[$shape getTechLayer] getName] eq "M4" && [$shape getDY] == [dbu 0.096]} {
+          set bar 1
+        }
+      }
+      if {!$bar} {
+        continue
+      }
+      lassign [$box getViaXY] x y
+      odb::dbSBox_destroy $box
+      odb::dbSBox_create $swire $bar_via $x $y STRIPE
+      incr replaced
+    }
+  }
+}
+puts "pdn: $replaced vias on memory bars rebuilt with three-width M4 pads"
+
 # Strap centers of one net on one layer, in microns across the straps; the
 # straps over the memories, which are wider, are left out, as they are no
 # supply pins and no signal needs M5 over a memory
