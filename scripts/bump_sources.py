@@ -2,6 +2,7 @@
 """Supply feed points of the top's bumps"""
 
 import argparse
+import math
 import pathlib
 import re
 import sys
@@ -44,15 +45,20 @@ def main():
     if not bumps:
         sys.exit(f"bump sources: FAIL, no bumps in {args.bumps}")
 
-    # Place points along each bump's M9 strap wherever the pad covers it,
-    # since the pad touches the strap over its whole length.
+    # Place points along every M9 strap of the bump's net that lies under
+    # the pad, since the pad lands on each of them over its whole length
+    m9_width = setting(text, "m9_width")
     count = int(pad // args.step)
+    reach = pad / 2 - m9_width / 2
     points = {"VDD": [], "VSS": []}
     for net, x, y in bumps:
-        strap = x - m9_pitch / 4 if net == "VDD" else x + m9_pitch / 4
-        for index in range(count):
-            offset = (index - (count - 1) / 2) * args.step
-            points[net].append((strap, y + offset))
+        nearest = x - m9_pitch / 4 if net == "VDD" else x + m9_pitch / 4
+        strap = nearest - math.floor((reach + nearest - x) / m9_pitch) * m9_pitch
+        while strap <= x + reach + 1e-9:
+            for index in range(count):
+                offset = (index - (count - 1) / 2) * args.step
+                points[net].append((strap, y + offset))
+            strap += m9_pitch
 
     # write the table
     lines = [HEADER, "[power]"]

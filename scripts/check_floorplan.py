@@ -417,11 +417,16 @@ def check(level, def_path, lef_paths, report):
                 pad = (x - half, y - half, x + half, y + half)
                 if inside(pad, die) and not overlaps(pad, keep):
                     wanted[(round(x, 3), round(y, 3))] = "VDD" if (column + row) % 2 == 0 else "VSS"
+        # each pin is one strap of its bump's net under the pad; take it to the site whose pad holds it
         found = {}
         for name, net, use, layer, rect in bumps:
             strap = (rect[0] + rect[2]) / 2
-            x = strap + quarter if net == "VDD" else strap - quarter
-            found[(round(x, 3), round((rect[1] + rect[3]) / 2, 3))] = net
+            y = round((rect[1] + rect[3]) / 2, 3)
+            sites = [site for site in wanted if site[1] == y and abs(site[0] - strap) <= half]
+            x = sites[0][0] if len(sites) == 1 else strap + quarter if net == "VDD" else strap - quarter
+            if found.get((round(x, 3), y), net) != net:
+                net = "both"
+            found[(round(x, 3), y)] = net
         report.item(found == wanted, "bumps",
                     f"{len(found)} found, {len(wanted)} sites at a {pitch:.0f} um pitch, VDD and VSS alternating"
                     + ("" if found == wanted else f"; {len(set(wanted.items()) ^ set(found.items()))} differ"))

@@ -32,9 +32,9 @@ foreach layer {M5 M6 M7 M8} {
     -spacing [expr {$pitch / 2 - $width}] -starts_with POWER -offset [expr {$pitch / 4}]
 }
 
-# double the M7 and M8 straps around the keep-out with sets on the whole pitch
+# double the M7 straps around the keep-out with a set on the whole pitch
 foreach {layer start low high} [list M7 $core_x0 [expr {$keep_x0 - $pnr(keepout_band)}] \
-    [expr {$keep_x1 + $pnr(keepout_band)}] M8 $core_y0 $core_y0 [expr {$keep_y1 + $pnr(keepout_band)}]] {
+    [expr {$keep_x1 + $pnr(keepout_band)}]] {
   set width $pnr([string tolower $layer]_width)
   set pitch $pnr([string tolower $layer]_pitch)
   set first [expr {ceil(($low - $start) / $pitch) * $pitch}]
@@ -63,6 +63,29 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells $pnr(blocks) -grid_over_boundary \
   -halo $pnr(lane_halo)
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
+
+# Cover the lanes with M7 straps of their own, which carry no signal there.
+# The sign-off's IR analysis takes each lane's current to enter its M6 pins
+# on the lane's vertical center line, so a VSS strap straddles that line in
+# every orientation, a VDD strap stands beside it, and the nets alternate
+# outward from the pair.
+set lane_width [um [[[ord::get_db] findMaster [lindex $pnr(blocks) 0]] getWidth]]
+set lane_center [expr {$lane_width / 2}]
+set step [expr {$pnr(lane_m7_pitch) / 2}]
+set right [expr {$pnr(lane_m7_width) / 2 - $pnr(lane_m7_overlap)}]
+set left [expr {$pnr(lane_m7_width) + $pnr(lane_m7_gap) - $right}]
+set count [expr {int(floor(($lane_center - $pnr(lane_m7_width) - $left - $step) / $pnr(lane_m7_pitch))) + 1}]
+foreach {net side start} [list VDD -1 $left VSS -1 [expr {$left + $step}] \
+    VSS 1 $right VDD 1 [expr {$right + $step}]] {
+  if {$side < 0} {
+    set offset [expr {$lane_center - $start - ($count - 1) * $pnr(lane_m7_pitch)}]
+  } else {
+    set offset [expr {$lane_center + $start}]
+  }
+  add_pdn_stripe -grid lanes -layer M7 -width $pnr(lane_m7_width) -nets $net \
+    -pitch $pnr(lane_m7_pitch) -offset $offset -number_of_straps $count
+}
+add_pdn_connect -grid lanes -layers {M7 M8}
 
 # Cover each fold bank with dense M5 straps of its own, since its whole
 # current enters through the vias where M5 crosses its M4 supply bars.
@@ -136,11 +159,18 @@ for {set column [expr {-$reach_x - 1}]} {$column <= $reach_x} {incr column} {
       continue
     }
     set net_name [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
-    set strap [expr {$net_name eq "VDD" ? $x - $pnr(m9_pitch) / 4 : $x + $pnr(m9_pitch) / 4}]
-    set pin [odb::dbBPin_create $bterm($net_name)]
-    odb::dbBox_create $pin $m9 [dbu [expr {$strap - $pnr(m9_width) / 2}]] [dbu [expr {$y - $half}]] \
-      [dbu [expr {$strap + $pnr(m9_width) / 2}]] [dbu [expr {$y + $half}]]
-    $pin setPlacementStatus FIRM
+    set nearest [expr {$net_name eq "VDD" ? $x - $pnr(m9_pitch) / 4 : $x + $pnr(m9_pitch) / 4}]
+
+    # Make a pin of every strap of the net that lies under the pad, since
+    # the pad lands on each of them
+    set reach [expr {$half - $pnr(m9_width) / 2}]
+    for {set strap [expr {$nearest - floor(($reach + $nearest - $x) / $pnr(m9_pitch)) * $pnr(m9_pitch)}]} \
+        {$strap <= $x + $reach} {set strap [expr {$strap + $pnr(m9_pitch)}]} {
+      set pin [odb::dbBPin_create $bterm($net_name)]
+      odb::dbBox_create $pin $m9 [dbu [expr {$strap - $pnr(m9_width) / 2}]] [dbu [expr {$y - $half}]] \
+        [dbu [expr {$strap + $pnr(m9_width) / 2}]] [dbu [expr {$y + $half}]]
+      $pin setPlacementStatus FIRM
+    }
     lappend bumps [format "%s %.3f %.3f" $net_name $x $y]
   }
 }

@@ -44,16 +44,21 @@ set pnr(m6_width) 0.288
 set pnr(m6_pitch) 10.8
 set pnr(m7_width) 0.544
 set pnr(m7_pitch) 10.8
-set pnr(m8_width) 1.0
-set pnr(m8_pitch) 12.0
-set pnr(m9_width) 1.6
-set pnr(m9_pitch) 12.5
+set pnr(m8_width) 2.0
+set pnr(m8_pitch) 6.0
+set pnr(m9_width) 2.0
+set pnr(m9_pitch) 6.25
 set pnr(bump_pitch) 50.0
 set pnr(bump_pad) 16.0
 # Fuse keep-out: x from the die's vertical center line, y from the south edge.
 set pnr(keepout) {-120.0 0.0 -40.0 80.0}
 set pnr(keepout_band) 20.0
 set pnr(lane_halo) {1.0 0.0}
+# lane straps
+set pnr(lane_m7_width) 1.0
+set pnr(lane_m7_pitch) 2.7
+set pnr(lane_m7_gap) 0.15
+set pnr(lane_m7_overlap) 0.05
 # bank straps
 set pnr(macro_m5_width) 0.216
 set pnr(macro_m5_pitch) 1.08
