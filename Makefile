@@ -27,6 +27,8 @@ help:
 	@echo "make signoff-function-lane sign-off of lock, design, bench, coverage and mutants (also -top)"
 	@echo "make signoff-early-lane    early sign-off of constraints and taps (also -top)"
 	@echo "make signoff               both levels to GDS, the whole sign-off and the project's checks"
+	@echo "make handoff               GDS, LEF, Liberty, netlist, SPEF and SDC of both levels"
+	@echo "make scan-shift            scan shift test of the routed netlists"
 
 # Continuous integration
 test:
@@ -70,7 +72,7 @@ signoff-lane: final-lane
 signoff-top: signoff-lane final-top
 	$(SIGNOFF) run signoff/cdd_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/cdd_top
 
-project-checks: unit flat-timing ir-maps figures-lane figures-top
+project-checks: unit scan-shift flat-timing ir-maps figures-lane figures-top
 
 # Prove the placed lane, scan flops and repair included, equal to its RTL
 build/cdd_lane/placed/cdd_lane.v: place-lane

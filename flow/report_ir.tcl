@@ -59,7 +59,13 @@ set_pdnsim_net_voltage -net VSS -voltage 0
 set figures {}
 foreach net {VDD VSS} {
   set file $reports/ir_$net.csv
-  analyze_power_grid -net $net -voltage_file $file
+
+  # feed the net at listed points where a source file is given, else over its pins
+  if {[info exists ::env(SOURCES_$net)]} {
+    analyze_power_grid -net $net -voltage_file $file -vsrc $::env(SOURCES_$net)
+  } else {
+    analyze_power_grid -net $net -voltage_file $file
+  }
 
   # find the worst pin of a cell and of a macro
   set stream [open $file]
