@@ -116,15 +116,28 @@ and the planned sizes below use the measured areas.
      - 53%
      - 52% of the core less the lane outlines
    * - Core (um)
-     - 194.56 x 116.10
-     - 499.50 x 248.67
+     - 195.750 x 116.910
+     - 503.280 x 250.560
    * - Die (um)
-     - 196.72 x 118.26
-     - 501.66 x 250.83
+     - 197.910 x 119.070
+     - 505.440 x 252.720
 
 Lane utilization is cell and macro area, with scan flops and before the
 clock tree and repair, over the lane's core. Top utilization is the top's own
-cell and macro area over the core less the four lane outlines.
+cell and macro area over the core less the four lane outlines. The core and
+die are those that the floorplan scripts derive from these targets with the
+scan netlist (lane 53.0%, top 51.7%, since the lanes and channels fix the
+top's height and its width follows the 2:1 ratio).
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen as of commit e4686b0. Its last change made the lanes'
+assertions wait for a reset, after the top's gate-level runs from random
+states failed at the first clock edge; it left the netlists unchanged. The
+die outline at freeze is 197.910 x 119.070 um for the lane and 505.440 x
+252.720 um for the top. A later change to rtl/ needs a reason from a report,
+a review or a failing test, and the run or test that shows it.
 
 Floorplan
 ---------

@@ -1,0 +1,253 @@
+Vegreville-CDD integration notes
+================================
+
+These notes are for you if you put Vegreville-CDD (``cdd_top`` with its four
+hardened lanes ``cdd_lane``) on a chip. Ports, registers and formats are in
+doc/interface.rst; doc/plan.rst gives earlier planned sizes, which the build
+reports below supersede. The block is not signed off: read "Known
+limitations" first.
+
+What you receive
+----------------
+
+``make handoff`` stands for ``make handoff-lane handoff-top``. Each builds its
+level through ``final-lane`` or ``final-top`` (routed GDS, abstract and timing
+views), copies the files below into build/handoff/cdd_lane/ or
+build/handoff/cdd_top/, and writes SHA256SUMS there; it stops with
+``handoff: missing FILE`` when a file is absent or empty. Check a copy with
+``sha256sum -c SHA256SUMS``. You need the ASAP7 kit at ``$FLOW_HOME`` and the
+tools that README.rst lists.
+
+=================================  =============================================
+File (``D`` is cdd_top, cdd_lane)  Content
+=================================  =============================================
+``D.gds``                          Layout; the top's also holds the lanes'
+``D.lef``                          Abstract: outline, pins, obstructions
+``D_slow.lib``                     Timing view, SS, 0.63 V, 100 C
+``D_fast.lib``                     Timing view, FF, 0.77 V, 0 C
+``D_typical.lib``                  Timing view, TT, 0.70 V, 25 C
+``D.v``                            Layout netlist, scan chains stitched, without
+                                   tap and filler cells
+``D.spef``                         Parasitics, one extraction for all corners
+``D.def``                          Routed layout
+``D.func.sdc``, ``D.shift.sdc``    Constraints of the two timing modes
+``SHA256SUMS``                     Checksums of every file in the folder
+=================================  =============================================
+
+``cdd_top.v`` instantiates ``cdd_lane`` as a cell, so for gate-level
+simulation or flat timing you need the lane's hand-off as well as the top's.
+
+Outline and pins
+----------------
+
+The top's die is 505.440 x 252.720 um and its core 503.280 x 250.560 um
+(build/cdd_top/pnr/reports/floorplan.txt). A lane is 197.910 x 119.070 um.
+The lanes are u_lane0 (R0, origin 1.080, 132.288 um) and u_lane1 (MX,
+1.080, 1.338 um) on the west, u_lane2 (MY, 306.450, 132.288 um) and u_lane3
+(R180, 306.450, 1.338 um) on the east, with 11.88 um channels between them
+and a 107.46 um column in the middle for the top's logic and its eight fold
+banks. The fuse keep-out lies over the east part of u_lane1.
+
+Signals use M1 to M7 at the top (routed on M2 to M7, since M1 holds the
+cells' pins) and M1 to M6 in the lane, whose abstract blocks M1 to M6 over
+its whole outline, so the top crosses the lanes on M7 only. M8 and M9 carry
+power only.
+
+=====  ====  ======  ======================================================
+Edge   Pins  Layers  Ports
+=====  ====  ======  ======================================================
+North  159   M5, M7  ``clk``, ``hclk``, ``rst_n``, ``hresetn``; AHB-Lite
+                     ``ahb_*`` (113); ``scan_en``, ``test_mode``,
+                     ``scan_in[19:0]``, ``scan_out[19:0]``; all within 80 um
+                     of the vertical center line (x 172.7 to 332.7 um)
+West   200   M4, M6  ``ingest<b>_*``, b = 0 to 3, in the channel mouth
+                     between u_lane0 and u_lane1 (y 120.4 to 132.3 um)
+East   67    M4, M6  ``readout_*``, in the mouth between u_lane2 and u_lane3
+Area   38    M9      ``VDD`` and ``VSS`` bump pins, see "Power"
+=====  ====  ======  ======================================================
+
+Power
+-----
+
+There is one supply, ``VDD`` and ``VSS``. The grid:
+
+======  ===========  ===========  ==============================================
+Layer   Width (um)   Pitch (um)   Use
+======  ===========  ===========  ==============================================
+M1, M2  0.018        0.54         Rails, lane and top
+M5      0.12         2.7          Lane straps
+M5      0.12         5.4          Top straps
+M5      0.216        1.08         Over each memory, landing on its M4 bars
+M6      0.16         5.4          Lane straps, which are its supply pins
+M6      0.288        10.8         Top straps, ending 1.0 um short of a lane
+M7      0.544        10.8         Top, outside the lanes; doubled within 20 um
+                                  of the keep-out
+M7      1.0          2.7          Over the lanes, from a pair at each lane's
+                                  vertical center line
+M8      2.0          6.0          Top
+M9      2.0          6.25         Top; none in the keep-out
+======  ===========  ===========  ==============================================
+
+The pitch is that of each net's straps. VDD and VSS straps alternate at half
+that pitch.
+
+VDD and VSS bumps alternate at a 50 um pitch, on sites 25 um plus a multiple
+of 50 um from the die's center lines. Every site whose 16 x 16 um pad lies
+inside the die and outside the fuse keep-out has a bump: 38 bumps, 19 of each
+rail, four rows of ten less two. build/cdd_top/pnr/reports/bumps.txt lists
+each bump's net and center. The 80 x 80 um fuse keep-out on the south
+edge, 120 to 40 um west of the vertical center line (x 132.72 to 212.72 um,
+y 0 to 80 um), has no bump and no M9, and M9 is blocked in it.
+
+Feed the grid at its bump pins only. Each bump has a pin on every M9 strap
+of its net under its pad (two straps, 2.0 um wide and 16 um long, the
+nearest a quarter of the M9 pitch west of the bump center for VDD and east
+of it for VSS). Your bump pad must land on these shapes through V9 and
+nothing else. The static IR analysis feeds each bump at eight points 2 um
+apart along each of those straps (signoff/cdd_top.bumps.toml, from ``make
+bump-sources``).
+
+The static IR limit is 3% per rail at 1.25 times peak power, which is 2.4%
+at peak. Of that, 0.4% at peak is a lane's share and 2.0% the top's, from the
+bumps to the lane pins and the top's cells; each level is checked against
+its own share. At the workload (TT) a lane draws 63.8 mW, 37.7 mW of it in
+its memories (runs/signoff-lane-3.rst), and the whole block 293 mW
+(runs/signoff-top-2.rst).
+
+Clocks and resets
+-----------------
+
+=====  ============  ===========  =======================  =====================
+Clock  Func period   Shift        Drives                   Latency, SS and FF
+=====  ============  ===========  =======================  =====================
+clk    888.89 ps     10 ns        Lanes, fold, ingest,     276.6-380.1 ps,
+       (1.125 GHz)   (100 MHz)    readout, chains 0-18     166.9-235.6 ps
+hclk   4 ns          10 ns        AHB-Lite slave, fabric   139.8-199.1 ps,
+       (250 MHz)     (100 MHz)    side of the crossing,    84.4-119.8 ps
+                                  chain 19
+=====  ============  ===========  =======================  =====================
+
+The two clocks are asynchronous. ``clk`` enters on the north edge and its
+tree starts from a buffer at the die's center. The latencies are those of
+the flat timing of both levels with extracted parasitics, over the top's
+and the lanes' registers (runs/checks-1.rst). Both clocks have 27 ps setup and 8 ps hold uncertainty and 5%
+derating on cells and wires (10% on the memories). The crossings between
+them are held to one core period with no hold check and ask nothing of you.
+
+``rst_n`` (core) and ``hresetn`` (fabric) are active low. Each enters a
+two-flop synchronizer of its own clock, which asserts at once and releases
+two edges after the pin rises; these four flops are the only ones outside
+the scan chains. In functional mode each reset is held to one core period
+from its pin, with no hold check, so you may assert and release it
+asynchronously. With ``test_mode`` high the synchronizers are bypassed and
+the pins drive the resets directly. The lanes take ``rst_n`` already
+synchronized from the top.
+
+Port budgets
+------------
+
+Each figure is the share of the period left outside the block, counted
+from the clock at a register near the mean insertion delay
+(``-reference_pin``), not from the clock port, so the block's insertion
+delay is already in it. Minimum delays are 0 ps. Every input is driven by
+``BUFx2_ASAP7_75t_R`` and every output loaded with 3 fF, in every mode. In
+shift mode every port, the resets included, has 40% of the 10 ns period
+outside.
+
+==================================  =====  ==================================
+Ports                               Clock  In and out, func mode
+==================================  =====  ==================================
+``ingest<b>_*``                     clk    400 ps (45%)
+``readout_*``                       clk    355 ps (39.9%)
+``ahb_*``                           hclk   2,000 ps (50%)
+``scan_in``, ``scan_out`` [18:0]    clk    40% of the period
+``scan_in``, ``scan_out`` [19]      hclk   40% of the period
+``rst_n``, ``hresetn``              none   one core period, no hold check
+``scan_en``, ``test_mode``          none   static, held at 0
+==================================  =====  ==================================
+
+Scan and timing modes
+---------------------
+
+There are 20 chains, ``scan_in[19:0]`` to ``scan_out[19:0]``: four in each
+lane and four in the top. Top chain 4b + i runs through lane b's chain i
+(chains 0 to 15, on ``clk``), chains 16 to 18 through the top's ``clk``
+logic and chain 19 through its ``hclk`` logic, so you shift both clocks at
+100 MHz. A lockup latch sits wherever a chain changes clock branch.
+build/cdd_top/scan/chains.txt gives each chain's length, ends and parity:
+1,880 to 1,886 flops for chains 0 to 18 and 1,271 for chain 19. Clock gates
+take their test enable from ``scan_en``. The chains exist only in the layout
+netlists; in the RTL ``scan_out`` is tied low.
+
+=====  =====================  ========================  =======================
+Mode   Top SDC                Clocks                    Test controls
+=====  =====================  ========================  =======================
+func   ``cdd_top.func.sdc``   clk 888.89 ps, hclk 4 ns  scan_en = test_mode = 0
+shift  ``cdd_top.shift.sdc``  clk and hclk 10 ns        scan_en = test_mode = 1
+=====  =====================  ========================  =======================
+
+The lane's ``cdd_lane.func.sdc`` and ``cdd_lane.shift.sdc`` are alike, with
+``clk`` alone.
+
+The lane as a hardened block
+----------------------------
+
+The lane is hardened once and placed four times, by ``cdd_lane.lef`` and
+its three Liberty views; the top's GDS already holds its layout. Its 191
+signal pins, ``clk`` included, are on the east edge on M4 (110) and M6 (81),
+all within 24 um of the south edge. Every lane output comes from a flop and
+every input goes to one, except ``result_ready``, ``scan_en`` and
+``test_mode``. Its constraints leave the outside 55% of the period on every
+port but ``clk`` (489 ps in func mode), with the top's driver and load.
+
+Its grid is symmetric about both center lines, which the grid script
+checks, so one abstract serves all four orientations. Its supply pins are
+its M6 straps (0.16 um, a strap of each net every 5.4 um), which the top
+joins to its M7 straps with vias. The top's own M6 straps stop 1.0 um short
+of a lane.
+
+Memories
+--------
+
+==================  ============================================  ======
+Macro               Use (per lane, or in the top)                 In all
+==================  ============================================  ======
+fakeram_256x128     Seed memories (2 a lane), fold banks (8)      16
+fakeram_256x64      Segment and output buffers (4 a lane)         16
+fakeram7_256x32     Reorder buffers (2 a lane)                    8
+fakeregfile_64x64   FFT delay lines, stages 1 and 2 (2 a lane)    8
+==================  ============================================  ======
+
+All are the ASAP7 platform's fake memories. Their LEF and Liberty are the
+kit's as it gives them (``$FLOW_HOME/platforms/asap7/lef/`` and
+``lib/NLDM/``), with ``VDD`` and ``VSS`` on M4 supply bars. The kit has one
+typical Liberty view for every corner and no layout for them. The
+simulation models in rtl/sram_models/ are the project's own: a read in a
+write cycle returns the inverted old word, and the register file flags a
+read and write of one address in one cycle after its first 16 edges. The
+hand-off does not copy the kit's views; take them from your kit.
+
+Known limitations
+-----------------
+
+* The top is not signed off. Its static IR drop at peak is over the top's
+  2.0% share at u_lane1, beside the fuse keep-out (signoff/pending and
+  runs/signoff-top-2.rst give the figures). The lane is signed off.
+* The sign-off's IR analysis of the top takes each lane's current to enter
+  the lane's M6 pins on its vertical center line. The top's M7 over the lanes
+  has a pair of straps there for that reason; a lane's real current is
+  spread over its whole area.
+* The memories have typical views only, so timing derates them by 10% and
+  power and IR drop are estimates. Their Liberty power lies above the
+  specification's figures for IR. They have no layout and stay empty cells
+  in both GDS files.
+* The timing views come from the functional constraints, and one extraction
+  serves all three corners, as the kit has one set of RC rules.
+* The lane's router leaves 6 spacing markers between facing memories, which
+  the sign-off's routing check does not count.
+* The SDCs source /opt/signoff/sdc.tcl, part of the project's sign-off
+  command, for ``at_mean_arrival``; the hand-off does not copy it.
+* No SDC covers capture with ``test_mode`` at 1 and ``scan_en`` at 0.
+* The reset bypass muxes are built as hazard-free OA222 cells, whose
+  redundant term joins the raw reset to their outputs. The crossing check
+  takes them on a written reason, not by proof.
