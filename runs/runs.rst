@@ -175,3 +175,47 @@ last column.
      - 0 (sign-off)
      - 5,693
      - signoff-lane-2.rst
+   * - signoff-top-1
+     - top
+     - 1f41c0e
+     - whole sign-off, FAIL (8 checks)
+     - +100.7
+     - 0
+     - +9.5 (FF)
+     - 
+     - 13,308 (DRC)
+     - 5,822
+     - signoff-top-1.rst
+   * - route-3
+     - lane
+     - 53eef29
+     - routed GDS
+     - +38.3
+     - 0
+     - +11.5 (FF)
+     - 8
+     - 6 (router)
+     - 5,693
+     - signoff-lane-3.rst
+   * - route-3
+     - top
+     - 53eef29
+     - routed GDS
+     - +32.7
+     - 0
+     - +9.6 (FF)
+     - 7
+     - 0 (router)
+     - 5,671
+     - checks-1.rst
+   * - signoff-lane-3
+     - lane
+     - 53eef29
+     - whole sign-off, PASS
+     - +48.6
+     - 0
+     - +11.7 (FF)
+     - 
+     - 0 (sign-off)
+     - 5,693
+     - signoff-lane-3.rst
