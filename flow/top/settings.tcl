@@ -55,7 +55,7 @@ set pnr(keepout) {-120.0 0.0 -40.0 80.0}
 set pnr(keepout_band) 20.0
 set pnr(lane_halo) {1.0 0.0}
 # lane straps
-set pnr(lane_m7_width) 1.0
+set pnr(lane_m7_width) 0.544
 set pnr(lane_m7_pitch) 2.7
 set pnr(lane_m7_gap) 0.15
 set pnr(lane_m7_overlap) 0.05
