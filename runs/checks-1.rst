@@ -1,8 +1,9 @@
 Project checks on the final layouts
 ===================================
 
-These checks ran on the route-3 layouts (commit 53eef29): the lane as
-signed off in signoff-lane-3 and the top as signed off in signoff-top-2.
+These checks ran on the final layouts: the lane of route-3 (commit 53eef29),
+as signed off in signoff-lane-3, and the top of route-4 (commit e50a20d),
+as signed off in signoff-top-3.
 
 Flat timing
 -----------
@@ -13,16 +14,15 @@ session of its own. It passed.
 
 .. code-block:: text
 
-   slow func    setup   WNS 0.00   worst  +32.72 ps
-                hold    WNS 0.00   worst  +25.05 ps
+   slow func    setup   WNS 0.00   worst  +31.79 ps
+                hold    WNS 0.00   worst  +24.84 ps
      lane boundary, worst slack in ps
-       u_lane0  setup   119.96  hold   118.08
-       u_lane1  setup   104.34  hold   123.85
-       u_lane2  setup   128.64  hold   116.11
-       u_lane3  setup   113.93  hold   112.25
-   slow shift   hold    worst  +25.05 ps
-   fast func    hold    worst   +9.58 ps
-   fast shift   hold    worst   +9.58 ps
+       u_lane0  setup   111.07  hold   119.83
+       u_lane1  setup   104.84  hold   123.02
+       u_lane2  setup   125.72  hold   116.02
+       u_lane3  setup   114.42  hold   112.57
+   slow shift   hold    worst  +24.84 ps
+   fast func    hold    worst   +9.72 ps
 
 Scan shift
 ----------
@@ -47,10 +47,10 @@ channels and clocks of each level, and the clock across the levels.
      - Top
    * - SLVT share of cells (at most 25%)
      - 3.6% (1,273 of 35,804)
-     - 2.4% (795 of 33,243)
+     - 2.4% (800 of 33,271)
    * - LVT share of cells
      - 10.3%
-     - 10.4%
+     - 10.5%
    * - Utilization after routing
      - 54.5% (placement started at 53%)
      - 53.1% of the core less the lane outlines (started at 52%)
@@ -59,8 +59,8 @@ channels and clocks of each level, and the clock across the levels.
      - 11.88 um on both sides
    * - ``clk`` insertion at SS
      - 184.3 to 249.1 ps
-     - 276.6 to 380.1 ps over both levels; the top adds 115.6 to 131.0 ps
+     - 276.7 to 380.2 ps over both levels; the top adds about 116 to 131 ps
        to each lane's own
    * - ``hclk`` insertion at SS
      -
-     - 139.8 to 199.1 ps
+     - 139.7 to 198.4 ps

@@ -219,3 +219,36 @@ last column.
      - 0 (sign-off)
      - 5,693
      - signoff-lane-3.rst
+   * - signoff-top-2
+     - top
+     - 53eef29
+     - whole sign-off, FAIL (DRC), IR open
+     - +41.1
+     - 0
+     - +8.8 (FF)
+     - 
+     - 495 (DRC)
+     - 5,671
+     - signoff-top-2.rst
+   * - route-4
+     - top
+     - e50a20d
+     - routed GDS
+     - +31.8
+     - 0
+     - +9.7 (FF)
+     - 2
+     - 0 (router)
+     - 5,672
+     - checks-1.rst
+   * - signoff-top-3
+     - top
+     - e50a20d
+     - whole sign-off, OPEN (IR)
+     - +39.4
+     - 0
+     - +9.4 (FF)
+     - 
+     - 0 (DRC)
+     - 5,672
+     - signoff-top-3.rst

@@ -13,16 +13,16 @@ cdd_lane,synth_cells,31944
 cdd_lane,timed_endpoints,30478
 cdd_lane,wire_length_um,182065
 cdd_top,bench_lane_msps,421.875
-cdd_top,cell_area_um2,5821.46
+cdd_top,cell_area_um2,5671.96
 cdd_top,core_area_um2,126102
 cdd_top,die_area_um2,127735
 cdd_top,excepted_endpoints,2876
 cdd_top,exceptions,12
-cdd_top,hold_slack_ns,0.009514
+cdd_top,hold_slack_ns,0.009372
 cdd_top,max_delays_ns,10.8889
 cdd_top,period_ns,0.88889
-cdd_top,power_mw,292.983
-cdd_top,setup_slack_ns,0.100661
+cdd_top,power_mw,292.627
+cdd_top,setup_slack_ns,0.039363
 cdd_top,synth_cells,28927
-cdd_top,timed_endpoints,37216
-cdd_top,wire_length_um,344037
+cdd_top,timed_endpoints,37200
+cdd_top,wire_length_um,341176
