@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before design work began, by
 working concrete cases through it. Each row below is a fault that was shown
 with a failing case, the fix that the specification now carries, and the test
 or run that covers it. Rows S1 to S4 come from a second reading of the plan,
-and rows F1 to F3 were found while the specification was written.
+rows F1 to F3 were found while the specification was written, and rows G1
+to G3 are faults of the planned power grid that the first sign-off runs
+showed.
 
 Test names are runs of the top-level testbench (``+test=NAME``) or unit
 benches under tests/unit/. All named testbench runs pass. Where a cover entry
@@ -193,3 +195,31 @@ names a run that is still open, signoff/pending lists it.
      - The specification states the DM range by this bound, and the chirp
        error is checked over that range.
      - model/check_model.py
+   * - G1
+     - The lane grid of the plan (M5 every 5.4 um, M6 every 10.8 um for each
+       net) dropped 1.89% inside the lane against its 0.4% share: a memory's
+       current entered through a few vias, VSS straps stood 10 um from the
+       lane's edges, and clock buffers at row ends beside the memories were
+       fed from one side.
+     - high
+     - M5 straps of each memory's own every 1.08 um, core M5 every 2.7 um,
+       M6 every 5.4 um, and clock buffers kept 4 um off the memories. The
+       M5 tracks left to signals fall from 89% to 79%, and the lane still
+       meets timing.
+     - runs/signoff-lane-3.rst (0.35%)
+   * - G2
+     - The top's mesh of the plan (M8 1.0 um every 12 um, M9 1.6 um every
+       12.5 um) dropped about 10% from the bumps, and each lane's current is
+       taken to enter its M6 pins on its center line.
+     - high
+     - M8 and M9 at 2.0 um every 6.0 and 6.25 um, M7 over the lanes every
+       2.7 um with a pair at each center line, every strap under a bump pad
+       fed. The drop is 2.7% to 2.9%, still over the top's 2.0%.
+     - signoff/pending, runs/signoff-top-3.rst
+   * - G3
+     - Vias that fill a memory's M4 bar (0.096 um, four minimum widths)
+       break rule M4.W.3 where the memory has no drawing, as inside the
+       lanes at the top.
+     - medium
+     - Vias on the bars with M4 pads three minimum widths tall.
+     - runs/signoff-top-2.rst, runs/signoff-top-3.rst

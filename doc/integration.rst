@@ -112,7 +112,7 @@ at peak. Of that, 0.4% at peak is a lane's share and 2.0% the top's, from the
 bumps to the lane pins and the top's cells; each level is checked against
 its own share. At the workload (TT) a lane draws 63.8 mW, 37.7 mW of it in
 its memories (runs/signoff-lane-3.rst), and the whole block 293 mW
-(runs/signoff-top-2.rst).
+(runs/signoff-top-3.rst).
 
 Clocks and resets
 -----------------
@@ -232,7 +232,7 @@ Known limitations
 
 * The top is not signed off. Its static IR drop at peak is over the top's
   2.0% share at u_lane1, beside the fuse keep-out (signoff/pending and
-  runs/signoff-top-2.rst give the figures). The lane is signed off.
+  runs/signoff-top-3.rst give the figures). The lane is signed off.
 * The sign-off's IR analysis of the top takes each lane's current to enter
   the lane's M6 pins on its vertical center line. The top's M7 over the lanes
   has a pair of straps there for that reason; a lane's real current is

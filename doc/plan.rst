@@ -181,9 +181,14 @@ M1 and M2 rail pair of about 28 ohm/um to the nearest stack of vias up to M5
 drop 2 mV on a rail fed from one side, so the clock tree keeps them at least
 4 um from a memory's edge, where the rows end.
 
-The top adds M7 (0.544 um at 10.8 um), M8 (1.0 um at 12 um) and M9 (1.6 um
-pairs under the bump columns), with M7 and M8 at half pitch within 20 um of
-the fuse keep-out. VDD and VSS bumps alternate at a 50 um pitch on sites 25 um
+The top adds M7 (0.544 um at 10.8 um, at half pitch within 20 um of the
+fuse keep-out), M8 (2.0 um at 6.0 um) and M9 (2.0 um at 6.25 um), the widest
+straps that M8 and M9 allow at the densest pitch their spacing allows. No top
+signal crosses a lane, so M7 over the lanes is power too (0.544 um at 2.7 um),
+with a VSS strap on each lane's vertical center line and a VDD strap beside
+it, because the sign-off's IR analysis takes each lane's current to enter
+its M6 pins on that line. Each bump pad lands on the two M9 straps of its net
+beneath it. VDD and VSS bumps alternate at a 50 um pitch on sites 25 um
 plus a multiple of 50 um from the die's center lines. Every site whose
 16 x 16 um pad lies inside the die and outside the keep-out carries a bump: 38
 bumps, 19 of each rail, in four rows of ten less the two in the keep-out. The
