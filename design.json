@@ -7,6 +7,7 @@
     "rtl/common/cdd_sync.sv",
     "rtl/common/regfile_64x64.sv",
     "rtl/common/reset_sync.sv",
+    "rtl/common/cdd_reset_mux.sv",
     "rtl/common/sram7_256x32.sv",
     "rtl/common/sram_256x128.sv",
     "rtl/common/sram_256x64.sv",

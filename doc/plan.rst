@@ -139,6 +139,32 @@ die outline at freeze is 197.910 x 119.070 um for the lane and 505.440 x
 252.720 um for the top. A later change to rtl/ needs a reason from a report,
 a review or a failing test, and the run or test that shows it.
 
+Two changes followed the freeze, each for a report of the top's third whole
+sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+     - Shown by
+   * - Every memory wrapper gates the macro's clock with its access request
+       through ``cdd_clock_gate`` (test enable ``scan_en``), the register
+       file one gate for each port.
+     - The memories' Liberty charges a whole access on every clock edge, so
+       all 48 drew 3.2 mW (6.2 mW for a register file) whatever their access
+       rate, 176 mW of the 292.6 mW at the workload, and the top's IR drop was
+       2.94% against its 2.0% share.
+     - Workload power and IR drop of both levels (runs/ records), and the
+       memory table under Power grid.
+   * - The reset synchronizer's test-mode bypass is a fixed-cell wrapper,
+       ``cdd_reset_mux`` (an inverter and an AO22 cell).
+     - Synthesis built the bypass mux as a hazard-free OA222 whose consensus
+       term joined the raw reset to the synchronized one in functional mode,
+       so the crossing entry for it rested on a written reason.
+     - The crossings check of the top, with the raw resets reaching the
+       synchronized reset only through a gate that ``test_mode`` opens.
+
 Floorplan
 ---------
 

@@ -99,9 +99,3 @@ modes = ["func"]
 from = ["hresetn"]
 to = ["u_fabric_reset.stage1", "u_fabric_reset.stage2"]
 reason = "fabric reset synchronizer"
-
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["rst_n", "hresetn"]
-reason = "with test_mode held at 0 the reset bypass mux passes only the synchronizer's output; synthesis builds the mux as a hazard-free OA222 whose consensus term still joins the raw reset to the output, though it cannot change it"

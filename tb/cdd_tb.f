@@ -4,6 +4,8 @@ rtl/sram_models/fakeram_256x128.sv
 rtl/sram_models/fakeram_256x64.sv
 rtl/sram_models/fakeregfile_64x64.sv
 tb/models/ICGx1_ASAP7_75t_R.sv
+tb/models/INVx1_ASAP7_75t_R.sv
+tb/models/AO22x2_ASAP7_75t_R.sv
 tb/ingest_driver.sv
 tb/readout_monitor.sv
 tb/cdd_tb.sv

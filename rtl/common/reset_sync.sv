@@ -22,6 +22,11 @@ module reset_sync (
   end
 
   // Bypass in test mode so that scan controls the reset
-  assign rst_n_out = test_mode ? rst_n_in : stage2;
+  cdd_reset_mux u_bypass (
+    .test_mode    (test_mode),
+    .test_reset_n (rst_n_in),
+    .reset_n      (stage2),
+    .reset_n_out  (rst_n_out)
+  );
 
 endmodule

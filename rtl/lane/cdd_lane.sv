@@ -231,6 +231,7 @@ module cdd_lane (
   segment_buffer u_segment (
     .clk             (clk),
     .rst_n           (lane_rst_n),
+    .scan_en         (scan_en),
     .forward_read    (forward_read),
     .forward_buffer  (forward_buffer),
     .forward_pol     (forward_pol),
@@ -259,6 +260,7 @@ module cdd_lane (
   reorder_buffer u_reorder (
     .clk          (clk),
     .rst_n        (lane_rst_n),
+    .scan_en      (scan_en),
     .fft_forward  (out_forward),
     .fft_pol      (out_tag[2]),
     .fft_position (out_position),

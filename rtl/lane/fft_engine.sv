@@ -22,8 +22,6 @@ module fft_engine
   localparam int LATENCY = 1 + stage_latency(1) + stage_latency(2) + stage_latency(3) + stage_latency(4)
                          + stage_latency(5) + stage_latency(6) + stage_latency(7) + stage_latency(8);
 
-  // The engine runs every cycle and has no clock gate, so scan_en is not used
-
   logic         input_start;
   fft_control_t input_control;
   logic [31:0]  input_data;
@@ -95,6 +93,7 @@ module fft_engine
 
   regfile_64x64 u_stage1_line (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (stage1_read_enable),
     .read_address  (stage1_read_address),
     .read_data     (stage1_read_data),
@@ -143,6 +142,7 @@ module fft_engine
 
   regfile_64x64 u_stage2_line (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (stage2_read_enable),
     .read_address  (stage2_read_address),
     .read_data     (stage2_read_data),

@@ -208,6 +208,7 @@ module output_buffer (
   for (genvar p = 0; p < 2; p++) begin : g_macro
     sram_256x64 u_output (
       .clk        (clk),
+      .scan_en    (scan_en),
       .enable     (macro_enable[p]),
       .write      (macro_write),
       .address    (macro_address),

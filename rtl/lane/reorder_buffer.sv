@@ -3,6 +3,7 @@
 module reorder_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        fft_forward,
   input  logic        fft_pol,
   input  logic [7:0]  fft_position,
@@ -60,6 +61,7 @@ module reorder_buffer (
   for (genvar p = 0; p < 2; p++) begin : g_macro
     sram7_256x32 u_spectrum (
       .clk        (clk),
+      .scan_en    (scan_en),
       .enable     (macro_enable[p]),
       .write      (macro_write[p]),
       .address    (macro_address[p]),

@@ -112,6 +112,7 @@ module seed_memory (
   for (genvar m = 0; m < 2; m++) begin : g_macro
     sram_256x128 u_seed (
       .clk        (clk),
+      .scan_en    (scan_en),
       .enable     (macro_enable[m]),
       .write      (macro_write),
       .address    (macro_address),

@@ -3,6 +3,7 @@
 module segment_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        forward_read,
   input  logic        forward_buffer,
   input  logic        forward_pol,
@@ -94,6 +95,7 @@ module segment_buffer (
   for (genvar b = 0; b < 2; b++) begin : g_macro
     sram_256x64 u_segment (
       .clk        (clk),
+      .scan_en    (scan_en),
       .enable     (macro_enable[b]),
       .write      (macro_write[b]),
       .address    (macro_address[b]),

@@ -481,6 +481,7 @@ module fold_engine #(
 
   sram_256x128 u_bank0 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (bank0_enable),
     .write      (bank0_write),
     .address    (bank0_address),
@@ -490,6 +491,7 @@ module fold_engine #(
 
   sram_256x128 u_bank1 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (bank1_enable),
     .write      (bank1_write),
     .address    (bank1_address),

@@ -1,5 +1,7 @@
 rtl/common/cdd_pkg.sv
 tb/models/ICGx1_ASAP7_75t_R.sv
+tb/models/INVx1_ASAP7_75t_R.sv
+tb/models/AO22x2_ASAP7_75t_R.sv
 rtl/common/cdd_clock_gate.sv
 rtl/sram_models/fakeram_256x64.sv
 rtl/sram_models/fakeram_256x128.sv

@@ -1,4 +1,6 @@
 rtl/lane/fft_pkg.sv
+tb/models/ICGx1_ASAP7_75t_R.sv
+rtl/common/cdd_clock_gate.sv
 rtl/sram_models/fakeregfile_64x64.sv
 rtl/common/regfile_64x64.sv
 rtl/lane/twiddle_rom.sv
