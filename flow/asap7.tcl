@@ -4,6 +4,7 @@ set kit(platform) $::env(FLOW_HOME)/platforms/asap7
 set kit(site) asap7sc7p5t
 set kit(tap) TAPCELL_ASAP7_75t_R
 set kit(tie_low) TIELOx1_ASAP7_75t_R
+set kit(clock_gate_pattern) ICG*
 
 # technology and cell views
 set kit(tech_lef) $kit(platform)/lef/asap7_tech_1x_201209.lef

@@ -66,11 +66,54 @@ foreach blockage [$block getBlockages] {
     odb::dbBlockage_destroy $blockage
   }
 }
+# Driving cell of a net, or an empty string
+proc driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Set each memory's clock gate beside the memory's clock pin, off its edge,
+# so that the gated clock is a short wire and the gate's clock pin joins
+# the register tree as a sink
+set gates 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] in $pnr(blocks)} {
+    continue
+  }
+  set memory [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni $pnr(macro_clock_pins) || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set gate [driver_inst [$iterm getNet]]
+    if {$gate eq "" || ![string match $kit(clock_gate_pattern) [[$gate getMaster] getName]]} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {abs($x - [$memory xMin]) < abs($x - [$memory xMax])} {
+      set x [expr {[$memory xMin] - [dbu $pnr(macro_buffer_offset)] - [[$gate getMaster] getWidth]}]
+    } else {
+      set x [expr {[$memory xMax] + [dbu $pnr(macro_buffer_offset)]}]
+    }
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    incr gates
+  }
+}
+puts "cts: $gates memory clock gates set beside their memories"
+
 detailed_placement
 check_placement
 write_figures $reports/legal.txt [concat [cell_figures] [slack_figures]]
 
-# take the memories' clock pins off the clock nets
+# take the ungated memories' clock pins off the clock nets
 set held {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -78,10 +121,15 @@ foreach inst [$block getInsts] {
     continue
   }
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] in $pnr(macro_clock_pins) && [$iterm getNet] ne "NULL"} {
-      lappend held $iterm [$iterm getNet]
-      $iterm disconnect
+    if {[[$iterm getMTerm] getName] ni $pnr(macro_clock_pins) || [$iterm getNet] eq "NULL"} {
+      continue
     }
+    set gate [driver_inst [$iterm getNet]]
+    if {$gate ne "" && [string match $kit(clock_gate_pattern) [[$gate getMaster] getName]]} {
+      continue
+    }
+    lappend held $iterm [$iterm getNet]
+    $iterm disconnect
   }
 }
 puts "cts: [expr {[llength $held] / 2}] memory clock pins held off the tree"
