@@ -12,11 +12,12 @@ What you receive
 
 ``make handoff`` stands for ``make handoff-lane handoff-top``. Each builds its
 level through ``final-lane`` or ``final-top`` (routed GDS, abstract and timing
-views), copies the files below into build/handoff/cdd_lane/ or
-build/handoff/cdd_top/, and writes SHA256SUMS there; it stops with
-``handoff: missing FILE`` when a file is absent or empty. Check a copy with
-``sha256sum -c SHA256SUMS``. You need the ASAP7 kit at ``$FLOW_HOME`` and the
-tools that README.rst lists.
+views), writes and checks the constraints of both modes as plain SDC, copies
+the files below into build/handoff/cdd_lane/ or build/handoff/cdd_top/, and
+writes SHA256SUMS there. It stops with ``handoff: missing FILE`` when a file
+is absent or empty. Check a copy with ``sha256sum -c SHA256SUMS``. The files
+are read with standard tools and the ASAP7 kit alone. To rebuild them you
+need the kit at ``$FLOW_HOME`` and the tools that README.rst lists.
 
 =================================  =============================================
 File (``D`` is cdd_top, cdd_lane)  Content
@@ -30,12 +31,44 @@ File (``D`` is cdd_top, cdd_lane)  Content
                                    tap and filler cells
 ``D.spef``                         Parasitics, one extraction for all corners
 ``D.def``                          Routed layout
-``D.func.sdc``, ``D.shift.sdc``    Constraints of the two timing modes
+``D.func.sdc``, ``D.shift.sdc``    Constraints of the two timing modes, plain
+                                   SDC in ps and fF
 ``SHA256SUMS``                     Checksums of every file in the folder
 =================================  =============================================
 
 ``cdd_top.v`` instantiates ``cdd_lane`` as a cell, so for gate-level
 simulation or flat timing you need the lane's hand-off as well as the top's.
+Each timing view is written in a session of its own corner, from the
+functional constraints without their set_driving_cell commands.
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The constraints in constraints/ count each port budget from the clock
+arrival at a register near the mean of the clock tree. That register is
+found once the tree is built, by procedures of the sign-off command that
+the constraints source. The handed-off SDCs hold the result instead. They
+are written after routing, from the final database. Each mode's constraints
+are read on the final layout, with its extracted parasitics and propagated
+clocks, at the slow, fast and typical corners in one session, and written
+out again with ``write_sdc``. Every budget is then a plain number with a
+``-reference_pin`` on the clock pin of one register in ``D.v``, the one
+nearest the mean arrival at all three corners together. The writer names
+the slow library in each ``set_driving_cell`` and repeats each memory's
+derate once a corner. Both are removed, so that the file reads the same at
+every corner, and ``set_units -time ps -capacitance fF`` is added. Use the
+SDCs with the handed-off netlist, whose pin names they carry.
+
+Before the copy, scripts/check_handoff_sdc.py checks each SDC. It must hold
+SDC commands alone, with no ``source``, procedure or variable. The final
+layout must also have the same worst setup and hold slack under it as under
+the original constraints, within 1 ps, in each mode at each corner. Each of
+these timings is a session of its own with one corner loaded, as in the
+sign-off. With one corner loaded the original constraints take the register
+nearest that corner's own mean, so the two forms can differ by a fraction
+of a picosecond. The results are in build/cdd_lane/handoff/sdc_check.txt
+and build/cdd_top/handoff/sdc_check.txt, and ``make handoff`` stops when
+the check fails.
 
 Outline and pins
 ----------------
@@ -227,6 +260,35 @@ write cycle returns the inverted old word, and the register file flags a
 read and write of one address in one cycle after its first 16 edges. The
 hand-off does not copy the kit's views; take them from your kit.
 
+Threshold voltages
+------------------
+
+The logic uses the kit's three threshold flavors, RVT, LVT and SLVT (cell
+names ending in ``_R``, ``_L`` and ``_SL``). The specification allows SLVT
+for at most 25% of the cells. The table counts the cells of the release
+netlists (``D.v``) of the last whole sign-off, with the area of their LEF
+outlines. Decap cells, memories and lanes are left out, and the netlists
+hold no tap or filler cells. ``make figures-lane figures-top``
+(scripts/design_figures.py) prints the same table and fails when SLVT
+exceeds the limit.
+
+======================  =====  =======  =====  ==========  =====
+Level                   Vt       Cells  Share  Area (um2)  Share
+======================  =====  =======  =====  ==========  =====
+``cdd_lane``            RVT     30,854  86.2%     5,001.1  87.8%
+\                       LVT      3,677  10.3%       537.9   9.4%
+\                       SLVT     1,273   3.6%       153.8   2.7%
+\                       All     35,804            5,692.8
+``cdd_top``, own cells  RVT     28,973  87.1%     5,081.3  89.6%
+\                       LVT      3,498  10.5%       487.9   8.6%
+\                       SLVT       800   2.4%       102.7   1.8%
+\                       All     33,271            5,672.0
+Top and four lanes      RVT    152,389  86.3%    25,085.9  88.2%
+\                       LVT     18,206  10.3%     2,639.5   9.3%
+\                       SLVT     5,892   3.3%       717.9   2.5%
+\                       All    176,487           28,443.3
+======================  =====  =======  =====  ==========  =====
+
 Known limitations
 -----------------
 
@@ -245,8 +307,10 @@ Known limitations
   serves all three corners, as the kit has one set of RC rules.
 * The lane's router leaves 6 spacing markers between facing memories, which
   the sign-off's routing check does not count.
-* The SDCs source /opt/signoff/sdc.tcl, part of the project's sign-off
-  command, for ``at_mean_arrival``; the hand-off does not copy it.
+* The constraints in constraints/ source /opt/signoff/sdc.tcl, part of the
+  project's sign-off command, for ``at_mean_arrival``. The handed-off SDCs
+  hold its results on the final layout instead, so they serve that layout
+  alone.
 * No SDC covers capture with ``test_mode`` at 1 and ``scan_en`` at 0.
 * The reset bypass muxes are built as hazard-free OA222 cells, whose
   redundant term joins the raw reset to their outputs. The crossing check

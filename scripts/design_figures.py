@@ -160,8 +160,7 @@ def read_def(path):
 
 # Figures
 
-def cell_mix(components, lef, flavors, blocks, report):
-    counts = dict.fromkeys(FLAVORS.values(), 0)
+def placed_areas(components, lef, blocks):
     cell_area = macro_area = block_area = 0.0
     outlines = {}
     for name, (master, x, y, orient) in components.items():
@@ -178,23 +177,82 @@ def cell_mix(components, lef, flavors, blocks, report):
             continue
         if kind in ("CORE WELLTAP", "CORE SPACER"):
             continue
+        cell_area += width * height
+    if cell_area == 0:
+        raise Unreadable("no logic cells")
+    return cell_area, macro_area, block_area, outlines
+
+
+def read_netlist(path):
+    masters = {}
+    try:
+        text = open(path).read()
+    except OSError as error:
+        raise Unreadable(f"cannot read {path}: {error}")
+    for match in re.finditer(r"^\s*([A-Za-z_][\w$]*)\s+(?:\\\S+|[A-Za-z_][\w$]*)\s*\(", text, re.M):
+        if match.group(1) != "module":
+            masters[match.group(1)] = masters.get(match.group(1), 0) + 1
+    if not masters:
+        raise Unreadable(f"no instances in {path}")
+    return masters
+
+
+def threshold_mix(netlist, lef, flavors):
+    counts = dict.fromkeys(FLAVORS.values(), 0)
+    areas = dict.fromkeys(FLAVORS.values(), 0.0)
+    blocks = {}
+    for master, number in read_netlist(netlist).items():
+        if master not in lef or "size" not in lef[master]:
+            raise Unreadable(f"no LEF size for {master} in {netlist}")
+        kind = lef[master].get("class", "")
+        if kind.startswith("BLOCK"):
+            blocks[master] = number
+            continue
+        if kind == "CORE SPACER":
+            continue
         if master not in flavors:
-            raise Unreadable(f"{master} of {name} is in no Liberty file")
+            raise Unreadable(f"{master} is in no Liberty file")
         suffix = master.rsplit("_", 1)[-1]
         if suffix != flavors[master]:
             raise Unreadable(f"{master} is named _{suffix} but stands in the {flavors[master]} Liberty files")
-        counts[suffix] += 1
-        cell_area += width * height
+        width, height = lef[master]["size"]
+        counts[suffix] += number
+        areas[suffix] += number * width * height
+    if sum(counts.values()) == 0:
+        raise Unreadable(f"no logic cells in {netlist}")
+    return counts, areas, blocks
 
+
+def threshold_report(title, counts, areas, report):
     total = sum(counts.values())
-    if total == 0:
-        raise Unreadable("no logic cells")
+    area = sum(areas.values())
+    print(f"threshold mix of {title}")
+    print(f"  {'Vt':<6}{'cells':>8}{'share':>8}{'area um2':>11}{'share':>8}")
+    for flavor, suffix in FLAVORS.items():
+        print(f"  {flavor:<6}{counts[suffix]:>8}{100 * counts[suffix] / total:>7.1f}%"
+              f"{areas[suffix]:>11.1f}{100 * areas[suffix] / area:>7.1f}%")
+    print(f"  {'all':<6}{total:>8}{100.0:>7.1f}%{area:>11.1f}{100.0:>7.1f}%", flush=True)
     share = counts["SL"] / total
-    report.item(share <= SLVT_LIMIT, "threshold mix",
-                f"{total} cells: {counts['R']} RVT ({100 * counts['R'] / total:.1f}%), "
-                f"{counts['L']} LVT ({100 * counts['L'] / total:.1f}%), "
-                f"{counts['SL']} SLVT ({100 * share:.1f}%, at most {100 * SLVT_LIMIT:.0f}%)")
-    return cell_area, macro_area, block_area, outlines
+    report.item(share <= SLVT_LIMIT, f"threshold mix of {title}",
+                f"{counts['SL']} SLVT of {total} cells ({100 * share:.1f}%, at most {100 * SLVT_LIMIT:.0f}%)")
+
+
+def threshold_mixes(design, netlist, lef, flavors, hardened, report):
+    counts, areas, blocks = threshold_mix(netlist, lef, flavors)
+    threshold_report(f"{design} from {netlist}", counts, areas, report)
+    blocks = {block: copies for block, copies in blocks.items() if block in hardened}
+    if not blocks:
+        return
+
+    # whole block: the top's own cells and those of each lane it places
+    for block, copies in sorted(blocks.items()):
+        block_netlist = ROOT / "build" / block / "final" / f"{block}.v"
+        block_counts, block_areas, _ = threshold_mix(block_netlist, lef, flavors)
+        for suffix in counts:
+            counts[suffix] += copies * block_counts[suffix]
+            areas[suffix] += copies * block_areas[suffix]
+    threshold_report(f"{design} with {', '.join(f'{copies} x {block}' for block, copies in sorted(blocks.items()))}",
+                     counts, areas, report)
 
 
 def utilization(level, die, settings, areas, report):
@@ -341,6 +399,7 @@ def main():
     parser = argparse.ArgumentParser(description="Report the threshold mix, utilization, channels and clock of a level.")
     parser.add_argument("level", choices=sorted(DESIGNS))
     parser.add_argument("--def", dest="def_file", type=pathlib.Path)
+    parser.add_argument("--netlist", type=pathlib.Path)
     parser.add_argument("--timing-tool", default="sta -no_init -exit",
                         help="command line of the timing tool, which takes a Tcl script last")
     parser.add_argument("--dest", type=pathlib.Path, default=ROOT / "build" / "checks" / "figures")
@@ -348,6 +407,7 @@ def main():
 
     design = DESIGNS[args.level]
     def_file = args.def_file or ROOT / "build" / design / "final" / f"{design}.def"
+    netlist = args.netlist or ROOT / "build" / design / "final" / f"{design}.v"
     kit = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
     report = Report()
     try:
@@ -355,13 +415,18 @@ def main():
         blocks = settings.get("blocks", [])
         lefs = sorted((kit / "lef").glob("asap7sc7p5t_28_*_1x_220121a.lef"))
         lefs += [kit / "lef" / f"{master}.lef" for master in settings["macro_masters"]]
+        for level, block in DESIGNS.items():
+            if block in blocks:
+                block_settings = read_settings(ROOT / "flow" / level / "settings.tcl", "pnr")
+                lefs += [kit / "lef" / f"{master}.lef" for master in block_settings["macro_masters"]]
         lefs += [ROOT / "build" / "cdd_lane" / "views" / f"{block}.lef" for block in blocks]
-        print(f"design figures: {design} from {def_file}", flush=True)
+        print(f"design figures: {design} from {netlist} and {def_file}", flush=True)
         lef = read_lefs(lefs)
         flavors = read_flavors(kit / "lib" / "NLDM")
         die, components = read_def(def_file)
 
-        areas = cell_mix(components, lef, flavors, blocks, report)
+        threshold_mixes(design, netlist, lef, flavors, blocks, report)
+        areas = placed_areas(components, lef, blocks)
         utilization(args.level, die, settings, areas, report)
         if args.level == "top":
             channels(die, settings, areas[3], report)
