@@ -23,7 +23,7 @@ foreach {role master pattern} $pnr(macro_roles) {
   set macros($role) $pair
 }
 
-# share the width left by the macros among the channels
+# share the width left by the macros and the gaps among the channels
 set widths 0.0
 foreach column $pnr(macro_columns) {
   set width 0.0
@@ -34,26 +34,33 @@ foreach column $pnr(macro_columns) {
   set widths [expr {$widths + 2 * $width}]
 }
 set count [llength $pnr(macro_columns)]
-set channel [snap_down [expr {($x1 - $x0 - $widths - 2 * $count * $site) / $count}] $site]
+set gaps [expr {($count - 1) * $pnr(macro_halo)}]
+set channel [snap_down [expr {($x1 - $x0 - $widths - $gaps - 2 * $count * $site) / $count}] $site]
 if {$channel < $pnr(macro_channel)} {
   error [format "macros: channels of %.2f um, %.2f needed" $channel $pnr(macro_channel)]
 }
 
-# Stacks the first or second macro of each role from the north edge at x
+# Stacks the first or second macro of each role from the north edge at x,
+# and returns the stack's bottom edge
 proc place_stack {column index x orient} {
-  global macros y1 x0 site
+  global macros y1 x0 site pnr
   set y $y1
   foreach role $column {
     set name [lindex $macros($role) $index]
     lassign [size_of $name] width height
     place_instance $name [expr {$x0 + [snap_up [expr {$x - $x0}] $site]}] [expr {$y - $height}] $orient
     align_pins_to_tracks $name M4 down
-    set y [lindex [outline $name] 1]
+    set bottom [lindex [outline $name] 1]
+    set y [expr {$bottom - $pnr(macro_halo)}]
   }
-  return $y
+  return $bottom
 }
 
-# place each pair: the first faces east, the second faces it across a channel
+# Place each pair: the first faces east, the second faces it across a channel.
+# Keep stacked memories and the backs of neighbouring pairs a halo apart.
+# Abutted, they end up 0.01 to 0.03 um apart once snapped to the sites and
+# the M4 tracks, closer than the spacing of their M1 to M4 obstructions and
+# supply bars, which no route can mend.
 set x $x0
 set column_bottom {}
 foreach column $pnr(macro_columns) {
@@ -61,10 +68,11 @@ foreach column $pnr(macro_columns) {
   set x [expr {$x + $column_width($column) + $channel}]
   set bottom [expr {min($bottom, [place_stack $column 1 $x R0])}]
   lappend column_bottom $bottom
-  set x [lindex [outline [lindex $macros([lindex $column 0]) 1]] 2]
+  set east [tcl::mathfunc::max {*}[lmap role $column {lindex [outline [lindex $macros($role) 1]] 2}]]
+  set x [expr {$east + $pnr(macro_halo)}]
 }
-if {$x > $x1} {
-  error [format "macros: the last pair ends %.3f um past the core" [expr {$x - $x1}]]
+if {$east > $x1} {
+  error [format "macros: the last pair ends %.3f um past the core" [expr {$east - $x1}]]
 }
 
 # thin out the pin channels, so that they keep room for the macros' own
