@@ -54,3 +54,13 @@ figures-top:
 	  --timing-tool "$(TIMING_RUN)" --dest $(CHECKS_OUT)/figures
 
 .PHONY: flat-timing ir-maps figures-lane figures-top
+
+# Split of the top's IR drop along its path to each lane, from a sign-off run's IR files
+IR_PATH_DIR ?= $(IR_RUN)/ir
+IR_PATH_ARGS ?=
+
+ir-path:
+	cd $(CHECKS_ROOT) && $(CHECKS_PIN) $(CHECKS_PYTHON) scripts/ir_path.py --ir $(IR_PATH_DIR) \
+	  --report $(CHECKS_OUT)/ir_path.txt $(IR_PATH_ARGS)
+
+.PHONY: ir-path
