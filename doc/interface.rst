@@ -495,6 +495,17 @@ Ordering where requests meet
        new word. Which one a block near the write gets is free.
    * - Core-side access while the core is in reset
      - ERROR response; nothing is written.
+   * - Core reset while a SEED_WRITE is carried out
+     - A reset asserted in or before the core cycle in which the lanes take
+       seed beat 3 writes nothing, and the access ends with ERROR. A later
+       reset leaves the word written in every lane of the mask. The access
+       then ends with OKAY if the acknowledge reached the fabric side
+       first, and with ERROR otherwise, which at the nominal clocks is a
+       reset in the cycle right after beat 3. After an ERROR, wait until
+       ``CORE_STATE`` reads 0 and write ``SEED_WRITE`` again. ``SEED_TARGET``
+       and ``SEED_DATA`` keep their values, and the data words still count
+       as written, so the same word is written once more, which is
+       harmless.
    * - APPLY during traffic
      - Takes effect at the first block of each lane's next integration, and
        in the fold with that block's samples.

@@ -158,6 +158,9 @@ class Case:
       channel, [8:5] span)
     * profiles<b>.hex and alternates<b>.hex: expected profiles of beam b, 513
       words each, zero words left out, closed by a count word
+    * results.hex: expected result port words of the lane bench, one sample
+      pair a line ([75] integration last, [74] span last, [73] set, [72:57]
+      fold offset, [56:49] index, [48:41] block, [40:32] channel, [31:0] data)
     """
 
     def __init__(self, name, description):
@@ -173,6 +176,7 @@ class Case:
         self.watchdog = 0
         self.saturated = 0
         self.errors = 0
+        self.results = []
 
     def program(self, title, operations):
         """Add a register program and return its number."""
@@ -220,6 +224,11 @@ class Case:
                 )
                 lines.append(f"{descriptor:032X}")
             write_lines(os.path.join(folder, f"segments{beam}.hex"), lines)
+
+        # Expected lane results
+        if self.results:
+            lines = [f"{title}, lane results"] + [f"{word:020X}" for word in self.results]
+            write_lines(os.path.join(folder, "results.hex"), lines)
 
         # Expected profiles
         for beam in range(BEAMS):
@@ -890,11 +899,21 @@ def case_core_reset():
     the old word, or the new word with its low half cleared or taken from
     the word before, would change profile 0 of every beam.
 
+    Three more SEED_WRITEs each meet a core reset. The bench asserts rst_n
+    in the core cycle in which the lanes take beat 3 of a word for channel
+    1 (program 6), which must write nothing, then in the cycle after beat 3
+    of a word for channel 0 of lanes 0 and 1 (program 7) and of another for
+    channel 0 of lanes 2 and 3 (program 8), which must both be written.
+    Each access must end with ERROR, and the last is written again with
+    SEED_WRITE alone, which must complete with OKAY. The case checks that
+    the dropped word, or the old word of channel 0, would change profile 0
+    of every beam.
+
     The bench then waits until every stream has passed mark 0 (span 6,
     channel 0) and profile 0 has left, with the streams held at mark 1
     (span 6, channel 1), so integration 1 is incomplete. It resets the core
-    alone and checks that program 1 reads back every register of programs 0,
-    4 and 5 (back to back), that STATUS, COMMAND and SEED_WRITE get ERROR
+    alone and checks that program 1 reads back every register of programs 0
+    and 4 to 8 (back to back), that STATUS, COMMAND and SEED_WRITE get ERROR
     (program 2 loads a word that would spoil channel 0), and writes
     START_SPAN = 8 (program 3). START is issued in the first hclk cycle
     after rst_n rises. The lanes discard the rest of span 6 and span 7, so
@@ -919,12 +938,19 @@ def case_core_reset():
     split = pulsar_seeds(118.0, channels, [0, 0x9C40])[1]
     split_low = seed_data_ops(split, 1, 0xF, beats=(0, 1), target=False)
     split_high = seed_data_ops(split, 1, 0xF, beats=(2, 3)) + [write_op(SEED_WRITE, 0, "SEED_WRITE")]
+    dropped = pulsar_seeds(151.0, channels, [0, 0x5A5A])[1]
+    kept = [pulsar_seeds(dm, channels, [offset, 0])[0] for dm, offset in ((27.0, 0x2D00), (140.0, 0xB3C0))]
+    dropped_ops = seed_data_ops(dropped, 1, 0xF)
+    kept_ops = [seed_data_ops(kept[0], 0, 0x3), seed_data_ops(kept[1], 0, 0xC)]
     case.program("setup", setup)
-    case.program("registers kept", verify_ops(setup + split_low + split_high))
+    case.program("registers kept", verify_ops(setup + split_low + split_high + dropped_ops + sum(kept_ops, [])))
     case.program("seed data", seed_data_ops(0xFFFF0000FFFF0000_0000FFFF0000FFFF, 0, 0xF))
     case.program("restart span", [write_op(START_SPAN, restart, "START_SPAN")])
     case.program("split word, data words 0 and 1", split_low)
     case.program("split word, data words 2 and 3", split_high)
+    case.program("word for channel 1 that a reset at beat 3 drops", dropped_ops)
+    case.program("word for channel 0 of lanes 0 and 1, kept through a reset after beat 3", kept_ops[0])
+    case.program("word for channel 0 of lanes 2 and 3, kept through a reset after beat 3", kept_ops[1])
 
     # Make sure that profile 0 tells the split word from a lost or stale low half
     low = (1 << 64) - 1
@@ -933,16 +959,17 @@ def case_core_reset():
     settings = model_settings(config, start, case.enable)
     for beam in range(BEAMS):
         stream = case.streams[beam].expand(0, case.marks[(beam, 1)])
-        wrong = {"the old word": seeds[beam][1], "a cleared low half": split & ~low,
-                 "the low half of the word before": (split & ~low) | stale_low}
-        seeds[beam] = seeds[beam][:1] + [split] + seeds[beam][2:]
+        wrong = {"the old word": (1, seeds[beam][1]), "a cleared low half": (1, split & ~low),
+                 "the low half of the word before": (1, (split & ~low) | stale_low),
+                 "the word dropped at beat 3": (1, dropped), "the old channel 0 word": (0, seeds[beam][0])}
+        seeds[beam] = [kept[beam // 2], split] + seeds[beam][2:]
         reference, _, _ = run_beam(beam, stream, seed_memory(seeds[beam]), settings)
-        for name, word in wrong.items():
+        for name, (channel, word) in wrong.items():
             memory = seed_memory(seeds[beam])
-            memory[1] = word
+            memory[channel] = word
             other, _, _ = run_beam(beam, stream, memory, settings)
             if profile_words(beam, other[0]) == profile_words(beam, reference[0]):
-                raise ValueError(f"core_reset: beam {beam} cannot tell the split word from {name}")
+                raise ValueError(f"core_reset: beam {beam} cannot tell its seed words from {name}")
 
     memories = [seed_memory(words) for words in seeds]
     before = run_top(settings, [s.expand(0, case.marks[(b, 1)]) for b, s in enumerate(case.streams)], memories)
@@ -1065,6 +1092,88 @@ def case_format():
     return case
 
 
+def lane_ops(config, start_span, seeds):
+    """Lane register writes of a set and its start span, and the seed beats of its channels."""
+    ops = [
+        write_op(0x000, config["segment_blocks"] | (config["channels"] << 8) | (config["requant_shift"] << 18),
+                 "settings 0"),
+        write_op(0x001, config["integration_spans"] | (config["fft_scale"] << 16), "settings 1"),
+        write_op(0x003, start_span, "start span"),
+    ]
+    for channel, word in enumerate(seeds):
+        for beat, value in enumerate(seed_beats(word)):
+            ops.append(write_op(0x800 + 4 * channel + beat, value, f"seed channel {channel} beat {beat}"))
+    return ops
+
+
+def lane_words(results):
+    """Pack model results as result port words."""
+    fields = (("data", 0, 32), ("channel", 32, 9), ("block", 41, 8), ("index", 49, 8), ("offset", 57, 16),
+              ("config", 73, 1), ("span_last", 74, 1), ("integration_last", 75, 1))
+    words = [0] * len(results["data"])
+    for name, shift, width in fields:
+        mask = (1 << width) - 1
+        for number, value in enumerate(results[name]):
+            words[number] |= (int(value) & mask) << shift
+    return words
+
+
+def case_lane():
+    """Overlap copies against the forward read, and START while running, on one lane.
+
+    The lane bench drives cdd_lane directly, with the lane register writes
+    of program 0 (set, start span N = 1 and the seed word of channel 0)
+    before START. C = 1, k = 2, M = 1. Each of value 0 trials holds the
+    stream before the last word of block 0 of its segment until at least
+    2,048 cycles have passed and the bench's cycle count modulo 1,024 equals
+    value 1 times the trial number, so that the overlap copy into the free
+    buffer starts at every phase of the period in steps of value 1 cycles.
+    The copy of 64 samples pauses only while the forward pass reads its
+    source, so ingest_ready must return within 64 + 256 cycles plus value 2
+    cycles of the port's own latency after the last word of block 0.
+
+    The bench then holds the stream at the next segment, waits for every
+    result of the trials, and writes the set again with N = value 3 (program
+    1, which lands in set 0). START while the lane runs must clear
+    status_running and set status_discard. The lane discards one segment of
+    span N - 1 and runs the segment of span N with set 0. Every result is
+    compared with the model, word for word.
+    """
+    case = Case("lane", case_lane.__doc__)
+    rng = np.random.default_rng(1212)
+    channels, blocks, trials, step, start = 1, 2, 32, 32, 1
+    restart = start + trials + 1
+    config = config_set(channels=channels, segment_blocks=blocks, integration_spans=1, fft_scale=0x1F,
+                        requant_shift=3)
+    seeds = pulsar_seeds(40.0, channels, [0x3A00])
+    stream = case.streams[0]
+    length = series_length(blocks, trials + 2)
+    x = gaussian(rng, (channels, length), 2000.0)
+    y = gaussian(rng, (channels, length), 2000.0)
+    base = stream.add_series(x[0], y[0])
+    for segment in range(trials + 2):
+        stream.add_segment(base, BLOCK_OUTPUT * blocks * segment, blocks, 0, start + segment)
+    case.program("set, start span and seeds", lane_ops(config, start, seeds))
+    case.program("set and start span of the restart", lane_ops(config, restart, [])[:3])
+
+    # Results of the first run, then of the restart, which switches to set 0
+    memory = seed_memory(seeds)
+    cut = stream.position(trials)
+    first, _ = run_lane(stream.expand(0, cut), memory, model_settings(config, start, 1))
+    second, _ = run_lane(stream.expand(cut), memory, {**model_settings(config, restart, 1), "start_config": 0})
+    if len(first["data"]) != 2 * BLOCK_OUTPUT * trials or len(second["data"]) != 2 * BLOCK_OUTPUT:
+        raise ValueError("lane: the model does not run every block of the trials and the restart")
+    case.results = lane_words(first) + lane_words(second)
+    case.enable = 0x1
+    case.values = {
+        0: (trials, "trials"), 1: (step, "phase step"), 2: (8, "ready latency allowance"),
+        3: (restart, "start span of the restart"), 4: (2 * (OVERLAP + BLOCK_OUTPUT * blocks), "segment words"),
+        5: (len(first["data"]), "results of the trials"), 6: (len(case.results), "results"),
+    }
+    case.watchdog = 200000
+    return case
+
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "core_reset": case_core_reset,
@@ -1077,6 +1186,7 @@ CASE_BUILDERS = {
     "seeds": case_seeds,
     "span_align": case_span_align,
     "format": case_format,
+    "lane": case_lane,
 }
 
 

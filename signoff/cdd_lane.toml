@@ -52,3 +52,9 @@ reason = "lockup latches where a scan chain passes from one clock branch to anot
 what = "unread_input"
 names = ["test_mode"]
 reason = "the lane takes its resets already synchronized from the top and has no test logic of its own, so test_mode only keeps the lane's test ports alike with the top's"
+
+[[extra_bench]]
+top = "lane_tb"
+files = ["tb/ingest_driver.sv", "tb/lane_tb.sv"]
+plusargs = ["+test=lane"]
+timescale = "1ns/1ps"
