@@ -44,3 +44,8 @@ tool-check:
 	  command -v $$tool > /dev/null || { echo "tools: $$tool is not installed"; exit 1; }; \
 	  echo "tools: $$($$tool --version 2>&1 | head -n 1)"; \
 	done
+
+# Proofs that the lane's surviving mutants change no output
+.PHONY: mutant-proofs
+mutant-proofs:
+	@MUTANT_THREADS=$(TOOL_THREADS) bash tools/eqcheck/mutants.sh
