@@ -68,6 +68,19 @@ if {$pnr(blocks) ne ""} {
   set core_area [expr {$core_width * $core_height}]
 }
 
+# hold the die to the outline frozen with the RTL, where one is set, and
+# report the utilization that it gives
+if {[info exists pnr(die)]} {
+  lassign $pnr(die) frozen_width frozen_height
+  puts [format "floorplan: die frozen at %.3f x %.3f um, against %.3f x %.3f from the utilization" \
+    $frozen_width $frozen_height $die_width $die_height]
+  set die_width $frozen_width
+  set die_height $frozen_height
+  set core_width [expr {$die_width - 2 * $margin}]
+  set core_height [expr {$die_height - 2 * $margin}]
+  set core_area [expr {$core_width * $core_height}]
+}
+
 initialize_floorplan -site $kit(site) \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]

@@ -17,6 +17,11 @@ def read_def(def_path, tech_path, lefs):
     options = tech.load_layout_options
     options.lefdef_config.lef_files = [os.path.abspath(lef) for lef in lefs]
     options.lefdef_config.read_lef_with_def = False
+
+    # The platform's map has no Pad layer, which carries the top's upper
+    # straps, so the reader would drop them; give it the deck's number
+    layer_map = db.LayerMap.from_string(options.lefdef_config.layer_map.to_string() + "\nPad : 96/0")
+    options.lefdef_config.layer_map = layer_map
     layout = db.Layout()
     layout.read(def_path, options)
     return layout

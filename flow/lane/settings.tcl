@@ -8,6 +8,8 @@ set pnr(max_layer) M6
 set pnr(macro_halo) 1.08
 
 # floorplan
+# The die outline is frozen with the RTL; the utilization sized it then.
+set pnr(die) {197.910 119.070}
 set pnr(utilization) 0.53
 # The aspect ratio makes two lanes and the channel fill the top's height at
 # the top's own utilization, as its floorplan reports.

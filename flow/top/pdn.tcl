@@ -100,9 +100,82 @@ add_pdn_connect -grid memories -layers {M5 M6}
 
 pdngen -dont_add_pins
 
-# clear M9 out of the fuse keep-out and block it there
+# Run Pad straps east to west between the bump rows, a VDD and a VSS strap
+# in each gap, since M8 alone carried most of the drop from the pads to the
+# lanes' center lines
+set tech [ord::get_db_tech]
+set pad [$tech findLayer Pad]
+set m9 [$tech findLayer M9]
+set half [expr {$pnr(bump_pad) / 2}]
+set reach_y [expr {int(floor(($center_y - $half) / $pnr(bump_pitch) - 0.5))}]
+set gaps {}
+set low [um [$core yMin]]
+for {set row [expr {-$reach_y - 1}]} {$row <= $reach_y} {incr row} {
+  set y [expr {$center_y + ($row + 0.5) * $pnr(bump_pitch)}]
+  if {$y - $half < 0 || $y + $half > $die_height} {
+    continue
+  }
+  lappend gaps $low [expr {$y - $half}]
+  set low [expr {$y + $half}]
+}
+lappend gaps $low [um [$core yMax]]
+set space $pnr(pad_spacing)
+set straps {}
+foreach {low high} $gaps {
+  set width [expr {floor(($high - $low - 3 * $space) / 2 / 0.004) * 0.004}]
+  foreach net_name {VDD VSS} start [list [expr {$low + $space}] [expr {$low + 2 * $space + $width}]] {
+    set swire [lindex [[$block findNet $net_name] getSWires] 0]
+    odb::dbSBox_create $swire $pad [$core xMin] [dbu $start] [$core xMax] [dbu [expr {$start + $width}]] STRIPE
+    lappend straps $net_name $start [expr {$start + $width}]
+  }
+}
+
+# Join each Pad strap to every M9 strap of its net beneath it, by one via
+# that spans the strap's width. The kit's via rule draws 32 nm cuts, which
+# the deck forbids (V9 cuts are 40 or 120 nm), so the via is drawn here, with
+# cuts of 40 nm in eight columns across the M9 strap.
+set pad_vias 0
+foreach {net_name low high} $straps {
+  set width [expr {$high - $low}]
+  set name [format "pad_strap_via_%d" [dbu $width]]
+  set via [$block findVia $name]
+  if {$via eq "NULL"} {
+    set via [odb::dbVia_create $block $name]
+    set half_height [expr {$width / 2}]
+    odb::dbBox_create $via $m9 [dbu -0.9] [dbu -$half_height] [dbu 0.9] [dbu $half_height]
+    odb::dbBox_create $via $pad [dbu -0.9] [dbu -$half_height] [dbu 0.9] [dbu $half_height]
+    set rows [expr {int(floor(($width - 0.2) / $pnr(pad_cut_pitch)))}]
+    for {set column 0} {$column < 8} {incr column} {
+      for {set row 0} {$row < $rows} {incr row} {
+        set x [expr {-0.72 + 0.2 * $column}]
+        set y [expr {-($rows - 1) * $pnr(pad_cut_pitch) / 2 + $row * $pnr(pad_cut_pitch) - 0.02}]
+        odb::dbBox_create $via [$tech findLayer V9] [dbu $x] [dbu $y] [dbu [expr {$x + 0.04}]] [dbu [expr {$y + 0.04}]]
+      }
+    }
+  }
+  set swire [lindex [[$block findNet $net_name] getSWires] 0]
+  foreach strap [[$block findNet $net_name] getSWires] {
+    foreach box [$strap getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m9 || [$box getDX] < [dbu $pnr(m9_width)]} {
+        continue
+      }
+      if {[$box yMin] > [dbu $low] || [$box yMax] < [dbu $high]} {
+        continue
+      }
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      odb::dbSBox_create $swire $via $x [dbu [expr {($low + $high) / 2}]] STRIPE
+      incr pad_vias
+    }
+  }
+}
+puts "pdn: [expr {[llength $straps] / 3}] Pad straps in [expr {[llength $gaps] / 2}] gaps, $pad_vias vias to M9"
+
+# clear M9 and Pad out of the fuse keep-out and block them there
 set keep [odb::Rect [dbu $keep_x0] [dbu $keep_y0] [dbu $keep_x1] [dbu $keep_y1]]
-set m9 [[ord::get_db_tech] findLayer M9]
+set cleared {}
+foreach name {M9 Pad} {
+  lappend cleared [[ord::get_db_tech] findLayer $name]
+}
 set cut 0
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
@@ -116,26 +189,38 @@ foreach net_name {VDD VSS} {
         if {$via eq "NULL"} {
           set via [$box getBlockVia]
         }
-        if {[[$via getTopLayer] getName] ne "M9"} {
+        if {[$via getTopLayer] ni $cleared} {
           continue
         }
         odb::dbSBox_destroy $box
         incr cut
         continue
       }
-      if {[$box getTechLayer] ne $m9} {
+      set layer [$box getTechLayer]
+      if {$layer ni $cleared} {
         continue
       }
-      if {[$box yMax] > [$keep yMax]} {
-        odb::dbSBox_create $swire $m9 [$box xMin] [$keep yMax] [$box xMax] [$box yMax] STRIPE
+
+      # keep the parts of the shape outside the keep-out
+      foreach {x0 y0 x1 y1} [list \
+          [$box xMin] [$box yMin] [$box xMax] [$keep yMin] \
+          [$box xMin] [$keep yMax] [$box xMax] [$box yMax] \
+          [$box xMin] [expr {max([$box yMin], [$keep yMin])}] [$keep xMin] [expr {min([$box yMax], [$keep yMax])}] \
+          [$keep xMax] [expr {max([$box yMin], [$keep yMin])}] [$box xMax] [expr {min([$box yMax], [$keep yMax])}]] {
+        if {$x1 > $x0 && $y1 > $y0} {
+          odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 STRIPE
+        }
       }
       odb::dbSBox_destroy $box
       incr cut
     }
   }
 }
-odb::dbObstruction_create $block $m9 [$keep xMin] [$keep yMin] [$keep xMax] [$keep yMax]
-puts "pdn: $cut M9 shapes cut out of the keep-out"
+set m9 [lindex $cleared 0]
+foreach layer $cleared {
+  odb::dbObstruction_create $block $layer [$keep xMin] [$keep yMin] [$keep xMax] [$keep yMax]
+}
+puts "pdn: $cut M9 and Pad shapes cut out of the keep-out"
 
 # bumps on every site whose pad fits the die and misses the keep-out; each is
 # a pin on its net's M9 strap under the pad

@@ -8,6 +8,8 @@ set pnr(max_layer) M7
 set pnr(macro_halo) 1.08
 
 # floorplan
+# The die outline is frozen with the RTL; the utilization sized it then.
+set pnr(die) {505.440 252.720}
 set pnr(utilization) 0.52
 set pnr(core_margin) 1.08
 set pnr(channel) 12.0
@@ -49,6 +51,9 @@ set pnr(m8_pitch) 6.0
 set pnr(m9_width) 2.0
 set pnr(m9_pitch) 6.25
 set pnr(bump_pitch) 50.0
+# Pad straps keep the wide-metal spacing from each other
+set pnr(pad_spacing) 3.0
+set pnr(pad_cut_pitch) 0.25
 set pnr(bump_pad) 16.0
 # Fuse keep-out: x from the die's vertical center line, y from the south edge.
 set pnr(keepout) {-120.0 0.0 -40.0 80.0}
