@@ -7,7 +7,10 @@ with a failing case, the fix that the specification now carries, and the test
 or run that covers it. Rows S1 to S4 come from a second reading of the plan,
 rows F1 to F3 were found while the specification was written, and rows G1
 to G3 are faults of the planned power grid that the first sign-off runs
-showed.
+showed. Rows P1 to P6 and V1 to I1 come from the closure of the design:
+P1 is the cause of the top's IR drop, P2 to P5 work concrete cases through
+the gated memory clocks that fixed it, and the rest are faults that the
+closing runs found. Severity "none" marks a case that showed no fault.
 
 Test names are runs of the top-level testbench (``+test=NAME``) or unit
 benches under tests/unit/. All named testbench runs pass. Where a cover entry
@@ -214,8 +217,9 @@ names a run that is still open, signoff/pending lists it.
      - high
      - M8 and M9 at 2.0 um every 6.0 and 6.25 um, M7 over the lanes every
        2.7 um with a pair at each center line, every strap under a bump pad
-       fed. The drop is 2.7% to 2.9%, still over the top's 2.0%.
-     - signoff/pending, runs/signoff-top-3.rst
+       fed. The drop was then 2.7% to 2.9%, still over the top's 2.0%,
+       until P1 and P6 below.
+     - runs/signoff-top-3.rst, runs/closure-1.rst
    * - G3
      - Vias that fill a memory's M4 bar (0.096 um, four minimum widths)
        break rule M4.W.3 where the memory has no drawing, as inside the
@@ -223,3 +227,92 @@ names a run that is still open, signoff/pending lists it.
      - medium
      - Vias on the bars with M4 pads three minimum widths tall.
      - runs/signoff-top-2.rst, runs/signoff-top-3.rst
+   * - P1
+     - Every memory was clocked on every edge, and its Liberty charges a
+       whole access on each, so the 48 memories drew 176 mW of the
+       292.6 mW at the workload whatever their access rate (a seed memory,
+       read once a block, as much as a register file). The lanes drew about
+       2.7 W/mm2 and the top's drop at ``u_lane1`` read 2.94%.
+     - high
+     - Each wrapper clocks its macro through ``cdd_clock_gate`` with its
+       access request, one gate for each register file port. The lane's
+       power falls from 63.8 to 42.5 mW.
+     - runs/closure-1.rst, memory table in doc/plan.rst
+   * - P2
+     - Gated memory clock, an access in the first cycle after the gate
+       opens: the request rises in cycle t for the edge that ends it.
+     - none
+     - No fault. The gate's latch is open while the clock is low, so the
+       request passes the very edge at which the macro samples it, as
+       before. The request now also meets the gate's setup, which is the
+       macro's own less the gate's delay, and setup is met at SS.
+     - every testbench run, slack of both levels
+   * - P3
+     - Back-to-back accesses through a gated memory clock.
+     - none
+     - No fault. The gate stays open and passes one pulse a cycle. The
+       stage 2 register file reads and writes every cycle, so its gates
+       save nothing.
+     - workload run, memory table in doc/plan.rst
+   * - P4
+     - A read while ``scan_en`` is high: the test enable opens every gate,
+       so each memory is clocked in every shift cycle and does whatever
+       access its request, driven from shifting flops, asks. Reads only
+       reach flops that take their scan input, but writes change the
+       memory's contents.
+     - low
+     - Memory contents are undefined after a scan test, as they already
+       were with free-running clocks. doc/integration.rst tells you to
+       reload the seed memories after one.
+     - scan shift simulation (chains only)
+   * - P5
+     - Hold at the memory pins at FF: the gate adds its delay to the
+       macro's clock, which now arrives after the registers that launch
+       its address and data.
+     - medium
+     - Each gate stands beside its memory's clock pin, off the memory's
+       edge, so the gated clock is a short wire, and hold repair covers
+       the rest. The worst memory pin keeps 13 ps of hold at FF.
+     - lane and top slack at FF
+   * - P6
+     - A lane's current, in the sign-off's analysis, enters its M6 pins on
+       its vertical center line, 22 to 28 um from the nearest pads. With
+       M8 and M9 at their widest, M8 carried the largest part of the drop
+       (11.0 of 20.6 mV at ``u_lane1`` on VSS).
+     - high
+     - A VDD and a VSS strap on the Pad layer in each gap between the bump
+       rows, joined to every M9 strap of its net, in parallel with M8.
+     - runs/ir-path-1.rst, runs/closure-1.rst
+   * - V1
+     - Five lane mutants survived the benches: two show at the ports only
+       with a START to a running lane or a copy at every phase of the
+       period, and three change no output.
+     - low
+     - A bench of the lane alone catches the first two. The other three
+       are proved equal to the original module, each beside a control
+       that must fail.
+     - runs/mutants-2.rst, ``make mutant-proofs``
+   * - L1
+     - Lane memories in neighbouring columns stood 0.010 to 0.020 um apart
+       once snapped to the sites, closer than their M1 to M4 obstructions
+       allow: six router markers and 667 faults in the router's own check.
+     - medium
+     - Stacked memories and the backs of neighbouring pairs stand one
+       halo apart, taken out of the pin channels.
+     - runs/markers-1.rst
+   * - X1
+     - The reset bypass mux came out of synthesis as a hazard-free OA222
+       whose consensus term joins the raw reset to the synchronized one in
+       functional mode, so the crossing entry for it rested on a reason.
+     - low
+     - The mux is the fixed-cell wrapper ``cdd_reset_mux`` (an inverter
+       and an AO22), and the crossing entry is gone.
+     - crossings check of the top
+   * - I1
+     - A core reset in the cycle after seed beat 3 writes the seed word but
+       clears the acknowledge before the fabric samples it, so the access
+       ends with ERROR.
+     - low
+     - The outcome is specified. Software waits for the core to leave
+       reset and writes the word again, which is safe to repeat.
+     - ``+test=core_reset``

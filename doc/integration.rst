@@ -212,6 +212,12 @@ build/cdd_top/scan/chains.txt gives each chain's length, ends and parity:
 take their test enable from ``scan_en``. The chains exist only in the layout
 netlists; in the RTL ``scan_out`` is tied low.
 
+Every memory's clock passes a clock gate that opens on the memory's access
+request, and ``scan_en`` opens them all. While you shift, each memory is
+therefore clocked every cycle and carries out whatever access the shifting
+flops happen to request, so its contents are undefined after a scan test.
+Load the seed memories again before you enable a lane, as after power-up.
+
 =====  =====================  ========================  =======================
 Mode   Top SDC                Clocks                    Test controls
 =====  =====================  ========================  =======================
@@ -292,26 +298,21 @@ Top and four lanes      RVT    152,389  86.3%    25,085.9  88.2%
 Known limitations
 -----------------
 
-* The top is not signed off. Its static IR drop at peak is over the top's
-  2.0% share at u_lane1, beside the fuse keep-out (signoff/pending and
-  runs/signoff-top-3.rst give the figures). The lane is signed off.
 * The sign-off's IR analysis of the top takes each lane's current to enter
-  the lane's M6 pins on its vertical center line. The top's M7 over the lanes
-  has a pair of straps there for that reason; a lane's real current is
-  spread over its whole area.
+  the lane's M6 pins on its vertical center line. A lane's real current is
+  spread over its whole area, so the top's drop at the lanes is pessimistic.
 * The memories have typical views only, so timing derates them by 10% and
-  power and IR drop are estimates. Their Liberty power lies above the
-  specification's figures for IR. They have no layout and stay empty cells
-  in both GDS files.
+  power and IR drop are estimates. Their Liberty charges a whole access for
+  each clock edge that reaches them, above the specification's figures for
+  IR (doc/plan.rst compares the two for each memory). They have no layout
+  and stay empty cells in both GDS files, and the sign-off traces them as
+  black boxes, so spacing between two memories is checked only by the
+  router's own check.
 * The timing views come from the functional constraints, and one extraction
   serves all three corners, as the kit has one set of RC rules.
-* The lane's router leaves 6 spacing markers between facing memories, which
-  the sign-off's routing check does not count.
 * The constraints in constraints/ source /opt/signoff/sdc.tcl, part of the
   project's sign-off command, for ``at_mean_arrival``. The handed-off SDCs
   hold its results on the final layout instead, so they serve that layout
   alone.
 * No SDC covers capture with ``test_mode`` at 1 and ``scan_en`` at 0.
-* The reset bypass muxes are built as hazard-free OA222 cells, whose
-  redundant term joins the raw reset to their outputs. The crossing check
-  takes them on a written reason, not by proof.
+* The sign-off's DRC checks a sample of each die's windows, not all of them.

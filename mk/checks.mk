@@ -64,3 +64,11 @@ ir-path:
 	  --report $(CHECKS_OUT)/ir_path.txt $(IR_PATH_ARGS)
 
 .PHONY: ir-path
+
+# Memory access rates and power at the workload, from the whole sign-off
+# runs of both levels, as the table in doc/plan.rst
+memory-power:
+	cd $(CHECKS_ROOT) && $(CHECKS_PYTHON) scripts/memory_power.py --rst \
+	  build/signoff/cdd_lane build/signoff/cdd_top
+
+.PHONY: memory-power
