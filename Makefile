@@ -74,10 +74,16 @@ signoff-top: signoff-lane final-top
 
 project-checks: unit scan-shift flat-timing ir-maps figures-lane figures-top
 
-# Prove the placed lane, scan flops and repair included, equal to its RTL
-build/cdd_lane/placed/cdd_lane.v: place-lane
-	@mkdir -p $(@D)
-	@$(call PNR_RUN,lane,$(PNR_FLOW)/write_netlist.tcl,$(@D)/write_netlist.log,DB_IN=$(PNR_OUT_lane)/pnr/7_place.odb NETLIST_OUT=$(abspath $@))
+# Prove the placed lane, with its chains stitched, equal to its RTL
+LANE_PLACED = build/cdd_lane/placed
 
-equiv-placed-lane: build/cdd_lane/placed/cdd_lane.v synth-lane
-	$(call check_equivalence,cdd_lane,build/cdd_lane,clk,placed/cdd_lane.v)
+$(LANE_PLACED)/cdd_lane.v: $(PNR_OUT_lane)/pnr/8_scan.odb
+	@mkdir -p $(@D)
+	@$(call PNR_RUN,lane,$(PNR_FLOW)/write_netlist.tcl,$(@D)/write_netlist.log,DB_IN=$< NETLIST_OUT=$(abspath $@))
+
+$(LANE_PLACED)/equivalent: $(LANE_PLACED)/cdd_lane.v $(LANE_SYNTH)/cdd_lane.v $(EQUIVALENCE_SCRIPTS)
+	$(call check_layout_equivalence,cdd_lane,build/cdd_lane,clk,placed,$(LANE_FILES),scan_out)
+
+equiv-placed-lane: $(LANE_PLACED)/equivalent
+
+.PHONY: equiv-placed-lane

@@ -48,7 +48,7 @@ $(LANE_SYNTH)/inputs.sha256: FORCE
 $(LANE_SYNTH)/cdd_lane.v: $(LANE_SYNTH)/inputs.sha256
 	$(call synthesize,cdd_lane,$(LANE_FILES),constraints/cdd_lane.func.sdc,$(LANE_SYNTH),$(LANE_SETTINGS))
 
-$(LANE_SYNTH)/equivalent: $(LANE_SYNTH)/cdd_lane.v
+$(LANE_SYNTH)/equivalent: $(LANE_SYNTH)/cdd_lane.v $(EQUIVALENCE_SCRIPTS)
 	$(call check_equivalence,cdd_lane,$(LANE_BUILD),clk)
 
 # Top
@@ -58,7 +58,7 @@ $(TOP_SYNTH)/inputs.sha256: FORCE
 $(TOP_SYNTH)/cdd_top.v: $(TOP_SYNTH)/inputs.sha256
 	$(call synthesize,cdd_top,$(TOP_FILES),constraints/cdd_top.func.sdc,$(TOP_SYNTH),$(TOP_SETTINGS))
 
-$(TOP_SYNTH)/equivalent: $(TOP_SYNTH)/cdd_top.v
+$(TOP_SYNTH)/equivalent: $(TOP_SYNTH)/cdd_top.v $(EQUIVALENCE_SCRIPTS)
 	$(call check_equivalence,cdd_top,$(TOP_BUILD),clk hclk)
 
 FORCE:

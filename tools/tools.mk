@@ -22,19 +22,47 @@ define synthesize
 	@grep -h "FLOW-040" $(4)/synth.log || true
 endef
 
-# Prove a level's netlist equal to its RTL: $(call check_equivalence,TOP,LEVEL_DIR,CLOCKS[,NETLIST])
-# NETLIST, relative to LEVEL_DIR, is a layout stage's netlist with scan flops, proved with
-# scan_en held at 0; without it the synthesized netlist is proved.
+# Scripts that write the jobs, on which every proof depends
+EQUIVALENCE_SCRIPTS = tools/eqcheck/job.tcl tools/eqcheck/drop_ports.tcl tools/libraries.tcl
+
+# CPUs of the equivalence runs, those of the layout unless set
+EQUIVALENCE_CPUS ?= $(PNR_CPUS)
+EQUIVALENCE_PIN = $(if $(EQUIVALENCE_CPUS),taskset -c $(EQUIVALENCE_CPUS))
+
+# Run a job and pass only on exit 0: $(call run_equivalence,LEVEL_DIR,FOLDER)
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real
-# level folder and reads the synthesis results one folder below.
+# level folder and reads its inputs one folder below.
+define run_equivalence
+	@cd "$$(realpath $(1))" && $(EQUIVALENCE_PIN) $(EQUIVALENCE) --config $(2)/eqcheck.job > $(2)/eqcheck.out 2>&1; \
+	  status=$$?; grep -h -m 1 "Verdict" $(2)/eqcheck.out; \
+	  if [ $$status -ne 0 ]; then echo "equivalence: $(1)/$(2) failed with exit $$status"; exit 1; fi
+	@touch $(1)/$(2)/equivalent
+endef
+
+# Prove a level's synthesized netlist equal to its RTL: $(call check_equivalence,TOP,LEVEL_DIR,CLOCKS)
 define check_equivalence
-	@echo "equivalence: $(1) $(or $(4),synth/$(1).v)"
-	@rm -f $(2)/$(or $(dir $(4)),synth/)equivalent
-	@tclsh tools/eqcheck/job.tcl $(1) $(2) "$(3)" $(4) > $(2)/$(or $(dir $(4)),synth/)eqcheck.job
-	@cd "$$(realpath $(2))" && $(EQUIVALENCE) --config $(or $(dir $(4)),synth/)eqcheck.job > $(or $(dir $(4)),synth/)eqcheck.out 2>&1; \
-	  status=$$?; grep -h "Verdict" $(or $(dir $(4)),synth/)eqcheck.out; \
-	  if [ $$status -ne 0 ]; then echo "equivalence: $(1) failed with exit $$status"; exit 1; fi
-	@touch $(2)/$(or $(dir $(4)),synth/)equivalent
+	@echo "equivalence: $(1) synth/$(1).v"
+	@rm -f $(2)/synth/equivalent
+	@tclsh tools/eqcheck/job.tcl $(1) $(2) "$(3)" > $(2)/synth/eqcheck.job
+	$(call run_equivalence,$(2),synth)
+endef
+
+# Prove a layout netlist equal to its RTL, with scan_en held at 0:
+# $(call check_layout_equivalence,TOP,LEVEL_DIR,CLOCKS,FOLDER,FILE_LIST,SCAN_OUTPUTS)
+# FOLDER lies below LEVEL_DIR and holds the netlist TOP.v. The RTL ties the scan outputs low and
+# the netlist drives them from its chains, so they are taken off a reference written for this
+# proof and off a copy of the netlist. The hints are those of the synthesis that the layout
+# started from.
+define check_layout_equivalence
+	@echo "equivalence: $(1) $(4)/$(1).v"
+	@rm -f $(2)/$(4)/equivalent
+	@libs=$$(echo 'source tools/libraries.tcl; foreach lib [concat $$cell_libs $$macro_libs] {puts "--lib $$lib"}' | tclsh) \
+	  && $(EQUIVALENCE_PIN) $(SYNTHESIS) ref --top $(1) $$libs $(addprefix --remove-port ,$(6)) --threads $(TOOL_THREADS) \
+	  --findings $(2)/$(4)/reference.findings -o $(2)/$(4)/reference.v $(call list_sources,$(5)) \
+	  > $(2)/$(4)/reference.log 2>&1 || { tail -20 $(2)/$(4)/reference.log; exit 1; }
+	@tclsh tools/eqcheck/drop_ports.tcl $(2)/$(4)/$(1).v $(2)/$(4)/$(1).proof.v $(6)
+	@tclsh tools/eqcheck/job.tcl $(1) $(2) "$(3)" $(4) > $(2)/$(4)/eqcheck.job
+	$(call run_equivalence,$(2),$(4))
 endef
 
 # Check that the tools are installed
