@@ -148,3 +148,103 @@ current file cut in the middle of a row (``line 583737: unreadable row
 M2,487.062``), on one cut at a row boundary (a cut of an M8-M9 via met no
 node), on a missing file, and on a copy of the analysis script with M8 at
 0.45 instead of 0.401 ohm, where KVL was off by 315 uV on one edge.
+
+After the memory clock gates and the Pad straps
+-----------------------------------------------
+
+A later power and IR run of the top has the memory clocks gated, which
+brings each lane to 42.47 mW and the top to 187.5 mW. Its grid also has a
+Pad layer above M9: horizontal Pad straps, 12.5 to 16.6 um wide, between
+the bump rows. The ``pad_strap_via`` joins them to the M9 straps below
+with an M9 and a Pad square of 1.8 um and 8 x 8 V9 cuts of 40 nm. The
+worst drop of that run is 1.63% (11.41 mV).
+
+The split first stopped on the new layout with ``via pad_strap_via is
+defined nowhere``, because it read only the vias of the ``VIAS`` section
+that fit on one line. It now reads a via drawn with ``RECT`` or
+``POLYGON`` shapes by counting the cuts on the cut layer and taking the
+two layers it joins from the metal shapes. A via whose cuts are not on the
+cut layer between those two fails. The resistances of Pad (0.401 ohm a
+square) and V9 (6.3 ohm a cut) come from the analysis script, like the
+others, and the report has two more terms, Pad lateral and V9 vias.
+
+The analysis merges the shapes of a layer and slices them across the
+layer's direction before it places nodes. On Pad the via squares on the
+outermost M9 straps reach 0.82 um past the straps' ends (at x = 1.08 um on
+VDD and x = 504.36 um on VSS), and on VSS a 2.14 um and a 10.36 um strap
+touch and merge into one of 12.5 um, so the slices are not the straps.
+The script slices such a layer in the same way, into 31 pieces on VDD and
+32 on VSS, and a cut that lies outside the piece at its via's center is
+merged within the piece that holds it. Every via edge was then matched to
+its cuts, and KVL holds on every edge:
+
+.. code-block:: text
+
+   VDD: 577140 via edges matched to their cuts, 3566244 cuts in all
+   VDD: largest KVL error 3.42 uV, on M6 (100.0890, 197.2230) to M6 (101.6610, 197.2230) (limit 10.0 uV)
+   VSS: 573880 via edges matched to their cuts, 3594431 cuts in all
+   VSS: largest KVL error 3.09 uV, on M6 (100.0890, 25.7730) to M6 (103.0110, 25.7730) (limit 10.0 uV)
+   VDD: worst lane u_lane1, 11.41 mV; largest term M8 lateral, 3.63 mV (32%)
+   VSS: worst lane u_lane1, 11.33 mV; largest term M8 lateral, 4.51 mV (40%)
+
+You run it on such a run with ``IR_PATH_DIR`` set to the run's ``ir``
+folder, and with ``IR_PATH_ARGS="--lane-lef ..."`` naming the lane view
+that the analysis read. Each lane draws 60.68 mA, its power over the
+supply, and both rails take about 2.2 minutes on one core.
+
+.. list-table:: Drop from the bumps to u_lane1 with the Pad straps, in mV
+   :header-rows: 1
+
+   * - Term
+     - VDD
+     - VSS
+   * - Pad lateral
+     - 0.706
+     - 1.360
+   * - V9 vias (M9-Pad)
+     - 0.082
+     - 0.143
+   * - M9 lateral
+     - 1.119
+     - 1.264
+   * - V8 vias (M8-M9)
+     - 0.357
+     - 0.383
+   * - M8 lateral
+     - 3.629
+     - 4.513
+   * - V7 vias (M7-M8)
+     - 0.283
+     - 0.385
+   * - M7 lateral
+     - 1.307
+     - 1.215
+   * - V6 vias (M6-M7)
+     - 0.709
+     - 0.988
+   * - M6 in the lane's pins
+     - 3.210
+     - 1.064
+   * - Below M6 and through other macros
+     - 0.009
+     - 0.009
+   * - Pins to the lane node
+     - 0.006
+     - 0.006
+   * - Lane node, as the analysis reports it
+     - 11.414
+     - 11.326
+
+M8 lateral is still the largest term on both rails, 32% of the drop on VDD
+and 40% on VSS. On VDD the M6 in the lane's pins comes close behind it,
+since none of the 21 feeding nodes has a V6 via on it, while on VSS all 22
+have one.
+
+The IR files of the third sign-off still give the same report, figure for
+figure. The script failed, as it should, on a copy of the new layout
+without the ``pad_strap_via`` definition (``via pad_strap_via is defined
+nowhere``), on one with its cuts moved to V8 (``via pad_strap_via joins M9
+and Pad but has cuts on V8, not V9``), and on one with a single cut taken
+out of it, where 8 M9-Pad edges of the current file found no cuts. The
+``POLYGON`` form was read only on small made-up shapes, because no via of
+the layout uses it.

@@ -17,8 +17,9 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 CURRENT_COLUMNS = ["Node0 Layer", "Node0 X location", "Node0 Y location",
                    "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
 VOLTAGE_COLUMNS = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
-TERMS = ["M9", "V8", "M8", "V7", "M7", "V6", "M6"]
+TERMS = ["Pad", "V9", "M9", "V8", "M8", "V7", "M7", "V6", "M6"]
 TERM_NAMES = {
+    "Pad": "Pad lateral", "V9": "V9 vias (M9-Pad)",
     "M9": "M9 lateral", "V8": "V8 vias (M8-M9)", "M8": "M8 lateral", "V7": "V7 vias (M7-M8)",
     "M7": "M7 lateral", "V6": "V6 vias (M6-M7)", "M6": "M6 in the lane's pins",
     "lower": "layers below M6", "hidden": "through other macros",
@@ -63,6 +64,7 @@ class Tech:
         global DBU
         DBU = self.dbu
         self.layers, self.kind, self.pitch, self.cut_classes, self.lef_ohms = [], {}, {}, {}, {}
+        self.horizontal = {}
         for match in re.finditer(r"^LAYER (\S+)\s*\n(.*?)^END \1\b", text, re.M | re.S):
             name, body = match.groups()
             kind = re.search(r"^\s*TYPE (\S+) ;", body, re.M)
@@ -82,6 +84,7 @@ class Tech:
                 # Take the pitch across the layer's direction, as odb does
                 across = pitch.group(2) if pitch.group(2) and direction.group(1) == "HORIZONTAL" else pitch.group(1)
                 self.pitch[name] = round(float(across) * self.dbu)
+                self.horizontal[name] = direction.group(1) == "HORIZONTAL"
             else:
                 rules = re.findall(r"CUTCLASS \S+ WIDTH ([0-9.]+)(?: LENGTH ([0-9.]+))?(?: CUTS (\d+))? ;", body)
                 self.cut_classes[name] = [(round(float(width) * self.dbu),
@@ -198,7 +201,7 @@ class Layout:
         if not units or int(units.group(1)) != tech.dbu:
             raise Failure(f"{path} is not in the technology's {tech.dbu} units per um")
         self.vias = dict(tech.fixed_vias)
-        self.vias.update(self.read_via_section(text, path))
+        self.vias.update(self.read_via_section(text, path, tech))
         self.instances = {}
         for name, master, x, y, orient in re.findall(
                 r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", text, re.M):
@@ -214,14 +217,36 @@ class Layout:
             for layer, rect in macros[master]["pins"].get(net, ()):
                 self.wires[layer].append(place(rect, macros[master]["size"], x, y, orient))
 
-    def read_via_section(self, text, path):
+        # The analysis merges a layer's shapes and slices them across its
+        # direction. Where via metal reaches past the straps (the Pad vias at
+        # the straps' ends), its pieces are not the straps, so that layer is
+        # sliced here too, because the pieces set the node merging and the
+        # widths.
+        for layer in self.overhung_layers():
+            self.wires[layer] = slice_shapes(self.wires[layer] + self.enclosures[layer], tech.horizontal[layer])
+            progress(f"{net}: {layer} merged and sliced into {len(self.wires[layer])} pieces")
+
+    def overhung_layers(self):
+        layers = []
+        for layer, rects in self.enclosures.items():
+            wires = ShapeIndex({layer: self.wires.get(layer, [])})
+            for rect in set(rects):
+                under = wires.at(layer, (rect[0] + rect[2]) // 2, (rect[1] + rect[3]) // 2)
+                if under and not any(wire[0] <= rect[0] and wire[1] <= rect[1] and wire[2] >= rect[2]
+                                     and wire[3] >= rect[3] for wire in under):
+                    layers.append(layer)
+                    break
+        return layers
+
+    def read_via_section(self, text, path, tech):
         section = re.search(r"^VIAS \d+ ;(.*?)^END VIAS", text, re.M | re.S)
         vias = {}
-        for match in re.finditer(r"^\s*-\s+(\S+)(.*?);\s*$", section.group(1) if section else "", re.M):
+
+        # drawn vias run over several lines, up to the semicolon
+        for match in re.finditer(r"^\s*-\s+(\S+)(.*?);", section.group(1) if section else "", re.M | re.S):
             name, body = match.groups()
             if "VIARULE" not in body:
-                vias[name] = [(layer, *(int(value) for value in box)) for layer, *box in
-                              re.findall(r"RECT (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", body)]
+                vias[name] = drawn_via(name, body, path, tech)
                 continue
             keys = set(re.findall(r"\+ (\w+)", body))
             if keys - {"VIARULE", "CUTSIZE", "LAYERS", "CUTSPACING", "ENCLOSURE", "ROWCOL"}:
@@ -236,7 +261,7 @@ class Layout:
             cut_x, cut_y = numbers("CUTSIZE", 2)
             space_x, space_y = numbers("CUTSPACING", 2)
             bottom_x, bottom_y, top_x, top_y = numbers("ENCLOSURE", 4)
-            rows, columns = numbers("ROWCOL", 2)
+            rows, columns = numbers("ROWCOL", 2) if "ROWCOL" in keys else (1, 1)
             bottom, cut, top = re.search(r"LAYERS (\S+) (\S+) (\S+)", body).groups()
             width = columns * cut_x + (columns - 1) * space_x
             height = rows * cut_y + (rows - 1) * space_y
@@ -297,11 +322,82 @@ class Layout:
         layers = sorted({rect[0] for rect in metals}, key=tech.index.get)
         if len(layers) != 2 or not cuts:
             raise Failure(f"via {name} does not join two layers")
+        between = tech.cut_between(*layers)
+        if {cut[0] for cut in cuts} != {between}:
+            raise Failure(f"via {name} joins {layers[0]} and {layers[1]} but has cuts on "
+                          f"{', '.join(sorted({cut[0] for cut in cuts}))}, not {between}")
         for layer, x0, y0, x1, y1 in metals:
             self.enclosures[layer].append((x0 + x, y0 + y, x1 + x, y1 + y))
         box = (min(rect[1] for rect in metals) + x, min(rect[2] for rect in metals) + y,
                max(rect[3] for rect in metals) + x, max(rect[4] for rect in metals) + y)
         self.via_boxes.append((layers[0], layers[1], x, y, cuts, box))
+
+
+def drawn_via(name, body, path, tech):
+    # A cut polygon counts as one cut on its bounding box, and a metal
+    # polygon is cut into horizontal slabs
+    keys = set(re.findall(r"\+\s*(\w+)", body))
+    if not keys or keys - {"RECT", "POLYGON", "MASK"}:
+        raise Failure(f"{path}: via {name} uses {sorted(keys)}, which this script does not follow")
+    shapes = re.findall(
+        r"\+\s*(RECT|POLYGON)\s+(\S+)(?:\s+\+\s*MASK\s+\d+)?((?:\s*\(\s*-?\d+\s+-?\d+\s*\))+)", body)
+    if len(shapes) != len(re.findall(r"\+\s*(?:RECT|POLYGON)\b", body)):
+        raise Failure(f"{path}: via {name} has a shape this script cannot read")
+    rects = []
+    for kind, layer, points in shapes:
+        if layer not in tech.kind:
+            raise Failure(f"{path}: via {name} has a shape on {layer}, which the technology LEF does not hold")
+        points = [(int(x), int(y)) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", points)]
+        if kind == "RECT" and len(points) != 2 or kind == "POLYGON" and len(points) < 4:
+            raise Failure(f"{path}: via {name} has a {kind} on {layer} with {len(points)} points")
+        xs, ys = [x for x, _ in points], [y for _, y in points]
+        if kind == "RECT" or tech.kind[layer] == "CUT":
+            rects.append((layer, min(xs), min(ys), max(xs), max(ys)))
+            continue
+        rects += [(layer, *box) for box in slabs(points, f"{path}: via {name} on {layer}")]
+    return rects
+
+
+def slabs(points, where):
+    edges = list(zip(points, points[1:] + points[:1]))
+    if any(x0 != x1 and y0 != y1 for (x0, y0), (x1, y1) in edges):
+        raise Failure(f"{where}: a polygon with a slanted side")
+    uprights = [(x0, min(y0, y1), max(y0, y1)) for (x0, y0), (x1, y1) in edges if x0 == x1 and y0 != y1]
+    levels = sorted({y for _, y in points})
+    boxes = []
+    for bottom, top in zip(levels, levels[1:]):
+        crossing = sorted(x for x, low, high in uprights if low <= bottom and high >= top)
+        boxes += [(left, bottom, right, top) for left, right in zip(crossing[0::2], crossing[1::2])]
+    return boxes
+
+
+def slice_shapes(rects, horizontal):
+    # cut a horizontal layer where its outline changes in x, a vertical one in y
+    if not horizontal:
+        rects = [(y0, x0, y1, x1) for x0, y0, x1, y1 in rects]
+    rects = sorted(set(rects))
+    edges = sorted({rect[0] for rect in rects} | {rect[2] for rect in rects})
+    pieces, open_spans, active, waiting = [], {}, [], 0
+    for left, right in zip(edges, edges[1:]):
+        while waiting < len(rects) and rects[waiting][0] <= left:
+            active.append(rects[waiting])
+            waiting += 1
+        active = [rect for rect in active if rect[2] > left]
+        spans = []
+        for _, low, _, high in sorted(active, key=lambda rect: rect[1]):
+            if spans and low <= spans[-1][1]:
+                spans[-1][1] = max(spans[-1][1], high)
+            else:
+                spans.append([low, high])
+        spans = {tuple(span) for span in spans}
+        for span in [span for span in open_spans if span not in spans]:
+            pieces.append((open_spans.pop(span), span[0], left, span[1]))
+        for span in spans:
+            open_spans.setdefault(span, left)
+    pieces += [(start, low, edges[-1], high) for (low, high), start in open_spans.items()]
+    if not horizontal:
+        pieces = [(y0, x0, y1, x1) for x0, y0, x1, y1 in pieces]
+    return pieces
 
 
 class ShapeIndex:
@@ -410,9 +506,7 @@ class Nodes:
     def keeper(self, layer, x, y, radius):
         return self.keepers(layer, [(x, y)], (x, y, x, y), radius)[0]
 
-    def keepers(self, layer, points, box, radius):
-        # gather the candidates of the whole via once, by group and in x
-        holders = self.shapes.at(layer, (box[0] + box[2]) // 2, (box[1] + box[3]) // 2)
+    def candidates(self, layer, holders, box, radius):
         groups = ([], [], [])
         for column in range((box[0] - radius) // self.BIN, (box[2] + radius) // self.BIN + 1):
             for row in range((box[1] - radius) // self.BIN, (box[3] + radius) // self.BIN + 1):
@@ -421,15 +515,27 @@ class Nodes:
                         groups[self.order(key)[0]].append(key)
         for group in groups:
             group.sort()
-        starts = [[key[1] for key in group] for group in groups]
+        return groups, [[key[1] for key in group] for group in groups]
+
+    def keepers(self, layer, points, box, radius):
+        # gather the candidates of the whole via once, by group and in x
+        holders = self.shapes.at(layer, (box[0] + box[2]) // 2, (box[1] + box[3]) // 2)
+        whole = self.candidates(layer, holders, box, radius)
 
         found = []
         for x, y in points:
             if (layer, x, y) in self.present:
                 found.append((layer, x, y))
                 continue
+            groups, starts = whole
+
+            # A cut beyond the shape at the via's center merges within the
+            # piece of the sliced layer that holds it
             if not any(rect[0] <= x <= rect[2] and rect[1] <= y <= rect[3] for rect in holders):
-                raise Failure(f"a cut at {describe((layer, x, y))} lies outside the shape under its via")
+                own = self.shapes.at(layer, x, y)
+                if not own:
+                    raise Failure(f"a cut at {describe((layer, x, y))} lies outside the shape under its via")
+                groups, starts = self.candidates(layer, own, (x, y, x, y), radius)
             best = None
             for group, xs in zip(groups, starts):
                 position = bisect.bisect_left(xs, x - radius)
@@ -707,8 +813,8 @@ def report_net(net, args, tech, macros, lane_master, out):
     for layer, value in tech.lef_ohms.items():
         if layer in ohms and abs(value - ohms[layer]) > 1e-12:
             progress(f"{net}: {layer} is {value} ohm in the LEF, the analysis sets {ohms[layer]} ohm, which is taken")
-    progress(f"{net}: ohm a square or a cut: " + ", ".join(f"{layer} {ohms[layer]}" for layer in
-                                                            ("M6", "V6", "M7", "V7", "M8", "V8", "M9") if layer in ohms))
+    shown = ("M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad")
+    progress(f"{net}: ohm a square or a cut: " + ", ".join(f"{layer} {ohms[layer]}" for layer in shown if layer in ohms))
     progress(f"{net}: reading the layout {args.def_file}")
     layout = Layout(args.def_file, net, tech, macros)
     lanes = sorted(name for name, (master, *_) in layout.instances.items() if master == lane_master)
@@ -778,7 +884,10 @@ def report_net(net, args, tech, macros, lane_master, out):
     lines = [f"{net}: drop from the bumps to each lane's node, mV ({supply} V supply, worst lane {worst_lane})", ""]
     header = f"  {'term':26s}" + "".join(f"{lane:>11s}" for lane in lanes)
     lines += [header, "  " + "-" * (len(header) - 2)]
-    labels = TERMS + [label for label in ("lower", "hidden") if any(results[lane]["terms"][label] for lane in lanes)]
+    # the Pad rows only where the grid has a Pad layer
+    layers = set(term)
+    labels = [label for label in TERMS if label in layers or label not in ("Pad", "V9")]
+    labels += [label for label in ("lower", "hidden") if any(results[lane]["terms"][label] for lane in lanes)]
     for label in labels:
         lines.append(f"  {TERM_NAMES[label]:26s}" + "".join(f"{results[lane]['terms'][label] * 1e3:11.3f}"
                                                            for lane in lanes))
