@@ -4,8 +4,9 @@ Vegreville-CDD integration notes
 These notes are for you if you put Vegreville-CDD (``cdd_top`` with its four
 hardened lanes ``cdd_lane``) on a chip. Ports, registers and formats are in
 doc/interface.rst; doc/plan.rst gives earlier planned sizes, which the build
-reports below supersede. The block is not signed off: read "Known
-limitations" first.
+reports below supersede. Both levels are signed off, from one whole
+sign-off run of a clean checkout (runs/signoff-release-1.rst). Read "Known
+limitations" for what the sign-off estimates or leaves out.
 
 What you receive
 ----------------
@@ -115,10 +116,12 @@ M6      0.16         5.4          Lane straps, which are its supply pins
 M6      0.288        10.8         Top straps, ending 1.0 um short of a lane
 M7      0.544        10.8         Top, outside the lanes; doubled within 20 um
                                   of the keep-out
-M7      1.0          2.7          Over the lanes, from a pair at each lane's
+M7      0.544        2.7          Over the lanes, from a pair at each lane's
                                   vertical center line
 M8      2.0          6.0          Top
 M9      2.0          6.25         Top; none in the keep-out
+Pad     12.5-16.6    one pair in  Top, between the bump rows, 3 um from every
+                     each gap     pad site; none in the keep-out
 ======  ===========  ===========  ==============================================
 
 The pitch is that of each net's straps. VDD and VSS straps alternate at half
@@ -130,22 +133,23 @@ inside the die and outside the fuse keep-out has a bump: 38 bumps, 19 of each
 rail, four rows of ten less two. build/cdd_top/pnr/reports/bumps.txt lists
 each bump's net and center. The 80 x 80 um fuse keep-out on the south
 edge, 120 to 40 um west of the vertical center line (x 132.72 to 212.72 um,
-y 0 to 80 um), has no bump and no M9, and M9 is blocked in it.
+y 0 to 80 um), has no bump, no M9 and no Pad, and both are blocked in it.
 
 Feed the grid at its bump pins only. Each bump has a pin on every M9 strap
 of its net under its pad (two straps, 2.0 um wide and 16 um long, the
 nearest a quarter of the M9 pitch west of the bump center for VDD and east
 of it for VSS). Your bump pad must land on these shapes through V9 and
-nothing else. The static IR analysis feeds each bump at eight points 2 um
+nothing else. The block's own Pad straps keep 3 um from every pad site, so
+a bump pad on Pad touches none of them. The static IR analysis feeds each bump at eight points 2 um
 apart along each of those straps (signoff/cdd_top.bumps.toml, from ``make
 bump-sources``).
 
 The static IR limit is 3% per rail at 1.25 times peak power, which is 2.4%
 at peak. Of that, 0.4% at peak is a lane's share and 2.0% the top's, from the
 bumps to the lane pins and the top's cells; each level is checked against
-its own share. At the workload (TT) a lane draws 63.8 mW, 37.7 mW of it in
-its memories (runs/signoff-lane-3.rst), and the whole block 293 mW
-(runs/signoff-top-3.rst).
+its own share. At the workload (TT) a lane draws 42.4 mW, 16.4 mW of it in
+its memories, and the whole block 187.1 mW. The lane drops 0.34% and the
+top 1.57%, both worst at ``u_lane1`` (runs/signoff-release-1.rst).
 
 Clocks and resets
 -----------------
@@ -153,17 +157,17 @@ Clocks and resets
 =====  ============  ===========  =======================  =====================
 Clock  Func period   Shift        Drives                   Latency, SS and FF
 =====  ============  ===========  =======================  =====================
-clk    888.89 ps     10 ns        Lanes, fold, ingest,     276.6-380.1 ps,
-       (1.125 GHz)   (100 MHz)    readout, chains 0-18     166.9-235.6 ps
-hclk   4 ns          10 ns        AHB-Lite slave, fabric   139.8-199.1 ps,
-       (250 MHz)     (100 MHz)    side of the crossing,    84.4-119.8 ps
+clk    888.89 ps     10 ns        Lanes, fold, ingest,     282.5-393.8 ps,
+       (1.125 GHz)   (100 MHz)    readout, chains 0-18     168.1-246.8 ps
+hclk   4 ns          10 ns        AHB-Lite slave, fabric   166.2-212.9 ps,
+       (250 MHz)     (100 MHz)    side of the crossing,    97.2-125.7 ps
                                   chain 19
 =====  ============  ===========  =======================  =====================
 
 The two clocks are asynchronous. ``clk`` enters on the north edge and its
 tree starts from a buffer at the die's center. The latencies are those of
 the flat timing of both levels with extracted parasitics, over the top's
-and the lanes' registers (runs/checks-1.rst). Both clocks have 27 ps setup and 8 ps hold uncertainty and 5%
+and the lanes' registers (design figures of runs/signoff-release-1.rst). Both clocks have 27 ps setup and 8 ps hold uncertainty and 5%
 derating on cells and wires (10% on the memories). The crossings between
 them are held to one core period with no hold check and ask nothing of you.
 
@@ -272,7 +276,8 @@ Threshold voltages
 The logic uses the kit's three threshold flavors, RVT, LVT and SLVT (cell
 names ending in ``_R``, ``_L`` and ``_SL``). The specification allows SLVT
 for at most 25% of the cells. The table counts the cells of the release
-netlists (``D.v``) of the last whole sign-off, with the area of their LEF
+netlists (``D.v``) of the whole sign-off of commit 2fc2cda from a clean
+checkout (runs/signoff-release-1.rst), with the area of their LEF
 outlines. Decap cells, memories and lanes are left out, and the netlists
 hold no tap or filler cells. ``make figures-lane figures-top``
 (scripts/design_figures.py) prints the same table and fails when SLVT
@@ -281,18 +286,18 @@ exceeds the limit.
 ======================  =====  =======  =====  ==========  =====
 Level                   Vt       Cells  Share  Area (um2)  Share
 ======================  =====  =======  =====  ==========  =====
-``cdd_lane``            RVT     30,854  86.2%     5,001.1  87.8%
-\                       LVT      3,677  10.3%       537.9   9.4%
-\                       SLVT     1,273   3.6%       153.8   2.7%
-\                       All     35,804            5,692.8
-``cdd_top``, own cells  RVT     28,973  87.1%     5,081.3  89.6%
-\                       LVT      3,498  10.5%       487.9   8.6%
-\                       SLVT       800   2.4%       102.7   1.8%
-\                       All     33,271            5,672.0
-Top and four lanes      RVT    152,389  86.3%    25,085.9  88.2%
-\                       LVT     18,206  10.3%     2,639.5   9.3%
-\                       SLVT     5,892   3.3%       717.9   2.5%
-\                       All    176,487           28,443.3
+``cdd_lane``            RVT     31,465  87.5%     5,048.8  88.3%
+\                       LVT      3,436   9.6%       520.9   9.1%
+\                       SLVT     1,076   3.0%       150.8   2.6%
+\                       All     35,977            5,720.5
+``cdd_top``, own cells  RVT     29,962  88.6%     5,195.7  91.0%
+\                       LVT      3,185   9.4%       428.7   7.5%
+\                       SLVT       659   1.9%        85.5   1.5%
+\                       All     33,806            5,709.9
+Top and four lanes      RVT    155,822  87.7%    25,390.9  88.8%
+\                       LVT     16,929   9.5%     2,512.3   8.8%
+\                       SLVT     4,963   2.8%       688.7   2.4%
+\                       All    177,714           28,591.9
 ======================  =====  =======  =====  ==========  =====
 
 Known limitations

@@ -252,3 +252,102 @@ last column.
      - 0 (DRC)
      - 5,672
      - signoff-top-3.rst
+   * - markers-1
+     - lane
+     - d93a293 with the placement of f96d306
+     - routed GDS, router's DRC check
+     - +42.5
+     - 0
+     - +15.7 (FF)
+     - 0
+     - 0 (router)
+     - 
+     - markers-1.rst
+   * - lane-ir
+     - lane
+     - f655aea
+     - power and IR: 42.5 mW, 0.35%
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - closure-1.rst
+   * - top-ir
+     - top
+     - f655aea
+     - power and IR: lanes counted at 0 mW
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - closure-1.rst
+   * - top-ir2
+     - top
+     - f96d306
+     - power and IR: extraction failed on a stale top
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - closure-1.rst
+   * - top-ir-pad
+     - top
+     - 2fc2cda (8 x 8 Pad vias)
+     - power and IR: 187.5 mW, 1.63%
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - closure-1.rst
+   * - signoff-lane-4
+     - lane
+     - f96d306
+     - whole sign-off, FAIL (lock, record)
+     - +51.8
+     - 0
+     - +6.0 (FF)
+     - 
+     - 0 (DRC)
+     - 5,720
+     - signoff-lane-4.rst
+   * - ci-1
+     - lane
+     - a536282
+     - CI through global placement and the placed proof
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ci-1.rst
+   * - signoff-lane-5
+     - lane
+     - 2fc2cda
+     - whole sign-off from a clean checkout, PASS
+     - +33.4
+     - 0
+     - +8.3 (FF)
+     - 
+     - 0 (DRC)
+     - 5,720
+     - signoff-release-1.rst
+   * - signoff-top-4
+     - top
+     - 2fc2cda
+     - whole sign-off from a clean checkout, PASS
+     - +38.1
+     - 0
+     - +10.4 (FF)
+     - 
+     - 0 (DRC)
+     - 5,710
+     - signoff-release-1.rst
