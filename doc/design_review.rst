@@ -7,7 +7,7 @@ with a failing case, the fix that the specification now carries, and the test
 or run that covers it. Rows S1 to S4 come from a second reading of the plan,
 rows F1 to F3 were found while the specification was written, and rows G1
 to G3 are faults of the planned power grid that the first sign-off runs
-showed. Rows P1 to P6 and V1 to I1 come from the closure of the design:
+showed. Rows P1 to P6, V1, L1, E1, X1 and I1 come from the closure of the design:
 P1 is the cause of the top's IR drop, P2 to P5 work concrete cases through
 the gated memory clocks that fixed it, and the rest are faults that the
 closing runs found. Severity "none" marks a case that showed no fault.
@@ -300,6 +300,16 @@ names a run that is still open, signoff/pending lists it.
      - Stacked memories and the backs of neighbouring pairs stand one
        halo apart, taken out of the pin channels.
      - runs/markers-1.rst
+   * - E1
+     - CI proved only the synthesized lane equal to its RTL, not the last
+       netlist of its flow. A proof of the placed lane ran 14 minutes and
+       ended undecided, which fails.
+     - medium
+     - The proof of the placed lane, chains stitched, holds ``scan_en`` at
+       0, drops ``scan_out`` from both sides, takes the synthesis hints and
+       has a wall budget of 300 s. It passes in about 25 s, and netlists
+       with one gate changed fail.
+     - CI step "lane equivalence, placed", runs/ci-1.rst
    * - X1
      - The reset bypass mux came out of synthesis as a hazard-free OA222
        whose consensus term joins the raw reset to the synchronized one in
