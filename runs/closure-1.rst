@@ -26,13 +26,13 @@ clock pin (commit 23e63d6).
    PASS  ir           2 of 2 items passed
    figures: power_mw=42.547
 
-=========================  ==============  ==============
-Lane figure                signoff-lane-3  lane-ir
-=========================  ==============  ==============
-Workload power             63.8 mW         42.5 mW
-Memory power               37.7 mW         16.4 mW
-Static IR drop in the lane 0.35%           0.35%
-=========================  ==============  ==============
+==========================  ==============  ==============
+Lane figure                 signoff-lane-3  lane-ir
+==========================  ==============  ==============
+Workload power              63.8 mW         42.5 mW
+Memory power                37.7 mW         16.4 mW
+Static IR drop in the lane  0.35%           0.35%
+==========================  ==============  ==============
 
 The lane's own drop did not move, because it is set by the rails beside the
 clock buffers and the FFT's registers, not by the memories.
