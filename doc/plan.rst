@@ -182,8 +182,10 @@ edge within 80 um of the center.
 
 In the lane the ten macros hang from the north edge in pairs, west to east:
 seed memories, reorder buffers stacked over the FFT delay lines, segment
-buffers and output buffers. Each pair faces its pins (on M4, at one side edge)
-onto a 19.2 um channel of logic, whose cell density is capped at 40%, so that
+buffers and output buffers. Memories stacked in a column, and the backs of
+neighbouring pairs, stand one halo (1.08 um) apart. Each pair faces its pins
+(on M4, at one side edge) onto an 18.7 um channel of logic, whose cell
+density is capped at 40%, so that
 the hold buffers of the macro pins fit and the multipliers stay in the open
 logic region to the south. The lane's 191 signal pins and ``clk`` are on its
 east edge, on M4 and M6, all within 24 um of the south edge, so in every
