@@ -4,8 +4,10 @@ Vegreville-CDD integration notes
 These notes are for you if you put Vegreville-CDD (``cdd_top`` with its four
 hardened lanes ``cdd_lane``) on a chip. Ports, registers and formats are in
 doc/interface.rst; doc/plan.rst gives earlier planned sizes, which the build
-reports below supersede. Both levels are signed off, from one whole
-sign-off run of a clean checkout (runs/signoff-release-1.rst). Read "Known
+reports below supersede. These notes describe release 1.0, cut from commit
+2fc2cda. Both levels are signed off, from one whole sign-off run of a clean
+checkout (runs/signoff-release-1.rst), and pass the sign-off's release bars
+(runs/release-1.rst). Read "Known
 limitations" for what the sign-off estimates or leaves out.
 
 What you receive

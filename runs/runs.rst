@@ -351,3 +351,36 @@ last column.
      - 0 (DRC)
      - 5,710
      - signoff-release-1.rst
+   * - release-lane
+     - lane
+     - 2fc2cda
+     - sign-off with the release bars, PASS
+     - +33.4
+     - 0
+     - +8.3 (FF)
+     - 
+     - 0 (DRC)
+     - 5,720
+     - release-1.rst
+   * - release-top
+     - top
+     - 2fc2cda
+     - sign-off with the release bars, PASS
+     - +38.1
+     - 0
+     - +10.4 (FF)
+     - 
+     - 0 (DRC)
+     - 5,710
+     - release-1.rst
+   * - drc-seeds
+     - both
+     - 2fc2cda
+     - drc check, seeds 1 to 3 at each level, PASS
+     - 
+     - 
+     - 
+     - 
+     - 0 (DRC)
+     - 
+     - drc-seeds-1.rst
