@@ -102,7 +102,7 @@ module fft_engine
     .write_data    (stage1_write_data)
   );
 
-  // Stage 2 with its line in a register file, one sample a word
+  // Stage 2 with its line in a register file, two samples a word
   fft_stage #(
     .STAGE (2)
   ) u_stage2 (

@@ -21,75 +21,44 @@ module fft_regfile_line #(
     write_register <= write_value;
   end
 
-  if (DEPTH > 64) begin : g_paired
-    // Read each word DEPTH - 4 cycles after its write, because the input, pairing, macro and unpacking registers add four
-    localparam logic [5:0] READ_AHEAD = 6'(64 - (DEPTH - 4) / 2);
+  // Read each word DEPTH - 4 cycles after its write, because the input, pairing, macro and unpacking registers add four
+  localparam logic [5:0] READ_AHEAD = 6'(64 - (DEPTH - 4) / 2);
 
-    logic        phase;
-    logic [31:0] earlier;
-    logic [31:0] later;
-    logic [31:0] unpacked;
+  logic        phase;
+  logic [31:0] earlier;
+  logic [31:0] later;
+  logic [31:0] unpacked;
 
-    // Write and read one word of two samples every other cycle
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        phase <= 1'b0;
-        write_address <= 6'd0;
-        read_address <= READ_AHEAD;
-      end else begin
-        phase <= !phase;
-        if (phase) begin
-          write_address <= write_address + 6'd1;
-          read_address <= read_address + 6'd1;
-        end
-      end
-    end
-
-    // Hold the first sample of each pair
-    always_ff @(posedge clk) begin
-      earlier <= write_register;
-    end
-
-    assign write_enable = phase;
-    assign read_enable = phase;
-    assign write_data = {write_register, earlier};
-
-    // Capture a word, then shift its second sample down
-    always_ff @(posedge clk) begin
-      later <= read_data[63:32];
-      unpacked <= phase ? later : read_data[31:0];
-    end
-
-    assign read_value = unpacked;
-  end else begin : g_single
-    // Read each word DEPTH - 3 cycles after its write, because the input, macro and output registers add three
-    localparam logic [5:0] READ_AHEAD = 6'(64 - (DEPTH - 3));
-
-    logic        active;
-    logic [31:0] read_register;
-
-    // Write and read one sample every cycle once out of reset
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        active <= 1'b0;
-        write_address <= 6'd0;
-        read_address <= READ_AHEAD;
-      end else begin
-        active <= 1'b1;
+  // Write and read one word of two samples every other cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase <= 1'b0;
+      write_address <= 6'd0;
+      read_address <= READ_AHEAD;
+    end else begin
+      phase <= !phase;
+      if (phase) begin
         write_address <= write_address + 6'd1;
         read_address <= read_address + 6'd1;
       end
     end
-
-    assign write_enable = active;
-    assign read_enable = active;
-    assign write_data = {32'd0, write_register};
-
-    always_ff @(posedge clk) begin
-      read_register <= read_data[31:0];
-    end
-
-    assign read_value = read_register;
   end
+
+  // Hold the first sample of each pair
+  always_ff @(posedge clk) begin
+    earlier <= write_register;
+  end
+
+  assign write_enable = phase;
+  assign read_enable = phase;
+  assign write_data = {write_register, earlier};
+
+  // Capture a word, then shift its second sample down
+  always_ff @(posedge clk) begin
+    later <= read_data[63:32];
+    unpacked <= phase ? later : read_data[31:0];
+  end
+
+  assign read_value = unpacked;
 
 endmodule
