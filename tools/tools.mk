@@ -23,7 +23,7 @@ define synthesize
 endef
 
 # Scripts that write the jobs, on which every proof depends
-EQUIVALENCE_SCRIPTS = tools/eqcheck/job.tcl tools/eqcheck/drop_ports.tcl tools/libraries.tcl
+EQUIVALENCE_SCRIPTS = tools/eqcheck/job.tcl tools/eqcheck/drop_ports.tcl tools/eqcheck/open_lockups.tcl tools/libraries.tcl
 
 # CPUs of the equivalence runs, those of the layout unless set
 EQUIVALENCE_CPUS ?= $(PNR_CPUS)
@@ -47,12 +47,17 @@ define check_equivalence
 	$(call run_equivalence,$(2),synth)
 endef
 
+# Lockup latches of the scan chains, and the buffer that stands for each in a layout proof
+LOCKUP_CELL = DLLx1_ASAP7_75t_R
+LOCKUP_BUFFER = BUFx2_ASAP7_75t_R
+
 # Prove a layout netlist equal to its RTL, with scan_en held at 0:
 # $(call check_layout_equivalence,TOP,LEVEL_DIR,CLOCKS,FOLDER,FILE_LIST,SCAN_OUTPUTS)
 # FOLDER lies below LEVEL_DIR and holds the netlist TOP.v. The RTL ties the scan outputs low and
 # the netlist drives them from its chains, so they are taken off a reference written for this
-# proof and off a copy of the netlist. The hints are those of the synthesis that the layout
-# started from.
+# proof and off a copy of the netlist. In that copy the lockup latches, which have no partner in the
+# RTL and drive only scan inputs, become buffers, so that the proof keeps the control rule on. The
+# hints are those of the synthesis that the layout started from.
 define check_layout_equivalence
 	@echo "equivalence: $(1) $(4)/$(1).v"
 	@rm -f $(2)/$(4)/equivalent
@@ -60,7 +65,8 @@ define check_layout_equivalence
 	  && $(EQUIVALENCE_PIN) $(SYNTHESIS) ref --top $(1) $$libs $(addprefix --remove-port ,$(6)) --threads $(TOOL_THREADS) \
 	  --findings $(2)/$(4)/reference.findings -o $(2)/$(4)/reference.v $(call list_sources,$(5)) \
 	  > $(2)/$(4)/reference.log 2>&1 || { tail -20 $(2)/$(4)/reference.log; exit 1; }
-	@tclsh tools/eqcheck/drop_ports.tcl $(2)/$(4)/$(1).v $(2)/$(4)/$(1).proof.v $(6)
+	@tclsh tools/eqcheck/drop_ports.tcl $(2)/$(4)/$(1).v $(2)/$(4)/$(1).ports.v $(6)
+	@tclsh tools/eqcheck/open_lockups.tcl $(2)/$(4)/$(1).ports.v $(2)/$(4)/$(1).proof.v $(LOCKUP_CELL) $(LOCKUP_BUFFER)
 	@tclsh tools/eqcheck/job.tcl $(1) $(2) "$(3)" $(4) > $(2)/$(4)/eqcheck.job
 	$(call run_equivalence,$(2),$(4))
 endef

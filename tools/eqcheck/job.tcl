@@ -44,12 +44,8 @@ puts "hints: [quoted [list synth/stages]]"
 set control_rule [expr {[llength $clocks] > 1 ? "off" : "on"}]
 
 # Hold a layout netlist in functional mode
-# The lockup latches between clock branches have no partner in the RTL and stay open while their
-# clock gate is shut, which the control rule and the hint ladder refuse. The rule is turned off for
-# layout netlists, so it is checked on the synthesized netlist alone.
 if {$stage ne ""} {
   puts "constants: {scan_en: 0}"
-  set control_rule off
 }
 if {$control_rule eq "off"} {
   puts "control_rule: off"
