@@ -165,6 +165,8 @@ sign-off:
      - The crossings check of the top, with the raw resets reaching the
        synchronized reset only through a gate that ``test_mode`` opens.
 
+.. include:: units-1.0.rst
+
 Floorplan
 ---------
 
@@ -640,7 +642,7 @@ Accumulators
    * - Stokes sums
      - 32 bits signed, saturating
      - A bin takes about 390,000 samples in 0.5 s over 512 channels, so
-       |X|^2 + |Y|^2 up to 5,000 on average still fits
+       the power of both polarizations up to 5,000 on average still fits
    * - Span count
      - 32 bits
      - 0.5 ms spans for 24 days

@@ -72,3 +72,18 @@ memory-power:
 	  build/signoff/cdd_lane build/signoff/cdd_top
 
 .PHONY: memory-power
+
+# Cells, layout additions and workload power by unit, from each level's
+# netlists and the output of its power check. Run the lane's check with lvs,
+# which records its GDS, or the top's check does not find the lane's power:
+#   signoff run signoff/cdd_lane.toml --only power,lvs --out build/power-lane
+#   signoff run signoff/cdd_top.toml --only power --out build/power-top
+UNIT_TABLE_BUILD ?= build
+UNIT_TABLE_POWER ?= build/power-{level}
+UNIT_TABLE_SOURCE ?= the databases in $(UNIT_TABLE_BUILD)
+
+unit-table:
+	cd $(CHECKS_ROOT) && $(CHECKS_PIN) $(CHECKS_PYTHON) scripts/unit_table.py --build $(UNIT_TABLE_BUILD) \
+	  --power '$(UNIT_TABLE_POWER)' --source '$(UNIT_TABLE_SOURCE)' --output build/unit_table.rst
+
+.PHONY: unit-table
