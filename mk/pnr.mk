@@ -265,3 +265,15 @@ bump-sources: $(PNR_OUT_top)/pnr/5_pdn.odb
 	  --out $(PNR_ROOT)/signoff/cdd_top.bumps.toml
 
 .PHONY: handoff bump-sources
+
+# Hold buffers by the endpoint they fix, and clock buffers by what they
+# drive, of a routed level on its extracted wires
+buffer-causes-%: final-%
+	@mkdir -p $(PNR_OUT_$*)/analysis
+	@$(call PNR_RUN,$*,$(PNR_ROOT)/scripts/hold_buffer_causes.tcl,$(PNR_OUT_$*)/analysis/hold_causes.log,\
+	  DB_IN=$(PNR_OUT_$*)/final/$(PNR_NAME_$*).odb SPEF_IN=$(PNR_OUT_$*)/final/$(PNR_NAME_$*).spef CAUSES_OUT=$(PNR_OUT_$*)/analysis)
+	@$(call PNR_RUN,$*,$(PNR_ROOT)/scripts/clock_buffer_classes.tcl,$(PNR_OUT_$*)/analysis/clock_classes.log,\
+	  DB_IN=$(PNR_OUT_$*)/final/$(PNR_NAME_$*).odb SPEF_IN=$(PNR_OUT_$*)/final/$(PNR_NAME_$*).spef CLOCKS_OUT=$(PNR_OUT_$*)/analysis)
+	@tail -n 3 $(PNR_OUT_$*)/analysis/hold_causes.log $(PNR_OUT_$*)/analysis/clock_classes.log
+
+.PHONY: buffer-causes-lane buffer-causes-top

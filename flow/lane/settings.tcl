@@ -84,15 +84,24 @@ set pnr(slew_margin) 20
 set pnr(macro_buffer_offset) 4.0
 set pnr(macro_clock_pins) {clk rclk wclk}
 set pnr(setup_margin) 10
-# Hold inside the lane reads a few ps worse at the top, so the lane keeps more.
-set pnr(hold_margin) 10
+# Memory clock gates are fed one tree level above their leaf, which clocks
+# the memories about 45 ps (SS) ahead of the registers around them.
+set pnr(macro_clock_lead) 1
+# Hold is repaired to a margin on the estimates here and at global routing.
+# Most paths between registers lose under 2 ps of it by extraction, those
+# from the input ports 5 to 15 ps, so the registers behind the ports are
+# repaired with 16 ps of hold uncertainty in place of the constraints' 8.
+set pnr(hold_margin) 5
+set pnr(port_hold_uncertainty) 16
 
 # route
 # Signals start on M2 as in the kit's own flow, since M1 holds the cells' pins.
 set pnr(clock_min_layer) M4
 set pnr(layer_adjustment) 0.25
-# Port paths lost about 10 ps of hold from the global routes to extraction.
-set pnr(route_hold_margin) 20
+# Hold inside the lane reads a few ps worse at the top, so the lane keeps
+# more than the top.
+set pnr(route_hold_margin) 12
+set pnr(slvt_keep_slack) 50
 # Fill comes in every threshold flavor, since a gap may only take cells of
 # the flavor beside it.
 set pnr(fillers) {DECAPx*_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -101,13 +101,18 @@ set pnr(slew_margin) 20
 set pnr(macro_buffer_offset) 4.0
 set pnr(macro_clock_pins) {clk}
 set pnr(setup_margin) 10
+# Fold bank clock gates are fed one tree level above their leaf, as in the lane.
+set pnr(macro_clock_lead) 1
 set pnr(hold_margin) 5
+# The top's port registers keep the constraints' hold uncertainty in repair.
+set pnr(port_hold_uncertainty) 8
 
 # route
 # Signals start on M2 as in the kit's own flow, since M1 holds the cells' pins.
 set pnr(clock_min_layer) M4
 set pnr(layer_adjustment) 0.25
 set pnr(route_hold_margin) 10
+set pnr(slvt_keep_slack) 50
 # Fill comes in every threshold flavor, since a gap may only take cells of
 # the flavor beside it.
 set pnr(fillers) {DECAPx*_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
