@@ -54,18 +54,21 @@ if {[llength $banks] != 2 * [llength $pnr(bank_rows)]} {
 lassign [size_of [lindex $banks 0]] bank_width bank_height
 set column_x0 [expr {[lindex $lane(west,north) 2] + $pnr(lane_gap)}]
 set column_x1 [expr {[lindex $lane(east,north) 0] - $pnr(lane_gap)}]
-set bank_channel [snap_down [expr {($column_x1 - $column_x0 - 4 * $bank_width) / 2}] $site]
+set bank_channel [snap_down [expr {($column_x1 - $column_x0 - 4 * $bank_width - $pnr(macro_halo)) / 2}] $site]
 if {$bank_channel < $pnr(macro_channel)} {
   error [format "macros: fold bank channels of %.2f um, %.2f needed" $bank_channel $pnr(macro_channel)]
 }
 
-# Places the banks in four columns; the two middle columns abut, as two
-# positions each snapped to the site grid would leave a gap narrower than
-# the spacing rule between their obstructions
+# Place the banks in four columns, the backs of the two middle ones a halo
+# apart, so that their obstructions keep the spacing rule after snapping
 set bank_x(west,first) [expr {$x0 + [snap_up [expr {$column_x0 - $x0}] $site]}]
 set bank_x(west,second) [expr {$x0 + [snap_up [expr {$bank_x(west,first) + $bank_width + $bank_channel - $x0}] $site]}]
-set bank_x(east,first) [expr {$bank_x(west,second) + $bank_width}]
+set bank_x(east,first) [expr {$x0 + [snap_up [expr {$bank_x(west,second) + $bank_width + $pnr(macro_halo) - $x0}] $site]}]
 set bank_x(east,second) [expr {$x0 + [snap_up [expr {$bank_x(east,first) + $bank_width + $bank_channel - $x0}] $site]}]
+if {$bank_x(east,second) + $bank_width > $column_x1 + 1e-6} {
+  error [format "macros: fold banks end at %.3f um, past the column's edge at %.3f" \
+    [expr {$bank_x(east,second) + $bank_width}] $column_x1]
+}
 
 # place each beam's pair at its end of the column, facing across a channel
 foreach row $pnr(bank_rows) side $pnr(bank_sides) {first second} $banks {
