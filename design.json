@@ -19,6 +19,7 @@
     "rtl/lane/fft_engine.sv",
     "rtl/lane/fft_regfile_line.sv",
     "rtl/lane/fft_rotator.sv",
+    "rtl/lane/fft_rotator_w16.sv",
     "rtl/lane/fft_rotator_w8.sv",
     "rtl/lane/fft_stage.sv",
     "rtl/lane/fft_twiddle.sv",

@@ -13,6 +13,7 @@ package fft_pkg;
   // Rotation pipeline depths by kind
   localparam int QUARTER_LATENCY = 1;
   localparam int EIGHTH_LATENCY = 4;
+  localparam int SIXTEENTH_LATENCY = 4;
   localparam int GENERAL_LATENCY = 4;
 
   // Cycles from the rotator input to its output after a stage
@@ -20,7 +21,8 @@ package fft_pkg;
     case (stage)
       1, 5: return QUARTER_LATENCY;
       2, 6: return EIGHTH_LATENCY;
-      3, 4, 7: return GENERAL_LATENCY;
+      3, 7: return SIXTEENTH_LATENCY;
+      4: return GENERAL_LATENCY;
       default: return 0;
     endcase
   endfunction

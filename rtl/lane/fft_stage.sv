@@ -162,7 +162,30 @@ module fft_stage
       .inverse  (rotation_inverse),
       .out_data (out_data)
     );
-  end else if (STAGE == 3 || STAGE == 4 || STAGE == 7) begin : g_general
+  end else if (STAGE == 3 || STAGE == 7) begin : g_sixteenth
+    localparam int LOW = (STAGE == 3) ? 4 : 0;
+
+    logic [7:0] turn_position;
+    logic [3:0] held_position;
+    logic [2:0] turn;
+
+    // Decode the turn in the two cycles that the general rotator's twiddle lookup takes, from the
+    // same position, so that a frame start out of step rotates every sample as it did there
+    assign turn_position = position - 8'(DELAY - 2);
+
+    always_ff @(posedge clk) begin
+      held_position <= turn_position[LOW + 3:LOW];
+      turn <= held_position[0] ? {held_position[1], held_position[2], held_position[3]} : 3'd0;
+    end
+
+    fft_rotator_w16 u_rotator (
+      .clk      (clk),
+      .in_data  (butterfly_data),
+      .turn     (turn),
+      .inverse  (butterfly_control.inverse),
+      .out_data (out_data)
+    );
+  end else if (STAGE == 4) begin : g_general
     logic [7:0]       twiddle_position;
     logic [1:0][16:0] cosine;
     logic [1:0][16:0] sine;
@@ -171,9 +194,7 @@ module fft_stage
     // Start the twiddle lookup three cycles ahead of the data
     assign twiddle_position = position - 8'(DELAY - 2);
 
-    fft_twiddle #(
-      .STAGE (STAGE)
-    ) u_twiddle (
+    fft_twiddle u_twiddle (
       .clk      (clk),
       .position (twiddle_position),
       .cosine   (cosine),

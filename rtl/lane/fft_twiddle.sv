@@ -1,40 +1,22 @@
 // FFT twiddle lookup
 
-module fft_twiddle #(
-  parameter int STAGE = 4
-) (
+module fft_twiddle (
   input  logic             clk,
   input  logic [7:0]       position,
   output logic [1:0][16:0] cosine,
   output logic [1:0][16:0] sine
 );
 
+  logic [7:0]         held_position;
   logic [7:0]         exponent;
   logic signed [16:0] rom_cosine;
   logic signed [16:0] rom_sine;
 
-  // Form the exponent of W256 for the position, in two cycles
-  if (STAGE == 4) begin : g_full
-    logic [7:0] held_position;
-
-    // Register the position before the product of its halves
-    always_ff @(posedge clk) begin
-      held_position <= position;
-      exponent <= held_position[3:0] * {held_position[4], held_position[5], held_position[6], held_position[7]};
-    end
-  end else begin : g_sparse
-    localparam int LOW = (STAGE == 3) ? 4 : 0;
-
-    logic [3:0] held_position;
-    logic [2:0] turn;
-
-    // Register only the three exponent bits that vary, so that the table keeps eight entries
-    always_ff @(posedge clk) begin
-      held_position <= position[LOW + 3:LOW];
-      turn <= held_position[0] ? {held_position[1], held_position[2], held_position[3]} : 3'd0;
-    end
-
-    assign exponent = {1'b0, turn, 4'd0};
+  // Form the exponent of W256 for the position in two cycles, registering the position before
+  // the product of its halves
+  always_ff @(posedge clk) begin
+    held_position <= position;
+    exponent <= held_position[3:0] * {held_position[4], held_position[5], held_position[6], held_position[7]};
   end
 
   twiddle_rom u_rom (

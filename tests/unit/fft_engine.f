@@ -7,6 +7,7 @@ rtl/lane/twiddle_rom.sv
 rtl/lane/fft_twiddle.sv
 rtl/lane/fft_rotator.sv
 rtl/lane/fft_rotator_w8.sv
+rtl/lane/fft_rotator_w16.sv
 rtl/lane/fft_delay_line.sv
 rtl/lane/fft_regfile_line.sv
 rtl/lane/fft_stage.sv
