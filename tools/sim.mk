@@ -22,7 +22,7 @@ bench-%:
 bench: $(addprefix bench-,$(BENCH_TESTS))
 
 # Unit benches: file list tests/*/<name>.f, bench <name>_tb
-UNIT_BENCHES = fft_engine cdd_lane fold_engine config xcheck
+UNIT_BENCHES = fft_engine fft_rotator_w16 cdd_lane fold_engine config xcheck
 UNIT_OUT = build/unit
 
 unit-%:

@@ -83,3 +83,8 @@ tool-check:
 .PHONY: mutant-proofs
 mutant-proofs:
 	@MUTANT_THREADS=$(TOOL_THREADS) bash tools/eqcheck/mutants.sh
+
+# Proofs that the constant rotators of stages 3 and 7 rotate as those of release 1.0
+.PHONY: rotator-proofs
+rotator-proofs:
+	@ROTATOR_THREADS=$(TOOL_THREADS) $(EQUIVALENCE_PIN) bash tools/eqcheck/rotators.sh
