@@ -231,6 +231,19 @@ foreach net_name {VDD VSS} {
   $bterm($net_name) setSigType [expr {$net_name eq "VDD" ? "POWER" : "GROUND"}]
   $bterm($net_name) setIoType INOUT
 }
+# the M9 straps of each net, as drawn
+foreach net_name {VDD VSS} {
+  set m9_straps($net_name) {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m9} {
+        continue
+      }
+      lappend m9_straps($net_name) [list [$box xMin] [$box xMax]]
+    }
+  }
+  set m9_straps($net_name) [lsort -unique $m9_straps($net_name)]
+}
 set reach_x [expr {int(floor(($center_x - $half) / $pnr(bump_pitch) - 0.5))}]
 set reach_y [expr {int(floor(($center_y - $half) / $pnr(bump_pitch) - 0.5))}]
 for {set column [expr {-$reach_x - 1}]} {$column <= $reach_x} {incr column} {
@@ -244,17 +257,23 @@ for {set column [expr {-$reach_x - 1}]} {$column <= $reach_x} {incr column} {
       continue
     }
     set net_name [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
-    set nearest [expr {$net_name eq "VDD" ? $x - $pnr(m9_pitch) / 4 : $x + $pnr(m9_pitch) / 4}]
 
     # Make a pin of every strap of the net that lies under the pad, since
-    # the pad lands on each of them
-    set reach [expr {$half - $pnr(m9_width) / 2}]
-    for {set strap [expr {$nearest - floor(($reach + $nearest - $x) / $pnr(m9_pitch)) * $pnr(m9_pitch)}]} \
-        {$strap <= $x + $reach} {set strap [expr {$strap + $pnr(m9_pitch)}]} {
+    # the pad lands on each of them. The pins take the straps' own edges,
+    # which the grid generator has put on the manufacturing grid.
+    set pins 0
+    foreach strap $m9_straps($net_name) {
+      lassign $strap strap_x0 strap_x1
+      if {$strap_x0 < [dbu [expr {$x - $half}]] || $strap_x1 > [dbu [expr {$x + $half}]]} {
+        continue
+      }
       set pin [odb::dbBPin_create $bterm($net_name)]
-      odb::dbBox_create $pin $m9 [dbu [expr {$strap - $pnr(m9_width) / 2}]] [dbu [expr {$y - $half}]] \
-        [dbu [expr {$strap + $pnr(m9_width) / 2}]] [dbu [expr {$y + $half}]]
+      odb::dbBox_create $pin $m9 $strap_x0 [dbu [expr {$y - $half}]] $strap_x1 [dbu [expr {$y + $half}]]
       $pin setPlacementStatus FIRM
+      incr pins
+    }
+    if {$pins == 0} {
+      error [format "pdn: no %s strap on M9 under the bump at %.3f %.3f" $net_name $x $y]
     }
     lappend bumps [format "%s %.3f %.3f" $net_name $x $y]
   }
