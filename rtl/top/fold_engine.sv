@@ -42,6 +42,7 @@ module fold_engine #(
   logic        slot;
   logic        started;
   logic        start_pending;
+  logic        start_clk;
   logic [31:0] start_span_q;
   logic        start_go;
   logic        closing;
@@ -59,9 +60,12 @@ module fold_engine #(
   logic        after_span_last;
   logic        integration_open;
   logic        integration_saturated;
+  logic        number_clk;
   logic [15:0] integration_number;
+  logic        integration_clk;
   logic [31:0] integration_span;
   logic        integration_config;
+  logic        count_clk;
   logic [31:0] span_count;
 
   // Phase
@@ -73,7 +77,9 @@ module fold_engine #(
   logic [47:0] step_selected;
   logic [47:0] phase_selected;
   logic [47:0] phase_next;
+  logic        phase_clk;
   logic [47:0] phase;
+  logic        base_clk;
   logic [47:0] span_base;
   logic [15:0] turn_sum;
 
@@ -198,10 +204,15 @@ module fold_engine #(
   end
 
   // Hold a start until the samples in flight are written
-  always_ff @(posedge clk) begin
-    if (start) begin
-      start_span_q <= start_span;
-    end
+  cdd_clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    start_span_q <= start_span;
   end
 
   always_ff @(posedge clk) begin
@@ -291,13 +302,26 @@ module fold_engine #(
   end
 
   // Advance the span base after the last sample of a span
-  always_ff @(posedge clk) begin
-    if (s1_valid) begin
-      phase <= phase_next;
-    end
-    if (s1_base_write) begin
-      span_base <= phase_next;
-    end
+  cdd_clock_gate u_phase_gate (
+    .clk         (clk),
+    .enable      (s1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (phase_clk)
+  );
+
+  cdd_clock_gate u_base_gate (
+    .clk         (clk),
+    .enable      (s1_base_write),
+    .test_enable (scan_en),
+    .gated_clk   (base_clk)
+  );
+
+  always_ff @(posedge phase_clk) begin
+    phase <= phase_next;
+  end
+
+  always_ff @(posedge base_clk) begin
+    span_base <= phase_next;
   end
 
   always_ff @(posedge clk) begin
@@ -318,29 +342,50 @@ module fold_engine #(
   end
 
   // Count spans and integrations for the header
-  always_ff @(posedge clk) begin
-    if (start_go) begin
-      span_count <= start_span_q;
-    end else if (s1_valid & s1_span_last) begin
-      span_count <= span_count + 32'd1;
-    end
-    if (s1_valid & ~integration_open) begin
-      integration_span <= span_count;
-      integration_config <= s1_config;
+  cdd_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (start_go | (s1_valid & s1_span_last)),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  cdd_clock_gate u_integration_gate (
+    .clk         (clk),
+    .enable      (s1_valid & ~integration_open),
+    .test_enable (scan_en),
+    .gated_clk   (integration_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    span_count <= start_go ? start_span_q : span_count + 32'd1;
+  end
+
+  always_ff @(posedge integration_clk) begin
+    integration_span <= span_count;
+    integration_config <= s1_config;
+  end
+
+  // Clock the number in its reset too, so that the reset reaches it
+  cdd_clock_gate u_number_gate (
+    .clk         (clk),
+    .enable      (~rst_n | start_go | swap_go),
+    .test_enable (scan_en),
+    .gated_clk   (number_clk)
+  );
+
+  always_ff @(posedge number_clk) begin
+    if (!rst_n || start_go) begin
+      integration_number <= 16'd0;
+    end else begin
+      integration_number <= integration_number + 16'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      integration_number <= 16'd0;
       integration_saturated <= 1'b0;
       saturated <= 1'b0;
     end else begin
-      if (start_go) begin
-        integration_number <= 16'd0;
-      end else if (swap_go) begin
-        integration_number <= integration_number + 16'd1;
-      end
       if (start_go | swap_go) begin
         integration_saturated <= 1'b0;
       end else if (s5_valid & (|sum_saturated)) begin

@@ -9,70 +9,55 @@ module stokes (
   output logic signed [17:0] stokes_v
 );
 
-  logic signed [7:0] x_re;
-  logic signed [7:0] x_im;
-  logic signed [7:0] y_re;
-  logic signed [7:0] y_im;
+  logic        [31:0] sample_delayed;
+  logic        [31:0] sample_late;
+  logic        [15:0] x_power;
+  logic        [15:0] y_power;
+  logic signed [7:0]  x_re;
+  logic signed [7:0]  x_im;
+  logic signed [7:0]  y_re;
+  logic signed [7:0]  y_im;
+  logic        [16:0] total;
+  logic signed [16:0] difference;
+  logic signed [16:0] cross_real;
+  logic signed [16:0] cross_imag;
 
-  assign x_re = sample_data[7:0];
-  assign x_im = sample_data[15:8];
-  assign y_re = sample_data[23:16];
-  assign y_im = sample_data[31:24];
-
-  // Multiply by the signed upper and the unsigned lower nibble of the second factor
-  function automatic logic signed [11:0] upper_product(input logic signed [7:0] first, input logic signed [7:0] second);
-    return first * signed'(second[7:4]);
+  function automatic logic [14:0] square(input logic signed [7:0] value);
+    return 15'(value * value);
   endfunction
 
-  function automatic logic signed [11:0] lower_product(input logic signed [7:0] first, input logic signed [7:0] second);
-    return first * signed'({1'b0, second[3:0]});
-  endfunction
-
-  logic signed [1:0][11:0] x_re_square_part;
-  logic signed [1:0][11:0] x_im_square_part;
-  logic signed [1:0][11:0] y_re_square_part;
-  logic signed [1:0][11:0] y_im_square_part;
-  logic signed [1:0][11:0] re_re_part;
-  logic signed [1:0][11:0] im_im_part;
-  logic signed [1:0][11:0] re_im_part;
-  logic signed [1:0][11:0] im_re_part;
-
-  // Register the halves of the eight products
+  // Delay the sample by two cycles
+  // The sample is the narrowest word to hold, so the products wait for the last stage.
   always_ff @(posedge clk) begin
-    x_re_square_part <= {upper_product(x_re, x_re), lower_product(x_re, x_re)};
-    x_im_square_part <= {upper_product(x_im, x_im), lower_product(x_im, x_im)};
-    y_re_square_part <= {upper_product(y_re, y_re), lower_product(y_re, y_re)};
-    y_im_square_part <= {upper_product(y_im, y_im), lower_product(y_im, y_im)};
-    re_re_part <= {upper_product(x_re, y_re), lower_product(x_re, y_re)};
-    im_im_part <= {upper_product(x_im, y_im), lower_product(x_im, y_im)};
-    re_im_part <= {upper_product(x_re, y_im), lower_product(x_re, y_im)};
-    im_re_part <= {upper_product(x_im, y_re), lower_product(x_im, y_re)};
+    sample_delayed <= sample_data;
+    sample_late <= sample_delayed;
   end
 
-  // Join the halves of a product
-  function automatic logic signed [17:0] join_parts(input logic signed [1:0][11:0] parts);
-    return (18'(signed'(parts[1])) <<< 4) + 18'(signed'(parts[0]));
-  endfunction
-
-  logic signed [17:0] x_power;
-  logic signed [17:0] y_power;
-  logic signed [17:0] cross_real;
-  logic signed [17:0] cross_imag;
-
-  // Register the sums of the products
+  // Square one stage early
+  // This keeps the squares off the late sample, whose bits already feed two products each.
   always_ff @(posedge clk) begin
-    x_power <= join_parts(x_re_square_part) + join_parts(x_im_square_part);
-    y_power <= join_parts(y_re_square_part) + join_parts(y_im_square_part);
-    cross_real <= join_parts(re_re_part) + join_parts(im_im_part);
-    cross_imag <= join_parts(re_im_part) - join_parts(im_re_part);
+    x_power <= 16'(square(sample_delayed[7:0])) + 16'(square(sample_delayed[15:8]));
+    y_power <= 16'(square(sample_delayed[23:16])) + 16'(square(sample_delayed[31:24]));
   end
 
-  // Register the four parameters
+  assign x_re = sample_late[7:0];
+  assign x_im = sample_late[15:8];
+  assign y_re = sample_late[23:16];
+  assign y_im = sample_late[31:24];
+
+  // Form the parameters at their exact widths
   always_ff @(posedge clk) begin
-    stokes_i <= x_power + y_power;
-    stokes_q <= x_power - y_power;
-    stokes_u <= cross_real <<< 1;
-    stokes_v <= cross_imag <<< 1;
+    total <= 17'(x_power) + 17'(y_power);
+    difference <= signed'(17'(x_power)) - signed'(17'(y_power));
+    cross_real <= 17'(x_re * y_re) + 17'(x_im * y_im);
+    cross_imag <= 17'(x_re * y_im) - 17'(x_im * y_re);
   end
+
+  // Extend to the port width
+  // I is never negative, and U and V are even, so these bits are constants.
+  assign stokes_i = {1'b0, total};
+  assign stokes_q = 18'(difference);
+  assign stokes_u = {cross_real, 1'b0};
+  assign stokes_v = {cross_imag, 1'b0};
 
 endmodule
