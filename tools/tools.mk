@@ -88,3 +88,8 @@ mutant-proofs:
 .PHONY: rotator-proofs
 rotator-proofs:
 	@ROTATOR_THREADS=$(TOOL_THREADS) $(EQUIVALENCE_PIN) bash tools/eqcheck/rotators.sh
+
+# Proofs that the fold engine and the Stokes unit equal those of release 1.0
+.PHONY: fold-proofs
+fold-proofs:
+	@FOLD_THREADS=$(TOOL_THREADS) $(EQUIVALENCE_PIN) bash tools/eqcheck/fold.sh
