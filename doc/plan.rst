@@ -165,7 +165,77 @@ sign-off:
      - The crossings check of the top, with the raw resets reaching the
        synchronized reset only through a gate that ``test_mode`` opens.
 
+Release 1.1 recovers area and power with the function unchanged bit for
+bit. Each of its RTL changes cites the table of cells and power by unit
+below (release 1.0) and is proved or simulated against release 1.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+     - Shown by
+   * - Stage 2's line packs two samples in each 64-bit word of its register
+       file, as stage 1's does, and takes one access every other cycle.
+     - The register file was read and written every cycle with half of each
+       word unused: 1.997 accesses a cycle, 6.19 of the lane's 16.4 mW of
+       memory power.
+     - The bench and the lane bench, unchanged; the memory table under
+       Power grid.
+   * - Stages 3 and 7 rotate by the three constants of W16 with swaps and
+       signs (``fft_rotator_w16``), with the same quantized coefficients,
+       rounding and latency as the general rotator, which stage 4 keeps.
+     - Each carried a general rotator of four 17 x 16 products (3,479 and
+       3,506 cells) and a twiddle lookup for eight rotations.
+     - ``make rotator-proofs``; lane synthesis 31,938 to 28,440 cells and
+       7,171 to 6,451 registers.
+   * - The FFT's flop lines store the sample inverted at every tap.
+     - The kit's flops give only an inverted output, so every tap took an
+       inverter to restore the polarity for the next (2,016 bits a lane).
+     - Lane synthesis 29,061 to 26,814 cells; the benches, unchanged.
+   * - The Stokes unit squares one stage early and forms I, Q, U and V at
+       their exact widths. Seven held register groups of each fold engine
+       take their clock through ``cdd_clock_gate``.
+     - The Stokes unit held 192 bits of half-products and output bits that
+       never change (1,707 cells an engine against about 1,150 from its
+       arithmetic), and synthesis keeps every register.
+     - ``make fold-proofs``; top synthesis 29,270 to 26,323 cells.
+
 .. include:: units-1.0.rst
+
+Recovery in the layout
+~~~~~~~~~~~~~~~~~~~~~~
+
+The table shows 2,098 hold buffers in the lane and 1,014 in the top, most
+of them on memory inputs. The memories' Liberty asks about 40 ps of hold at
+every pin, and the memories were clocked inside the registers' spread.
+Each memory's clock gate is now fed from one tree level above its leaf
+(``pnr(macro_clock_lead)``), so the memories clock about 45 ps ahead of
+their registers at SS. Their input paths keep over 300 ps of setup and
+their outputs over 160 ps of hold, so the lead costs nothing there. The
+registers behind the input ports take 16 ps of hold uncertainty in the
+lane's repair (``pnr(port_hold_uncertainty)``), because their budgets count
+from the mean clock arrival, which moved by up to 15 ps against their own
+clock from the estimates to extraction. The lane's hold margins fell from
+10 and 20 ps to 5 and 12 ps, since the scan shift paths between neighbouring
+flops had 9 to 20 ps of their own. After the repair at global routing,
+SLVT cells on paths with 50 ps to spare go back to LVT. On release 1.0's
+lane netlist these took the hold buffers from 2,098 to 920 and the cells
+from 35,977 to 34,811, and the top's hold buffers from 1,014 to 386
+(``make buffer-causes-lane`` and ``-top`` give the classes).
+
+The top's tree is eight to nine levels deep because its registers are
+balanced against the lanes' own insertion behind their clock pins. Hanging
+the lane pins on the root instead left the lanes 70 to 90 ps late and cost
+1,290 hold buffers, so the tree stays as it is.
+
+Registers that hold through an enable mux were gated by synthesis in a
+trial of the lane. At four or more bits a gate, 93 gates took 461 bits and
+saved 0.46 mW of flop power, but spent about as much on the gates, a larger
+tree, 189 more lockup latches and more hold buffers (42.06 against
+42.13 mW). Gates of 16 bits or more saved 0.15 mW a lane. The lane therefore
+keeps its muxes, and in the top only the fold engines' seven large groups
+are gated, in the RTL.
 
 Floorplan
 ---------
