@@ -28,16 +28,18 @@ STEPS = [
     ("early sign-off, lane", "make signoff-early-lane", 1200, ["lane through global placement"]),
     ("top synthesis", "make synth-top", 1200, []),
     ("early sign-off, top", "make signoff-early-top", 1200, ["top synthesis"]),
+    ("rotator proofs", "make rotator-proofs", 1200, []),
+    ("fold proofs", "make fold-proofs", 600, []),
 ]
 
 # Queues run side by side, each on its own CPUs and its steps one after another. Steps that
 # build the same files share a queue, because two make runs on one target race.
 QUEUES = [
     ["lane through global placement", "lane equivalence, synthesized", "lane equivalence, placed",
-     "floorplan targets", "early sign-off, lane"],
+     "floorplan targets", "early sign-off, lane", "rotator proofs"],
     ["sign-off function, lane"],
     ["sign-off function, top"],
-    ["lock", "model", "unit benches", "top synthesis", "early sign-off, top"],
+    ["lock", "model", "unit benches", "top synthesis", "early sign-off, top", "fold proofs"],
 ]
 
 print_lock = threading.Lock()
