@@ -108,8 +108,27 @@ set pad [$tech findLayer Pad]
 set m9 [$tech findLayer M9]
 set half [expr {$pnr(bump_pad) / 2}]
 set reach_y [expr {int(floor(($center_y - $half) / $pnr(bump_pitch) - 0.5))}]
+# Keep the straps within the span that the M9 straps of both nets cover,
+# since the grid generator ends each net's M9 at its last crossing below
+set m9_low [um [$core yMin]]
+set m9_high [um [$core yMax]]
+foreach net_name {VDD VSS} {
+  set net_low 1e30
+  set net_high -1e30
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m9} {
+        continue
+      }
+      set net_low [expr {min($net_low, [um [$box yMin]])}]
+      set net_high [expr {max($net_high, [um [$box yMax]])}]
+    }
+  }
+  set m9_low [expr {max($m9_low, $net_low)}]
+  set m9_high [expr {min($m9_high, $net_high)}]
+}
 set gaps {}
-set low [um [$core yMin]]
+set low $m9_low
 for {set row [expr {-$reach_y - 1}]} {$row <= $reach_y} {incr row} {
   set y [expr {$center_y + ($row + 0.5) * $pnr(bump_pitch)}]
   if {$y - $half < 0 || $y + $half > $die_height} {
@@ -118,7 +137,7 @@ for {set row [expr {-$reach_y - 1}]} {$row <= $reach_y} {incr row} {
   lappend gaps $low [expr {$y - $half}]
   set low [expr {$y + $half}]
 }
-lappend gaps $low [um [$core yMax]]
+lappend gaps $low $m9_high
 set space $pnr(pad_spacing)
 set straps {}
 foreach {low high} $gaps {
@@ -154,6 +173,7 @@ foreach {net_name low high} $straps {
     }
   }
   set swire [lindex [[$block findNet $net_name] getSWires] 0]
+  set joined 0
   foreach strap [[$block findNet $net_name] getSWires] {
     foreach box [$strap getWires] {
       if {[$box isVia] || [$box getTechLayer] ne $m9 || [$box getDX] < [dbu $pnr(m9_width)]} {
@@ -165,7 +185,11 @@ foreach {net_name low high} $straps {
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
       odb::dbSBox_create $swire $via $x [dbu [expr {($low + $high) / 2}]] STRIPE
       incr pad_vias
+      incr joined
     }
+  }
+  if {$joined == 0} {
+    error [format "pdn: the %s Pad strap from %.3f to %.3f um meets no M9 strap" $net_name $low $high]
   }
 }
 puts "pdn: [expr {[llength $straps] / 3}] Pad straps in [expr {[llength $gaps] / 2}] gaps, $pad_vias vias to M9"
