@@ -305,11 +305,12 @@ module cdd_lane (
     .product  (chirped)
   );
 
-  // Feed the engine from the segment buffer or the multiplier
+  // Feed the engine from the segment buffer or the multiplier. The sample is
+  // held inverted, and the flops' inverted outputs drive the engine directly.
   logic [31:0] in_sample;
 
   always_ff @(posedge clk) begin
-    in_sample <= input_inverse ? chirped : forward_sample;
+    in_sample <= ~(input_inverse ? chirped : forward_sample);
   end
 
   fft_engine u_fft (
@@ -321,7 +322,7 @@ module cdd_lane (
     .frame_inverse     (frame_inverse),
     .frame_scale       (frame_scale),
     .frame_tag         (frame_tag),
-    .in_sample         (in_sample),
+    .in_sample         (~in_sample),
     .out_frame_start   (out_frame_start),
     .out_frame_valid   (out_frame_valid),
     .out_frame_inverse (out_frame_inverse),

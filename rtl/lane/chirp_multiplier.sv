@@ -167,11 +167,16 @@ module chirp_multiplier (
     imag_rounded <= imag_total[33:15];
   end
 
-  // Saturate
+  // Saturate. The product is held inverted, and the flops' inverted outputs
+  // drive the engine's input multiplexer directly.
+  logic [31:0] inverted_product;
+
   always_ff @(posedge clk) begin
-    product[15:0] <= saturate16(real_rounded);
-    product[31:16] <= saturate16(imag_rounded);
+    inverted_product[15:0] <= ~saturate16(real_rounded);
+    inverted_product[31:16] <= ~saturate16(imag_rounded);
   end
+
+  assign product = ~inverted_product;
 
   function automatic logic [15:0] saturate16(logic signed [18:0] value);
     if (value[18:15] == 4'b0000 || value[18:15] == 4'b1111) begin

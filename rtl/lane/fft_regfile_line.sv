@@ -44,14 +44,15 @@ module fft_regfile_line #(
     end
   end
 
-  // Hold the first sample of each pair
+  // Hold the first sample of each pair inverted. The flops' inverted outputs then
+  // link the two registers and drive the macro, with no inverter between.
   always_ff @(posedge clk) begin
-    earlier <= write_register;
+    earlier <= ~write_register;
   end
 
   assign write_enable = phase;
   assign read_enable = phase;
-  assign write_data = {write_register, earlier};
+  assign write_data = {write_register, ~earlier};
 
   // Capture a word, then shift its second sample down
   always_ff @(posedge clk) begin

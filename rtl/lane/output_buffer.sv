@@ -198,9 +198,10 @@ module output_buffer (
     end
   end
 
+  // Store address and data inverted, for the flops' inverted outputs to drive the macros
   always_ff @(posedge clk) begin
-    macro_address <= write_now ? {round_slot, write_word} : {read_slot, read_index[5:0]};
-    macro_data <= {round_sample, hold_high, hold_middle};
+    macro_address <= ~(write_now ? {round_slot, write_word} : {read_slot, read_index[5:0]});
+    macro_data <= ~{round_sample, hold_high, hold_middle};
   end
 
   logic [1:0][63:0] macro_read;
@@ -211,8 +212,8 @@ module output_buffer (
       .scan_en    (scan_en),
       .enable     (macro_enable[p]),
       .write      (macro_write),
-      .address    (macro_address),
-      .write_data ({macro_data, 16'h0000}),
+      .address    (~macro_address),
+      .write_data ({~macro_data, 16'h0000}),
       .read_data  (macro_read[p])
     );
   end
@@ -367,9 +368,10 @@ module output_buffer (
     end
   end
 
+  // Keep the spare data inverted, which the result register reads from the flops' inverted outputs
   always_ff @(posedge clk) begin
     if (spare_load) begin
-      spare_data <= push_data;
+      spare_data <= ~push_data;
       spare_channel <= push_channel;
       spare_block <= push_block;
       spare_index <= returned_index;
@@ -382,7 +384,7 @@ module output_buffer (
 
   always_ff @(posedge clk) begin
     if (entry_load) begin
-      result_data <= spare_valid ? spare_data : push_data;
+      result_data <= spare_valid ? ~spare_data : push_data;
       result_channel <= spare_valid ? spare_channel : push_channel;
       result_block <= spare_valid ? spare_block : push_block;
       result_index <= spare_valid ? spare_index : returned_index;

@@ -49,11 +49,12 @@ module reorder_buffer (
     end
   end
 
+  // Store address and data inverted, for the flops' inverted outputs to drive the macros
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
-      macro_address[p] <= write_enable[p] ? bin_address : read_address;
+      macro_address[p] <= ~(write_enable[p] ? bin_address : read_address);
     end
-    macro_data <= fft_sample;
+    macro_data <= ~fft_sample;
   end
 
   logic [1:0][31:0] macro_read;
@@ -64,8 +65,8 @@ module reorder_buffer (
       .scan_en    (scan_en),
       .enable     (macro_enable[p]),
       .write      (macro_write[p]),
-      .address    (macro_address[p]),
-      .write_data (macro_data),
+      .address    (~macro_address[p]),
+      .write_data (~macro_data),
       .read_data  (macro_read[p])
     );
   end

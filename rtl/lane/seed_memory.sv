@@ -62,11 +62,12 @@ module seed_memory (
 
     logic [31:0] data;
 
+    // Store the beat inverted. The flop's inverted output then drives the macro.
     always_ff @(posedge beat_clock[w]) begin
-      data <= config_data;
+      data <= ~config_data;
     end
 
-    assign beat_data[w] = data;
+    assign beat_data[w] = ~data;
   end
 
   always_ff @(posedge beat_clock[0]) begin
@@ -103,8 +104,9 @@ module seed_memory (
     end
   end
 
+  // Store the address inverted, for the flops' inverted outputs to drive the macros
   always_ff @(posedge clk) begin
-    macro_address <= write_now ? beat_channel[7:0] : read_channel[7:0];
+    macro_address <= ~(write_now ? beat_channel[7:0] : read_channel[7:0]);
   end
 
   logic [1:0][127:0] macro_read;
@@ -115,7 +117,7 @@ module seed_memory (
       .scan_en    (scan_en),
       .enable     (macro_enable[m]),
       .write      (macro_write),
-      .address    (macro_address),
+      .address    (~macro_address),
       .write_data (beat_data),
       .read_data  (macro_read[m])
     );

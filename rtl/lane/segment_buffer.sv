@@ -87,8 +87,9 @@ module segment_buffer (
     end
   end
 
+  // Store the addresses inverted, for the flops' inverted outputs to drive the macros
   always_ff @(posedge clk) begin
-    macro_address <= next_address;
+    macro_address <= ~next_address;
     macro_data <= copy_returned ? macro_read[returned_source] : ingest_data;
   end
 
@@ -98,7 +99,7 @@ module segment_buffer (
       .scan_en    (scan_en),
       .enable     (macro_enable[b]),
       .write      (macro_write[b]),
-      .address    (macro_address[b]),
+      .address    (~macro_address[b]),
       .write_data (macro_data),
       .read_data  (macro_read[b])
     );

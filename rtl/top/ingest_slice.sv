@@ -34,7 +34,7 @@ module ingest_slice (
   logic             out_free;
 
   assign in_word = {in_last, in_first, in_span, in_channel, in_pol, in_data};
-  assign {out_last, out_first, out_span, out_channel, out_pol, out_data} = out_word;
+  assign {out_last, out_first, out_span, out_channel, out_pol, out_data} = ~out_word;
 
   assign accept = in_valid & in_ready;
   assign send = out_valid & out_ready;
@@ -58,10 +58,11 @@ module ingest_slice (
     end
   end
 
-  // Words
+  // Words. The output word is held inverted, and the flops' inverted outputs
+  // drive the ports.
   always_ff @(posedge clk) begin
     if (out_free) begin
-      out_word <= skid_valid ? skid_word : in_word;
+      out_word <= ~(skid_valid ? skid_word : in_word);
     end
   end
 
