@@ -10,11 +10,11 @@ set pnr(macro_halo) 1.08
 # floorplan
 # The die outline is frozen with the RTL of release 1.1; the utilization
 # sized it then.
-set pnr(die) {191.538 116.100}
+set pnr(die) {191.484 115.830}
 set pnr(utilization) 0.53
 # The aspect ratio makes two lanes and the channel fill the top's height at
 # the top's own utilization, as its floorplan reports, on whole rows.
-set pnr(aspect) 1.665
+set pnr(aspect) 1.67
 set pnr(core_margin) 1.08
 
 # scan

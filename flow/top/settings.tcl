@@ -10,7 +10,7 @@ set pnr(macro_halo) 1.08
 # floorplan
 # The die outline is frozen with the RTL of release 1.1; the utilization
 # sized it then.
-set pnr(die) {493.020 246.510}
+set pnr(die) {492.480 246.240}
 set pnr(utilization) 0.52
 set pnr(core_margin) 1.08
 set pnr(channel) 12.0
