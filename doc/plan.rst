@@ -97,47 +97,71 @@ The first synthesis counted 32,427 cells in a lane and 27,099 in the top's
 own logic, against estimates of 27,000 and 16,500. The lane's excess is in the
 FFT engine (about 21,700 cells, with three-stage rotators in eight stages),
 and the top's in the four fold engines (about 5,300 cells each). Both lie well
-within the limits' ceilings, so the macro set and ``FFT_POINTS`` = 256 stand,
-and the planned sizes below use the measured areas.
+within the limits' ceilings, so the macro set and ``FFT_POINTS`` = 256 stand.
+Release 1.1 recovered part of the excess (see RTL freeze below). Its
+synthesis counts 26,249 cells and 6,515 registers in a lane and 25,933
+cells and 7,713 registers in the top, and the outlines below are derived
+from these netlists.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Lane
-     - Top
-   * - Standard-cell area at sizing (um2)
-     - 5,182
-     - 4,924
+     - Lane, 1.0
+     - Lane, 1.1
+     - Top, 1.0
+     - Top, 1.1
+   * - Standard-cell area with scan flops (um2)
+     - 5,347
+     - 4,617
+     - 5,235
+     - 4,739
    * - Macro area (um2)
      - 6,788 (10 macros)
+     - 6,788
      - 11,236 (8 fold banks)
+     - 11,236
    * - Utilization target
      - 53%
+     - 53%
      - 52% of the core less the lane outlines
+     - 52%
+   * - Utilization at the floorplan
+     - 53.0%
+     - 53.0%
+     - 51.7%
+     - 51.6%
    * - Core (um)
      - 195.750 x 116.910
+     - 189.324 x 113.670
      - 503.280 x 250.560
+     - 490.320 x 244.080
    * - Die (um)
      - 197.910 x 119.070
+     - 191.484 x 115.830
      - 505.440 x 252.720
+     - 492.480 x 246.240
 
 Lane utilization is cell and macro area, with scan flops and before the
 clock tree and repair, over the lane's core. Top utilization is the top's own
 cell and macro area over the core less the four lane outlines. The core and
 die are those that the floorplan scripts derive from these targets with the
-scan netlist (lane 53.0%, top 51.7%, since the lanes and channels fix the
-top's height and its width follows the 2:1 ratio).
+scan netlist. The lane's aspect ratio (1.67) is chosen so that its core is
+a whole number of rows (421) and two lanes and the 11.88 um channel fill
+the top's height. The top's width follows the 2:1 ratio, and row snapping
+leaves its own logic at 51.6% rather than 52%.
 
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen as of commit e4686b0. Its last change made the lanes'
-assertions wait for a reset, after the top's gate-level runs from random
-states failed at the first clock edge; it left the netlists unchanged. The
-die outline at freeze is 197.910 x 119.070 um for the lane and 505.440 x
-252.720 um for the top. A later change to rtl/ needs a reason from a report,
-a review or a failing test, and the run or test that shows it.
+The RTL of release 1.0 was frozen as of commit e4686b0. Its last change made
+the lanes' assertions wait for a reset, after the top's gate-level runs from
+random states failed at the first clock edge; it left the netlists
+unchanged. The die outline at that freeze was 197.910 x 119.070 um for the
+lane and 505.440 x 252.720 um for the top. The RTL of release 1.1 is frozen
+as of commit a03f584, with outlines of 191.484 x 115.830 um and 492.480 x
+246.240 um. A later change to rtl/ needs a reason from a report, a review
+or a failing test, and the run or test that shows it.
 
 Two changes followed the freeze, each for a report of the top's third whole
 sign-off:
@@ -166,7 +190,7 @@ sign-off:
        synchronized reset only through a gate that ``test_mode`` opens.
 
 Release 1.1 recovers area and power with the function unchanged bit for
-bit. Each of its RTL changes cites the table of cells and power by unit
+bit. Each of its five RTL changes cites the table of cells and power by unit
 below (release 1.0) and is proved or simulated against release 1.0:
 
 .. list-table::
@@ -200,6 +224,15 @@ below (release 1.0) and is proved or simulated against release 1.0:
        never change (1,707 cells an engine against about 1,150 from its
        arithmetic), and synthesis keeps every register.
      - ``make fold-proofs``; top synthesis 29,270 to 26,323 cells.
+   * - Registers whose only reader is an inverter hold their complement
+       (memory data and address registers, seed words, the first sample of
+       each register-file pair, the chirp product, the lane's input sample,
+       the top's ingest output words).
+     - 1,349 of the lane's and 2,240 of the top's registers fed only
+       inverters (``scripts/register_inverters.py``).
+     - Over six synthesis seeds, about 800 fewer cells in a lane and 470 in
+       the top; the synthesized netlists prove equal to the RTL before the
+       change.
 
 .. include:: units-1.0.rst
 
@@ -246,17 +279,18 @@ lane's south edge faces a horizontal channel and its east edge faces the
 central column. The channels are 11.88 um wide and carry only the ingest buses
 from the west edge and the readout bus to the east edge. Their mouths hold
 those ports: 200 ingest pins and 67 readout pins on M4 and M6 at two tracks a
-pin, where 12 um gives 125 M4 and 93 M6 slots. The column is 106 um wide.
+pin, where 12 um gives 125 M4 and 93 M6 slots. The column is 107 um wide.
 The fold banks stand in two rows of four at its north and south ends, each
-beam's two banks facing each other across an 18.5 um channel that holds that
-beam's fold pipeline. AHB-Lite, test, clock and reset pins are on the north
+beam's two banks facing each other across an 18.6 um channel that holds that
+beam's fold pipeline. The backs of the two middle banks stand a halo
+(1.08 um) apart. AHB-Lite, test, clock and reset pins are on the north
 edge within 80 um of the center.
 
 In the lane the ten macros hang from the north edge in pairs, west to east:
 seed memories, reorder buffers stacked over the FFT delay lines, segment
 buffers and output buffers. Memories stacked in a column, and the backs of
 neighbouring pairs, stand one halo (1.08 um) apart. Each pair faces its pins
-(on M4, at one side edge) onto an 18.7 um channel of logic, whose cell
+(on M4, at one side edge) onto a 17.1 um channel of logic, whose cell
 density is capped at 40%, so that
 the hold buffers of the macro pins fit and the multipliers stay in the open
 logic region to the south. The lane's 191 signal pins and ``clk`` are on its
@@ -460,6 +494,13 @@ releases after two edges. Every other flop takes a synchronous reset from it,
 so every flop but the four synchronizer flops is a scan flop. In test mode the
 synchronizers are bypassed from the reset pins.
 
+Each memory's clock gate is fed from one level above the leaf that its
+registers share, through a buffer of its own beside that level's buffer,
+so that the memories clock about 45 ps ahead of their registers at SS and
+meet the hold time of their pins by skew. The fold engines gate seven held
+register groups each with ``cdd_clock_gate``, whose test enable is
+``scan_en``, so the gated registers shift with the rest in scan mode.
+
 There are four chains in each lane and four in the top (three on ``clk``, one
 on ``hclk``), 20 in all. Top chain 4b + i runs through lane b's chain i. No
 chain ends on a synchronizer's first stage, and a lockup latch sits where a
@@ -503,8 +544,8 @@ add little and no track that the grid takes would shorten them. Timing
 repair stops once every path meets its margin, so their slack settles a
 little above it (+38 ps at SS) whatever the grid. Hold inside the lane
 can read 4 to 6 ps worse in flat timing than in the lane alone, so the lane
-keeps a hold margin of 10 ps in its repair, and flat timing is checked
-after every whole sign-off.
+keeps a hold margin of 12 ps in its repair at global routing (5 ps after the
+clock tree), and flat timing is checked after every whole sign-off.
 
 Arithmetic
 ----------
