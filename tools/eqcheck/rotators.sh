@@ -169,9 +169,11 @@ prove() {
 # one of the constant rotator and has no answer for the whole product. The stage is proved with a
 # reference of the same ports in place of the constant rotator, which looks the twiddle up and
 # rotates with the release's general rotator. The reference and the constant rotator are then proved
-# with their registers made wires, for each turn and direction held at a constant. Every path from
-# an input of either rotator to out_data passes the same number of registers, and out_data drives
-# nothing else in the stage, so the two parts make the whole stage equal from the fifth cycle on.
+# with their registers made wires, for each turn and direction held at a constant. Each input
+# reaches out_data through the same number of registers in both rotators (five from the turn, four
+# from the data and the direction), and out_data drives nothing else in the stage, so the two parts
+# make the whole stage equal from the fifth cycle on. No tool checks these counts; the rotator's
+# unit bench, which compares it with the general rotator cycle by cycle, would show a difference.
 run() {
   local name=$1
   local dir=$root/build/rotators/$name
