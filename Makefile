@@ -72,7 +72,7 @@ signoff-lane: final-lane
 signoff-top: signoff-lane final-top
 	$(SIGNOFF) run signoff/cdd_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/cdd_top
 
-project-checks: unit scan-shift flat-timing ir-maps figures-lane figures-top
+project-checks: unit scan-shift flat-timing ir-maps figures-lane figures-top check-bump-sources
 
 # Prove the placed lane, with its chains stitched, equal to its RTL
 LANE_PLACED = build/cdd_lane/placed

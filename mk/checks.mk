@@ -9,7 +9,9 @@ CHECKS_PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-# Timing sessions take OpenROAD's Tcl; sta serves as well, only slower.
+# Timing sessions take OpenROAD's Tcl. sta 3.1.0 leaves the flops behind a
+# clock gate whose test enable is held at 1 untimed in shift mode, so it
+# cannot stand in for the layout tool's timer here.
 TIMING_TOOL ?= $(or $(PLACE_AND_ROUTE),openroad)
 TIMING_RUN = $(TIMING_TOOL) -no_init -exit -threads $(CHECKS_THREADS)
 

@@ -264,16 +264,25 @@ bump-sources: $(PNR_OUT_top)/pnr/5_pdn.odb
 	$(PYTHON) $(PNR_ROOT)/scripts/bump_sources.py $(PNR_OUT_top)/pnr/reports/bumps.txt \
 	  --out $(PNR_ROOT)/signoff/cdd_top.bumps.toml
 
-.PHONY: handoff bump-sources
+# Check that the committed feed points match the bumps of the layout
+check-bump-sources: $(PNR_OUT_top)/pnr/5_pdn.odb
+	$(PYTHON) $(PNR_ROOT)/scripts/bump_sources.py $(PNR_OUT_top)/pnr/reports/bumps.txt \
+	  --out $(PNR_ROOT)/signoff/cdd_top.bumps.toml --check
+
+.PHONY: handoff bump-sources check-bump-sources
 
 # Hold buffers by the endpoint they fix, and clock buffers by what they
-# drive, of a routed level on its extracted wires
-buffer-causes-%: final-%
-	@mkdir -p $(PNR_OUT_$*)/analysis
-	@$(call PNR_RUN,$*,$(PNR_ROOT)/scripts/hold_buffer_causes.tcl,$(PNR_OUT_$*)/analysis/hold_causes.log,\
-	  DB_IN=$(PNR_OUT_$*)/final/$(PNR_NAME_$*).odb SPEF_IN=$(PNR_OUT_$*)/final/$(PNR_NAME_$*).spef CAUSES_OUT=$(PNR_OUT_$*)/analysis)
-	@$(call PNR_RUN,$*,$(PNR_ROOT)/scripts/clock_buffer_classes.tcl,$(PNR_OUT_$*)/analysis/clock_classes.log,\
-	  DB_IN=$(PNR_OUT_$*)/final/$(PNR_NAME_$*).odb SPEF_IN=$(PNR_OUT_$*)/final/$(PNR_NAME_$*).spef CLOCKS_OUT=$(PNR_OUT_$*)/analysis)
-	@tail -n 3 $(PNR_OUT_$*)/analysis/hold_causes.log $(PNR_OUT_$*)/analysis/clock_classes.log
+# drive, of a routed level on its extracted wires: $1 level
+define BUFFER_CAUSES
+buffer-causes-$1: final-$1
+	@mkdir -p $(PNR_OUT_$1)/analysis
+	@$$(call PNR_RUN,$1,$(PNR_ROOT)/scripts/hold_buffer_causes.tcl,$(PNR_OUT_$1)/analysis/hold_causes.log,\
+	  DB_IN=$(PNR_OUT_$1)/final/$(PNR_NAME_$1).odb SPEF_IN=$(PNR_OUT_$1)/final/$(PNR_NAME_$1).spef CAUSES_OUT=$(PNR_OUT_$1)/analysis)
+	@$$(call PNR_RUN,$1,$(PNR_ROOT)/scripts/clock_buffer_classes.tcl,$(PNR_OUT_$1)/analysis/clock_classes.log,\
+	  DB_IN=$(PNR_OUT_$1)/final/$(PNR_NAME_$1).odb SPEF_IN=$(PNR_OUT_$1)/final/$(PNR_NAME_$1).spef CLOCKS_OUT=$(PNR_OUT_$1)/analysis)
+	@tail -n 3 $(PNR_OUT_$1)/analysis/hold_causes.log $(PNR_OUT_$1)/analysis/clock_classes.log
+endef
+$(eval $(call BUFFER_CAUSES,lane))
+$(eval $(call BUFFER_CAUSES,top))
 
 .PHONY: buffer-causes-lane buffer-causes-top

@@ -28,6 +28,8 @@ def main():
     parser.add_argument("--settings", type=pathlib.Path, default=ROOT / "flow/top/settings.tcl")
     parser.add_argument("--out", type=pathlib.Path, required=True)
     parser.add_argument("--step", type=float, default=2.0, help="spacing of the points along a strap, um")
+    parser.add_argument("--check", action="store_true",
+                        help="compare with the file given by --out instead of writing it")
     args = parser.parse_args()
 
     # read the strap offset and the pad size
@@ -67,8 +69,19 @@ def main():
             sys.exit(f"bump sources: FAIL, no {net} bumps")
         entries = ",\n  ".join(f'["M9", {x:.3f}, {y:.3f}]' for x, y in points[net])
         lines.append(f"sources.{net} = [\n  {entries},\n]")
-    args.out.write_text("\n".join(lines) + "\n")
-    print(f"bump sources: {len(bumps)} bumps, {sum(len(p) for p in points.values())} points in {args.out}")
+    text = "\n".join(lines) + "\n"
+    total = sum(len(p) for p in points.values())
+    if args.check:
+        # The IR analysis reads the committed table, so it must match the bumps of the layout
+        if not args.out.is_file():
+            sys.exit(f"bump sources: FAIL, {args.out} is missing")
+        if args.out.read_text() != text:
+            sys.exit(f"bump sources: FAIL, {args.out} does not match the {len(bumps)} bumps of {args.bumps}; "
+                     "run 'make bump-sources'")
+        print(f"bump sources: PASS, {args.out} matches the {len(bumps)} bumps of {args.bumps} ({total} points)")
+        return
+    args.out.write_text(text)
+    print(f"bump sources: {len(bumps)} bumps, {total} points in {args.out}")
 
 
 if __name__ == "__main__":
