@@ -250,9 +250,10 @@ names a run that is still open, signoff/pending lists it.
    * - P3
      - Back-to-back accesses through a gated memory clock.
      - none
-     - No fault. The gate stays open and passes one pulse a cycle. The
-       stage 2 register file reads and writes every cycle, so its gates
-       save nothing.
+     - No fault. The gate stays open and passes one pulse a cycle. In
+       release 1.0 the stage 2 register file read and wrote every cycle, so
+       its gates saved nothing; release 1.1 packs two samples a word and
+       accesses it every other cycle.
      - workload run, memory table in doc/plan.rst
    * - P4
      - A read while ``scan_en`` is high: the test enable opens every gate,
@@ -326,3 +327,104 @@ names a run that is still open, signoff/pending lists it.
      - The outcome is specified. Software waits for the core to leave
        reset and writes the word again, which is safe to repeat.
      - ``+test=core_reset``
+   * - B1
+     - Flat timing of the recovered lane under a top read +0.76 ps at SS,
+       on ``u_lane1/u_seed.hold[16]`` to ``u_lane1/u_chirp.second[47]``,
+       where the lane alone and the same path in ``u_lane2`` gave +23.3
+       and +24.5 ps (release 1.0: +23.0 ps flat).
+     - high
+     - Not reproduced on the release candidate (commit 07eb106): flat
+       timing gives +39.0 ps at SS, the same in every lane copy. The cause
+       of the earlier reading was not found, so flat timing stays a
+       project check of every whole sign-off, with +20 ps as its bar.
+     - ``make flat-timing`` in the release run (runs/signoff-release-2.rst)
+   * - B2
+     - signoff/cdd_top.bumps.toml was not tied to the layout. On the new
+       die the old file still put every feed point on an M9 strap of its
+       net, but most of them under no pad, and the IR check ran on them.
+     - medium
+     - The file was regenerated for the new die, and ``make
+       check-bump-sources`` compares it with the routed top's bumps; it
+       joins the project's checks.
+     - ``make check-bump-sources``, which fails on release 1.0's file
+   * - B3
+     - The memory clock lead leaves the tree buffer above a removed leaf
+       with no load when it fed only that leaf: four in the lane
+       (``clkbuf_4_0``, ``clkbuf_4_3``, ``clkbuf_4_4``, ``clkbuf_4_8``).
+     - low
+     - Open. They draw a little clock power and fail no check. The fix is
+       to remove every driver above the leaf whose output has no load,
+       and a flow check that no clock driver is left without one.
+     - The next layout run of the lane
+   * - B4
+     - The lead is uneven (6 to 80 ps against the registers' mean arrival
+       at SS, not about 45 ps), the lead buffer sits at its tap and drives
+       up to 110 um to the gate, and a gate's clock pin sees 71.2 ps of
+       slew at TT (release 1.0: 59.9 ps). The sign-off's clock slew check
+       counts register clock pins only. The stage 2 line's outputs keep
+       80 ps of hold, not over 160 ps.
+     - medium
+     - Open as a risk. Every timing check passes with it, and the memory
+       paths keep at least 442 ps of setup. The fix is to place the lead
+       buffer beside its gate, size it for its wire, and choose the tap by
+       arrival time, with a report of each memory's lead and gate slew
+       that fails above 60 ps at TT.
+     - The next layout run of the lane
+   * - B5
+     - ``make buffer-causes-lane`` printed "Nothing to be done", because
+       make searches no pattern rule for a phony target.
+     - low
+     - Explicit rules for both levels.
+     - ``make -n buffer-causes-lane`` prints the recipe
+   * - B6
+     - The plan's statements did not all match the runs: the lane's hold
+       margin, the number of new clock gates in a fold engine (six gates
+       for seven register groups), the lead and output hold of B4, and
+       the hold buffers (2,098 to 920 was measured on release 1.0's
+       netlist).
+     - low
+     - doc/plan.rst was corrected against the release run.
+     - runs/signoff-release-2.rst
+   * - B7
+     - The pass that holds registers inverted could put an inverter ahead
+       of a synchronizer, cannot apply to the asynchronous reset flops, and
+       shortens hold paths by an inverter.
+     - low
+     - The pass left rtl/common (the synchronizers and reset flops) and
+       every crossing alone. The crossings check passes at both levels, and
+       hold at FF keeps +11.8 ps in the lane after it.
+     - crossings and slack checks of the release run
+   * - B8
+     - The argument that joins the two parts of the rotator proof said
+       that every path passes the same number of registers, but the turn
+       passes five and the data four.
+     - low
+     - The text now states the count for each input, which is equal in
+       both rotators, and names the unit bench that would show a
+       difference.
+     - ``make unit-fft_rotator_w16``
+   * - B9
+     - ``u_number_gate`` in each fold engine takes ``!rst_n`` in its
+       enable, so the gate's latch can pass a runt pulse when the reset
+       asserts.
+     - none
+     - The reset holds for several edges and the counter is cleared by it,
+       so a runt pulse changes nothing. The crossings check of the top
+       passes with it.
+     - crossings check of the release run
+   * - B10
+     - sta 3.1.0 leaves the flops behind a clock gate whose test enable is
+       held at 1 untimed in shift mode, and the top now has 24 more such
+       gates.
+     - low
+     - Flat timing runs in the layout tool's timer, which times them; the
+       note in mk/checks.mk no longer offers sta.
+     - ``make flat-timing``
+   * - B11
+     - The hold uncertainty of the port registers also applies to their
+       scan inputs in shift mode, which took their hold buffers from 183
+       to 282.
+     - low
+     - Open. Setting it in functional mode alone would save about 100
+       buffers in the lane.
+     - The next layout run of the lane

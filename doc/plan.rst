@@ -219,7 +219,7 @@ below (release 1.0) and is proved or simulated against release 1.0:
      - Lane synthesis 29,061 to 26,814 cells; the benches, unchanged.
    * - The Stokes unit squares one stage early and forms I, Q, U and V at
        their exact widths. Seven held register groups of each fold engine
-       take their clock through ``cdd_clock_gate``.
+       take their clock through six new ``cdd_clock_gate`` instances.
      - The Stokes unit held 192 bits of half-products and output bits that
        never change (1,707 cells an engine against about 1,150 from its
        arithmetic), and synthesis keeps every register.
@@ -243,9 +243,11 @@ The table shows 2,098 hold buffers in the lane and 1,014 in the top, most
 of them on memory inputs. The memories' Liberty asks about 40 ps of hold at
 every pin, and the memories were clocked inside the registers' spread.
 Each memory's clock gate is now fed from one tree level above its leaf
-(``pnr(macro_clock_lead)``), so the memories clock about 45 ps ahead of
-their registers at SS. Their input paths keep over 300 ps of setup and
-their outputs over 160 ps of hold, so the lead costs nothing there. The
+(``pnr(macro_clock_lead)``), so the memories clock ahead of their
+registers: by 6 to 80 ps at SS against the registers' mean arrival in the
+routed lane, since the level above a leaf is not the same distance from
+every leaf. Their input paths keep over 400 ps of setup and their outputs
+at least 80 ps of hold, so the lead costs nothing there. The
 registers behind the input ports take 16 ps of hold uncertainty in the
 lane's repair (``pnr(port_hold_uncertainty)``), because their budgets count
 from the mean clock arrival, which moved by up to 15 ps against their own
@@ -255,7 +257,11 @@ flops had 9 to 20 ps of their own. After the repair at global routing,
 SLVT cells on paths with 50 ps to spare go back to LVT. On release 1.0's
 lane netlist these took the hold buffers from 2,098 to 920 and the cells
 from 35,977 to 34,811, and the top's hold buffers from 1,014 to 386
-(``make buffer-causes-lane`` and ``-top`` give the classes).
+(``make buffer-causes-lane`` and ``-top`` give the classes). With release
+1.1's netlists, whose inverted registers drive the memory pins and the
+scan inputs with one inverter less, the lane keeps 1,101 hold buffers and
+the top 823. The top's clock tree grew from 451 to 721 buffers with the
+24 new clock gates of the fold engines.
 
 The top's tree is eight to nine levels deep because its registers are
 balanced against the lanes' own insertion behind their clock pins. Hanging
@@ -496,9 +502,9 @@ synchronizers are bypassed from the reset pins.
 
 Each memory's clock gate is fed from one level above the leaf that its
 registers share, through a buffer of its own beside that level's buffer,
-so that the memories clock about 45 ps ahead of their registers at SS and
+so that the memories clock ahead of their registers (6 to 80 ps at SS) and
 meet the hold time of their pins by skew. The fold engines gate seven held
-register groups each with ``cdd_clock_gate``, whose test enable is
+register groups each with six new ``cdd_clock_gate`` instances, whose test enable is
 ``scan_en``, so the gated registers shift with the rest in scan mode.
 
 There are four chains in each lane and four in the top (three on ``clk``, one
