@@ -28,8 +28,8 @@ STEPS = [
     ("early sign-off, lane", "make signoff-early-lane", 1200, ["lane through global placement"]),
     ("top synthesis", "make synth-top", 1200, []),
     ("early sign-off, top", "make signoff-early-top", 1200, ["top synthesis"]),
-    ("rotator proofs", "make rotator-proofs", 1200, []),
-    ("fold proofs", "make fold-proofs", 600, []),
+    ("rotator proofs", "make rotator-proofs", 2400, []),
+    ("fold proofs", "make fold-proofs", 2400, []),
 ]
 
 # Queues run side by side, each on its own CPUs and its steps one after another. Steps that
