@@ -236,6 +236,8 @@ below (release 1.0) and is proved or simulated against release 1.0:
 
 .. include:: units-1.0.rst
 
+.. include:: units-1.1.rst
+
 Recovery in the layout
 ~~~~~~~~~~~~~~~~~~~~~~
 

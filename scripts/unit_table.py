@@ -115,6 +115,18 @@ def eighth_rotator():
             + registers(32, "saturated output"))
 
 
+def sixteenth_rotator():
+    return (registers(9, "turn choices and kind")
+            + registers(70, "signed terms")
+            + term("mux", 64, "term select and negate")
+            + term("compressor", 2 * 10 * 32, "shifted rows of the constants in 3:2 steps")
+            + registers(2 * 2 * 32, "reduced rows")
+            + term("adder", 2 * 17, "final adders")
+            + registers(34, "rounded parts")
+            + term("mux", 32, "saturation")
+            + registers(32, "saturated output"))
+
+
 def general_rotator():
     return (registers(32, "operand copy")
             + booth_multiplier(4, 16, 17, "four 16 x 17 products")
@@ -370,7 +382,9 @@ class Unit:
     pattern: re.Pattern = None
 
 
-def lane_units():
+def lane_units(netlist_text=""):
+    # Release 1.1 rotates stages 3 and 7 by the constants of W16, without a twiddle lookup
+    sixteenth = "g_sixteenth" in netlist_text
     units = [
         Unit("mem_segment", "memory wrappers: segment buffer (2 x 256x64)",
              [r"u_segment\.g_macro\[\d+\]\.u_segment\."], "memories"),
@@ -394,7 +408,8 @@ def lane_units():
         else:
             scope, line = rf"u_fft\.g_stage\[{stage}\]\.u_stage\.", rf"u_fft\.g_stage\[{stage}\]\.u_line\."
         group = f"FFT stage {stage}"
-        if stage in (3, 4, 7):
+        constant = sixteenth and stage in (3, 7)
+        if stage in (3, 4, 7) and not constant:
             units.append(Unit(f"twiddle{stage}", f"stage {stage} twiddle", [scope + r"g_general\.u_twiddle\."], group))
         if stage in (1, 5):
             # the quarter turn writes the stage's output registers itself
@@ -403,6 +418,9 @@ def lane_units():
         elif stage in (2, 6):
             units.append(Unit(f"rotator{stage}", f"stage {stage} rotator (eighth turn)",
                               [scope + r"g_eighth\."], group))
+        elif constant:
+            units.append(Unit(f"rotator{stage}", f"stage {stage} rotator (sixteenth turn)",
+                              [scope + r"g_sixteenth\."], group))
         elif stage in (3, 4, 7):
             units.append(Unit(f"rotator{stage}", f"stage {stage} rotator", [scope + r"g_general\."], group))
         kind = "register-file access" if stage <= 2 else "delay line"
@@ -418,7 +436,7 @@ def lane_units():
     return units
 
 
-def top_units():
+def top_units(netlist_text=""):
     units = [
         Unit("mem_fold", "memory wrappers: fold banks (8 x 256x128)", [r"u_fold\d\.u_bank\d\."], "memories"),
         Unit("ingest", "ingest slices (8)", [r"u_ingest_(edge|center)\d\."]),
@@ -853,6 +871,7 @@ INSERTED = [
     ("clock", re.compile(r"^clkbuf_")),
     ("clock", re.compile(r"^\w*_root\d*$")),
     ("clock", re.compile(r"^\w+_clock_buffer$")),
+    ("clock", re.compile(r"^\w+_lead_buffer$")),
     ("hold", re.compile(r"^hold\d+$")),
     ("repair", re.compile(r"^(rebuffer|split|remap|load_slew|max_length|max_cap|wire|clone)\d+$")),
     ("repair", re.compile(r"^(input|output)\d+$")),
@@ -1006,8 +1025,13 @@ def build(level, library, power):
     rows = {unit.key: empty_row() for unit in level.units}
     rows[OTHER] = empty_row()
     rows[BLOCK] = empty_row()
-    estimates = LEVELS[level.name]["estimates"]
+    estimates = dict(LEVELS[level.name]["estimates"])
+    for unit in level.units:
+        if "sixteenth turn" in unit.title:
+            estimates[unit.key] = sixteenth_rotator()
     for key, terms in estimates.items():
+        if key not in rows:
+            continue
         rows[key]["estimate"], rows[key]["estimate_registers"] = estimate(terms)
 
     # Count the synthesized cells
@@ -1277,7 +1301,8 @@ def run_level(name, arguments, library):
     for block in settings["blocks"]:
         view = need(arguments.build / block / "views" / f"{block}_slow.lib", f"timing view of {block}")
         library.update(read_liberty(view, macro=True))
-    level = Level(name, settings["units"]())
+    synth_path = folder / "synth" / f"{top}.v"
+    level = Level(name, settings["units"](need(synth_path, "synthesized netlist").read_text()))
     for unit in level.units:
         unit.pattern = re.compile("|".join(f"(?:{path})" for path in unit.paths))
 
