@@ -122,7 +122,7 @@ M7      0.544        2.7          Over the lanes, from a pair at each lane's
                                   vertical center line
 M8      2.0          6.0          Top
 M9      2.0          6.25         Top; none in the keep-out
-Pad     12.5-16.6    one pair in  Top, between the bump rows, 3 um from every
+Pad     12.5-13.3    one pair in  Top, between the bump rows, 3 um from every
                      each gap     pad site; none in the keep-out
 ======  ===========  ===========  ==============================================
 
