@@ -74,7 +74,8 @@ Recovered lane, whole sign-off
 
 The lane with the four RTL changes of release 1.1 and the new layout steps
 was signed off whole on a die derived at 53% (191.538 x 116.100 um), from
-a working tree of commit 3763c96 with the outline not yet frozen:
+a working tree whose lane sources and layout scripts equal those of commit
+3763c96, with the outline not yet frozen:
 
 .. code-block:: text
 
@@ -95,7 +96,8 @@ nanometre off the straps that the grid generator had put on the
 manufacturing grid. The pins now copy the edges of the drawn straps
 (commit 3b9fe0b), and the router's check found no fault.
 
-The top's whole sign-off then failed its grid check:
+The top's whole sign-off (commit 7fcfba3, outline not yet frozen) then
+failed its grid check:
 
 .. code-block:: text
 

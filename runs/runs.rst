@@ -384,3 +384,47 @@ last column.
      - 0 (DRC)
      - 
      - drc-seeds-1.rst
+   * - recovery-lane
+     - lane
+     - 3763c96
+     - whole sign-off of the recovered lane, 27 passed, record failed
+     - +48.7
+     - 0
+     - +11.0 (FF)
+     - 
+     - 0 (DRC)
+     - 4,913
+     - recovery-1.rst
+   * - recovery-top
+     - top
+     - 7fcfba3
+     - whole sign-off stopped after the grid check failed (Pad strap cut off)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - recovery-1.rst
+   * - signoff-lane-6
+     - lane
+     - 07eb106
+     - whole sign-off from a clean checkout, PASS
+     - +48.1
+     - 0
+     - +11.8 (FF)
+     - 
+     - 0 (DRC)
+     - 4,888
+     - signoff-release-2.rst
+   * - signoff-top-5
+     - top
+     - 07eb106
+     - whole sign-off from a clean checkout, PASS
+     - +60.0
+     - 0
+     - +11.3 (FF)
+     - 
+     - 0 (DRC)
+     - 5,233
+     - signoff-release-2.rst
