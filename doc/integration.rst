@@ -4,11 +4,13 @@ Vegreville-CDD integration notes
 These notes are for you if you put Vegreville-CDD (``cdd_top`` with its four
 hardened lanes ``cdd_lane``) on a chip. Ports, registers and formats are in
 doc/interface.rst; doc/plan.rst gives earlier planned sizes, which the build
-reports below supersede. These notes describe release 1.0, cut from commit
-2fc2cda. Both levels are signed off, from one whole sign-off run of a clean
-checkout (runs/signoff-release-1.rst), and pass the sign-off's release bars
-(runs/release-1.rst). Read "Known
-limitations" for what the sign-off estimates or leaves out.
+reports below supersede. These notes describe the release candidate of
+release 1.1, commit 07eb106. Both levels are signed off, from one whole
+sign-off run of a clean checkout (runs/signoff-release-2.rst); the
+sign-off with the release bars, the drc check on further seeds and the
+hand-off have not been run on it yet. Release 1.0 (tag ``v1.0``) keeps
+its own notes at that tag. Read "Known limitations" for what the sign-off
+estimates or leaves out.
 
 What you receive
 ----------------
@@ -76,12 +78,12 @@ the check fails.
 Outline and pins
 ----------------
 
-The top's die is 505.440 x 252.720 um and its core 503.280 x 250.560 um
-(build/cdd_top/pnr/reports/floorplan.txt). A lane is 197.910 x 119.070 um.
-The lanes are u_lane0 (R0, origin 1.080, 132.288 um) and u_lane1 (MX,
-1.080, 1.338 um) on the west, u_lane2 (MY, 306.450, 132.288 um) and u_lane3
-(R180, 306.450, 1.338 um) on the east, with 11.88 um channels between them
-and a 107.46 um column in the middle for the top's logic and its eight fold
+The top's die is 492.480 x 246.240 um and its core 490.320 x 244.080 um
+(build/cdd_top/pnr/reports/floorplan.txt). A lane is 191.484 x 115.830 um.
+The lanes are u_lane0 (R0, origin 1.080, 129.024 um) and u_lane1 (MX,
+1.080, 1.314 um) on the west, u_lane2 (MY, 299.916, 129.024 um) and u_lane3
+(R180, 299.916, 1.314 um) on the east, with 11.88 um channels between them
+and a 107.35 um column in the middle for the top's logic and its eight fold
 banks. The fuse keep-out lies over the east part of u_lane1.
 
 Signals use M1 to M7 at the top (routed on M2 to M7, since M1 holds the
@@ -95,9 +97,9 @@ Edge   Pins  Layers  Ports
 North  159   M5, M7  ``clk``, ``hclk``, ``rst_n``, ``hresetn``; AHB-Lite
                      ``ahb_*`` (113); ``scan_en``, ``test_mode``,
                      ``scan_in[19:0]``, ``scan_out[19:0]``; all within 80 um
-                     of the vertical center line (x 172.7 to 332.7 um)
+                     of the vertical center line (x 166.2 to 326.2 um)
 West   200   M4, M6  ``ingest<b>_*``, b = 0 to 3, in the channel mouth
-                     between u_lane0 and u_lane1 (y 120.4 to 132.3 um)
+                     between u_lane0 and u_lane1 (y 117.1 to 129.0 um)
 East   67    M4, M6  ``readout_*``, in the mouth between u_lane2 and u_lane3
 Area   38    M9      ``VDD`` and ``VSS`` bump pins, see "Power"
 =====  ====  ======  ======================================================
@@ -134,7 +136,7 @@ of 50 um from the die's center lines. Every site whose 16 x 16 um pad lies
 inside the die and outside the fuse keep-out has a bump: 38 bumps, 19 of each
 rail, four rows of ten less two. build/cdd_top/pnr/reports/bumps.txt lists
 each bump's net and center. The 80 x 80 um fuse keep-out on the south
-edge, 120 to 40 um west of the vertical center line (x 132.72 to 212.72 um,
+edge, 120 to 40 um west of the vertical center line (x 126.24 to 206.24 um,
 y 0 to 80 um), has no bump, no M9 and no Pad, and both are blocked in it.
 
 Feed the grid at its bump pins only. Each bump has a pin on every M9 strap
@@ -149,9 +151,9 @@ bump-sources``).
 The static IR limit is 3% per rail at 1.25 times peak power, which is 2.4%
 at peak. Of that, 0.4% at peak is a lane's share and 2.0% the top's, from the
 bumps to the lane pins and the top's cells; each level is checked against
-its own share. At the workload (TT) a lane draws 42.4 mW, 16.4 mW of it in
-its memories, and the whole block 187.1 mW. The lane drops 0.34% and the
-top 1.57%, both worst at ``u_lane1`` (runs/signoff-release-1.rst).
+its own share. At the workload (TT) a lane draws 36.6 mW, 13.4 mW of it in
+its memories, and the whole block 160.9 mW. The lane drops 0.25% and the
+top 1.36%, both worst at ``u_lane1`` (runs/signoff-release-2.rst).
 
 Clocks and resets
 -----------------
@@ -159,17 +161,17 @@ Clocks and resets
 =====  ============  ===========  =======================  =====================
 Clock  Func period   Shift        Drives                   Latency, SS and FF
 =====  ============  ===========  =======================  =====================
-clk    888.89 ps     10 ns        Lanes, fold, ingest,     282.5-393.8 ps,
-       (1.125 GHz)   (100 MHz)    readout, chains 0-18     168.1-246.8 ps
-hclk   4 ns          10 ns        AHB-Lite slave, fabric   166.2-212.9 ps,
-       (250 MHz)     (100 MHz)    side of the crossing,    97.2-125.7 ps
+clk    888.89 ps     10 ns        Lanes, fold, ingest,     316.3-429.7 ps,
+       (1.125 GHz)   (100 MHz)    readout, chains 0-18     192.9-254.5 ps
+hclk   4 ns          10 ns        AHB-Lite slave, fabric   156.7-207.7 ps,
+       (250 MHz)     (100 MHz)    side of the crossing,    89.8-120.9 ps
                                   chain 19
 =====  ============  ===========  =======================  =====================
 
 The two clocks are asynchronous. ``clk`` enters on the north edge and its
 tree starts from a buffer at the die's center. The latencies are those of
 the flat timing of both levels with extracted parasitics, over the top's
-and the lanes' registers (design figures of runs/signoff-release-1.rst). Both clocks have 27 ps setup and 8 ps hold uncertainty and 5%
+and the lanes' registers (design figures of runs/signoff-release-2.rst). Both clocks have 27 ps setup and 8 ps hold uncertainty and 5%
 derating on cells and wires (10% on the memories). The crossings between
 them are held to one core period with no hold check and ask nothing of you.
 
@@ -214,7 +216,7 @@ lane and four in the top. Top chain 4b + i runs through lane b's chain i
 logic and chain 19 through its ``hclk`` logic, so you shift both clocks at
 100 MHz. A lockup latch sits wherever a chain changes clock branch.
 build/cdd_top/scan/chains.txt gives each chain's length, ends and parity:
-1,880 to 1,886 flops for chains 0 to 18 and 1,271 for chain 19. Clock gates
+1,707 to 1,712 flops for chains 0 to 18 and 1,271 for chain 19. Clock gates
 take their test enable from ``scan_en``. The chains exist only in the layout
 netlists; in the RTL ``scan_out`` is tied low.
 
@@ -278,8 +280,8 @@ Threshold voltages
 The logic uses the kit's three threshold flavors, RVT, LVT and SLVT (cell
 names ending in ``_R``, ``_L`` and ``_SL``). The specification allows SLVT
 for at most 25% of the cells. The table counts the cells of the release
-netlists (``D.v``) of the whole sign-off of commit 2fc2cda from a clean
-checkout (runs/signoff-release-1.rst), with the area of their LEF
+netlists (``D.v``) of the whole sign-off of commit 07eb106 from a clean
+checkout (runs/signoff-release-2.rst), with the area of their LEF
 outlines. Decap cells, memories and lanes are left out, and the netlists
 hold no tap or filler cells. ``make figures-lane figures-top``
 (scripts/design_figures.py) prints the same table and fails when SLVT
@@ -288,18 +290,18 @@ exceeds the limit.
 ======================  =====  =======  =====  ==========  =====
 Level                   Vt       Cells  Share  Area (um2)  Share
 ======================  =====  =======  =====  ==========  =====
-``cdd_lane``            RVT     31,465  87.5%     5,048.8  88.3%
-\                       LVT      3,436   9.6%       520.9   9.1%
-\                       SLVT     1,076   3.0%       150.8   2.6%
-\                       All     35,977            5,720.5
-``cdd_top``, own cells  RVT     29,962  88.6%     5,195.7  91.0%
-\                       LVT      3,185   9.4%       428.7   7.5%
-\                       SLVT       659   1.9%        85.5   1.5%
-\                       All     33,806            5,709.9
-Top and four lanes      RVT    155,822  87.7%    25,390.9  88.8%
-\                       LVT     16,929   9.5%     2,512.3   8.8%
-\                       SLVT     4,963   2.8%       688.7   2.4%
-\                       All    177,714           28,591.9
+``cdd_lane``            RVT     23,460  79.5%     3,994.6  81.7%
+\                       LVT      5,745  19.5%       838.1  17.1%
+\                       SLVT       316   1.1%        54.8   1.1%
+\                       All     29,521            4,887.6
+``cdd_top``, own cells  RVT     24,142  79.5%     4,425.7  84.6%
+\                       LVT      5,871  19.3%       726.4  13.9%
+\                       SLVT       349   1.1%        81.3   1.6%
+\                       All     30,362            5,233.3
+Top and four lanes      RVT    117,982  79.5%    20,404.1  82.3%
+\                       LVT     28,851  19.4%     4,078.9  16.5%
+\                       SLVT     1,613   1.1%       300.5   1.2%
+\                       All    148,446           24,783.6
 ======================  =====  =======  =====  ==========  =====
 
 Known limitations
@@ -323,3 +325,8 @@ Known limitations
   alone.
 * No SDC covers capture with ``test_mode`` at 1 and ``scan_en`` at 0.
 * The sign-off's DRC checks a sample of each die's windows, not all of them.
+* Each memory's clock gate hangs one tree level above its registers' leaf,
+  so the memories clock 6 to 80 ps ahead of their registers at SS, unevenly,
+  and a gate's clock pin sees up to 71 ps of slew at TT, which the
+  sign-off's clock slew check, counting register pins only, does not judge
+  (doc/design_review.rst, B3 and B4).
