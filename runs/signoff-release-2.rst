@@ -19,6 +19,11 @@ further seeds and ``make handoff`` were not run on it.
    flat timing: PASS
    design figures: cdd_top PASS, 0 failed
 
+The router's own check of both routed databases
+(build/cdd_lane/pnr/reports/route_drc.rpt and the top's) lists no marker.
+The 66 markers of the first top on the new die, with their rule, place and
+cause, are in runs/recovery-1.rst.
+
 ``make check-bump-sources`` came after this commit; run on this run's top it
 passed (the committed feed points match its 38 bumps).
 
