@@ -22,7 +22,7 @@ bench-%:
 bench: $(addprefix bench-,$(BENCH_TESTS))
 
 # Unit benches: file list tests/*/<name>.f, bench <name>_tb
-UNIT_BENCHES = fft_engine fft_rotator_w16 cdd_lane fold_engine config xcheck
+UNIT_BENCHES = fft_engine fft_rotator_w16 fft_rotator_w16_rounding output_buffer cdd_lane fold_engine config xcheck
 UNIT_OUT = build/unit
 
 unit-%:
@@ -34,6 +34,11 @@ unit-%:
 	  [ $$status -eq 0 ] && tail -n 1 $(UNIT_OUT)/$*.log | grep -q "PASS$$"
 
 unit: $(addprefix unit-,$(UNIT_BENCHES))
+
+# Unit benches against the top's surviving mutants: each must fail on its mutant and pass on the RTL
+.PHONY: mutant-tests
+mutant-tests:
+	@SIM=$(SIM) SIM_THREADS=$(SIM_THREADS) SIM_SEED=$(SIM_SEED) bash tools/sim/mutant_tests.sh
 
 # Scan shift test of a routed netlist at 100 MHz: every chain of the level,
 # the top's through its lanes

@@ -79,10 +79,11 @@ tool-check:
 	  echo "tools: $$($$tool --version 2>&1 | head -n 1)"; \
 	done
 
-# Proofs that the lane's surviving mutants change no output
+# Proofs that the lane's surviving mutants change no output; MUTANT_NAMES picks jobs
+MUTANT_NAMES ?=
 .PHONY: mutant-proofs
 mutant-proofs:
-	@MUTANT_THREADS=$(TOOL_THREADS) bash tools/eqcheck/mutants.sh
+	@MUTANT_THREADS=$(TOOL_THREADS) bash tools/eqcheck/mutants.sh $(MUTANT_NAMES)
 
 # Proofs that the constant rotators of stages 3 and 7 rotate as those of release 1.0
 .PHONY: rotator-proofs

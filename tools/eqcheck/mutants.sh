@@ -7,7 +7,8 @@ root=$PWD
 threads=${MUTANT_THREADS:-3}
 names=("$@")
 if [ ${#names[@]} -eq 0 ]; then
-  names=(stage1_sum stage1_difference stage1_running stage1_stopped control_config control_unmasked)
+  names=(stage1_sum stage1_difference stage1_running stage1_stopped control_config control_unmasked
+         rotator_row output_offset)
 fi
 
 # Read the slow-corner libraries of the level
@@ -152,6 +153,25 @@ run() {
         "$in/lane_control_mutant.sv" "$in/control_miter.sv"
       ;;
 
+    # Top survivor 5: an unused row 10 of the rotator's real part reads 16 instead of 0. The
+    # rotator's outputs show it, so the check must find a difference, and a unit bench catches it.
+    rotator_row)
+      mutate rtl/lane/fft_rotator_w16.sv "$in/fft_rotator_w16.sv" \
+        's/(  function automatic logic \[1:0\]\[31:0\] multiply\(.*?endfunction\n)/my $original = $1; my $copy = $original; $copy =~ s{multiply\(}{multiply_mutant(} or die; $copy =~ s{row\(minor_down, 0, sixteenth\)}{(sixteenth ? 32'"'"'(minor_down) : 32'"'"'d16)} or die "row 10 not found\n"; "$original\n$copy"/se or die "multiply not found\n"; s/assign reduced_re = multiply\(/assign reduced_re = multiply_mutant(/ or die "reduced_re not found\n"' || return 2
+      prove_equal "$name" fft_rotator_w16 "" "$root/rtl/lane/fft_pkg.sv" "$root/rtl/lane/fft_rotator_w16.sv" -- \
+        "$root/rtl/lane/fft_pkg.sv" "$in/fft_rotator_w16.sv"
+      ;;
+
+    # Top control mutant 92: the offset gate of ring slot 2 opened while no offset is written.
+    # The buffer's outputs show it, so the check must find a difference, and a unit bench catches it.
+    output_offset)
+      mutate rtl/lane/output_buffer.sv "$in/output_buffer.sv" \
+        "s/\\.enable      \\(offset_write && offset_slot == 2'\\(s\\)\\)/.enable      (((s == 2) ? !offset_write : offset_write) && offset_slot == 2'(s))/" || return 2
+      local buffer=("$root/rtl/common/cdd_clock_gate.sv" "$root/rtl/common/sram_256x64.sv")
+      prove_equal "$name" output_buffer rst_n "${buffer[@]}" "$root/rtl/lane/output_buffer.sv" -- \
+        "${buffer[@]}" "$in/output_buffer.sv"
+      ;;
+
     *)
       echo "mutants: unknown name $name" >&2
       return 2
@@ -166,7 +186,7 @@ for name in "${names[@]}"; do
   run "$name"
   status=$?
   case $name in
-    stage1_difference|stage1_stopped) expected=1 ;;
+    stage1_difference|stage1_stopped|rotator_row|output_offset) expected=1 ;;
     control_unmasked) expected=2 ;;
     *) expected=0 ;;
   esac
