@@ -30,6 +30,8 @@ STEPS = [
     ("early sign-off, top", "make signoff-early-top", 1200, ["top synthesis"]),
     ("rotator proofs", "make rotator-proofs", 2400, []),
     ("fold proofs", "make fold-proofs", 2400, []),
+    ("mutant tests", "make mutant-tests", 600, []),
+    ("mutant proofs", "make mutant-proofs", 1200, []),
 ]
 
 # Queues run side by side, each on its own CPUs and its steps one after another. Steps that
@@ -39,7 +41,8 @@ QUEUES = [
      "floorplan targets", "early sign-off, lane", "rotator proofs"],
     ["sign-off function, lane"],
     ["sign-off function, top"],
-    ["lock", "model", "unit benches", "top synthesis", "early sign-off, top", "fold proofs"],
+    ["lock", "model", "unit benches", "mutant tests", "mutant proofs", "top synthesis", "early sign-off, top",
+     "fold proofs"],
 ]
 
 print_lock = threading.Lock()
