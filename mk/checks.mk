@@ -83,9 +83,11 @@ memory-power:
 UNIT_TABLE_BUILD ?= build
 UNIT_TABLE_POWER ?= build/power-{level}
 UNIT_TABLE_SOURCE ?= the databases in $(UNIT_TABLE_BUILD)
+UNIT_TABLE_RELEASE ?=
 
 unit-table:
 	cd $(CHECKS_ROOT) && $(CHECKS_PIN) $(CHECKS_PYTHON) scripts/unit_table.py --build $(UNIT_TABLE_BUILD) \
-	  --power '$(UNIT_TABLE_POWER)' --source '$(UNIT_TABLE_SOURCE)' --output build/unit_table.rst
+	  --power '$(UNIT_TABLE_POWER)' --source '$(UNIT_TABLE_SOURCE)' \
+	  $(if $(UNIT_TABLE_RELEASE),--release $(UNIT_TABLE_RELEASE)) --output build/unit_table.rst
 
 .PHONY: unit-table
