@@ -57,8 +57,13 @@ are written after routing, from the final database. Each mode's constraints
 are read on the final layout, with its extracted parasitics and propagated
 clocks, at the slow, fast and typical corners in one session, and written
 out again with ``write_sdc``. Every budget is then a plain number with a
-``-reference_pin`` on the clock pin of one register in ``D.v``, the one
-nearest the mean arrival at all three corners together. The writer names
+``-reference_pin`` on the clock pin of one register in ``D.v`` for each
+clock. In a session with one corner loaded, as in the sign-off, the
+original constraints take the register nearest that corner's mean arrival,
+and registers at the same mean can differ by a picosecond or two in their
+early and late arrivals. The hand-off register is therefore the one whose
+early and late arrivals come closest, at every corner, to those of each
+corner's own register. The writer names
 the slow library in each ``set_driving_cell`` and repeats each memory's
 derate once a corner. Both are removed, so that the file reads the same at
 every corner, and ``set_units -time ps -capacitance fF`` is added. Use the
