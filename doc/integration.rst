@@ -331,7 +331,10 @@ Known limitations
 * No SDC covers capture with ``test_mode`` at 1 and ``scan_en`` at 0.
 * The sign-off's DRC checks a sample of each die's windows, not all of them.
 * Each memory's clock gate hangs one tree level above its registers' leaf,
-  so the memories clock 6 to 80 ps ahead of their registers at SS, unevenly,
-  and a gate's clock pin sees up to 71 ps of slew at TT, which the
-  sign-off's clock slew check, counting register pins only, does not judge
-  (doc/design_review.rst, B3 and B4).
+  so the lane's memories clock 10 to 38 ps ahead of their registers' mean
+  arrival at SS, unevenly. Three of the lane's memory clock gates see more
+  than 60 ps of slew at their clock pin at TT (worst 92.1 ps, at
+  ``u_reorder``'s second memory), which the sign-off's clock slew check,
+  counting register pins only, does not judge. The top's fold bank gates
+  see at most 56.4 ps. ``make memory-clock-lane`` and ``make
+  memory-clock-top`` report each memory (doc/design_review.rst, B4).

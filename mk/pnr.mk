@@ -286,3 +286,21 @@ $(eval $(call BUFFER_CAUSES,lane))
 $(eval $(call BUFFER_CAUSES,top))
 
 .PHONY: buffer-causes-lane buffer-causes-top
+
+# Each memory's clock lead, its clock gate's slew and the slack of its
+# paths at every corner, on the extracted wires of a routed level, failing
+# where a gate's slew at TT is over the limit: $1 level
+define MEMORY_CLOCK
+memory-clock-$1: final-$1
+	@mkdir -p $(PNR_OUT_$1)/analysis
+	@for corner in slow fast typical; do \
+	  $$(call PNR_RUN,$1,$(PNR_ROOT)/scripts/memory_clock_lead.tcl,$(PNR_OUT_$1)/analysis/memory_clock_$$$$corner.log,\
+	    DB_IN=$(PNR_OUT_$1)/final/$(PNR_NAME_$1).odb SPEF_IN=$(PNR_OUT_$1)/final/$(PNR_NAME_$1).spef \
+	    CORNER=$$$$corner LEAD_OUT=$(PNR_OUT_$1)/analysis) || exit 1; \
+	  grep -h "^memory clock:" $(PNR_OUT_$1)/analysis/memory_clock_$$$$corner.log; \
+	done
+endef
+$(eval $(call MEMORY_CLOCK,lane))
+$(eval $(call MEMORY_CLOCK,top))
+
+.PHONY: memory-clock-lane memory-clock-top
