@@ -352,10 +352,11 @@ names a run that is still open, signoff/pending lists it.
        with no load when it fed only that leaf: four in the lane
        (``clkbuf_4_0``, ``clkbuf_4_3``, ``clkbuf_4_4``, ``clkbuf_4_8``).
      - low
-     - Open. They draw a little clock power and fail no check. The fix is
-       to remove every driver above the leaf whose output has no load,
-       and a flow check that no clock driver is left without one.
-     - The next layout run of the lane
+     - Not present in release 1.1: its routed lane has no clock driver
+       without a load. A lane trial adds the removal and a check in the
+       tree step that stops on such a driver, seen to stop on a planted
+       chain. It is not in the flow of release 1.1.
+     - runs/lead-trial-1.rst
    * - B4
      - The lead is uneven (6 to 80 ps against the registers' mean arrival
        at SS, not about 45 ps), the lead buffer sits at its tap and drives
@@ -364,12 +365,15 @@ names a run that is still open, signoff/pending lists it.
        counts register clock pins only. The stage 2 line's outputs keep
        80 ps of hold, not over 160 ps.
      - medium
-     - Open as a risk. Every timing check passes with it, and the memory
-       paths keep at least 442 ps of setup. The fix is to place the lead
-       buffer beside its gate, size it for its wire, and choose the tap by
-       arrival time, with a report of each memory's lead and gate slew
-       that fails above 60 ps at TT.
-     - The next layout run of the lane
+     - Open as a risk. Every timing check passes with it. On the release
+       databases, ``make memory-clock-lane`` measures a lead of 10 to
+       38 ps at SS, setup into the memories of at least 407 ps, and three
+       gates over 60 ps of slew at TT (worst 92.1 ps), so it fails. A lane
+       trial with the buffer beside its gate, sized for its wire and tapped
+       by arrival, cut the worst slew to 19.5 ps, but the lead stayed
+       uneven (5 to 44 ps) and hold at FF fell to +8.2 ps, so it was not
+       taken into release 1.1.
+     - ``make memory-clock-lane``, runs/lead-trial-1.rst
    * - B5
      - ``make buffer-causes-lane`` printed "Nothing to be done", because
        make searches no pattern rule for a phony target.
@@ -425,6 +429,8 @@ names a run that is still open, signoff/pending lists it.
        scan inputs in shift mode, which took their hold buffers from 183
        to 282.
      - low
-     - Open. Setting it in functional mode alone would save about 100
-       buffers in the lane.
-     - The next layout run of the lane
+     - Open. In the lane trial, setting it in functional mode alone
+       changed nothing, because that mode times the scan inputs too.
+       Leaving the port registers' scan inputs out of that repair saved
+       17 hold buffers, not 100.
+     - runs/lead-trial-1.rst

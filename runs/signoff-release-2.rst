@@ -78,10 +78,8 @@ that must fail; on this RTL all six of its jobs ended as expected.
 
 Top: 5, a bit of the zero row in ``fft_rotator_w16`` (line 81) set when
 the row is unused, and control 92, ``offset_write`` inverted in the enable
-of the output buffer's offset clock gate of slot 2. Neither has a better
-test or a proof yet; both stay open. The first adds less than one output
-LSB to a sum before its rounding and can change an output only near a
-rounding boundary at the turns that leave that row unused. The second
-loads a slot's offset register in the cycles when the offset is not being
-written, with the value that the last write left, so it can only show when
-a slot's offset is read in the cycle after it is written.
+of the output buffer's offset clock gate of slot 2. Both change their own
+module's outputs, and the output buffer's rounding and its idle result
+register hide them from the top's ports in every bench run. Each is now
+caught by a unit bench of its own (runs/mutants-3.rst, ``make
+mutant-tests``).
