@@ -4,13 +4,12 @@ Vegreville-CDD integration notes
 These notes are for you if you put Vegreville-CDD (``cdd_top`` with its four
 hardened lanes ``cdd_lane``) on a chip. Ports, registers and formats are in
 doc/interface.rst; doc/plan.rst gives earlier planned sizes, which the build
-reports below supersede. These notes describe the release candidate of
-release 1.1, commit 07eb106. Both levels are signed off, from one whole
-sign-off run of a clean checkout (runs/signoff-release-2.rst); the
-sign-off with the release bars, the drc check on further seeds and the
-hand-off have not been run on it yet. Release 1.0 (tag ``v1.0``) keeps
-its own notes at that tag. Read "Known limitations" for what the sign-off
-estimates or leaves out.
+reports below supersede. These notes describe release 1.1 (tag ``v1.1``,
+commit 3747baf). Both levels are signed off, from one whole sign-off run of a
+clean checkout, with the release bars, and ``make handoff`` built the files
+below (runs/release-2.rst). Release 1.0 (tag ``v1.0``) keeps its own notes at
+that tag. Read "Known limitations" for what the sign-off estimates or leaves
+out.
 
 What you receive
 ----------------
@@ -158,7 +157,8 @@ at peak. Of that, 0.4% at peak is a lane's share and 2.0% the top's, from the
 bumps to the lane pins and the top's cells; each level is checked against
 its own share. At the workload (TT) a lane draws 36.6 mW, 13.4 mW of it in
 its memories, and the whole block 160.9 mW. The lane drops 0.25% and the
-top 1.36%, both worst at ``u_lane1`` (runs/signoff-release-2.rst).
+top 1.36%, both worst at ``u_lane1`` (release run, runs/release-2.rst;
+the figures are listed in runs/signoff-release-2.rst).
 
 Clocks and resets
 -----------------
@@ -176,7 +176,8 @@ hclk   4 ns          10 ns        AHB-Lite slave, fabric   156.7-207.7 ps,
 The two clocks are asynchronous. ``clk`` enters on the north edge and its
 tree starts from a buffer at the die's center. The latencies are those of
 the flat timing of both levels with extracted parasitics, over the top's
-and the lanes' registers (design figures of runs/signoff-release-2.rst). Both clocks have 27 ps setup and 8 ps hold uncertainty and 5%
+and the lanes' registers (design figures of the release run, listed in
+runs/signoff-release-2.rst). Both clocks have 27 ps setup and 8 ps hold uncertainty and 5%
 derating on cells and wires (10% on the memories). The crossings between
 them are held to one core period with no hold check and ask nothing of you.
 
@@ -285,8 +286,8 @@ Threshold voltages
 The logic uses the kit's three threshold flavors, RVT, LVT and SLVT (cell
 names ending in ``_R``, ``_L`` and ``_SL``). The specification allows SLVT
 for at most 25% of the cells. The table counts the cells of the release
-netlists (``D.v``) of the whole sign-off of commit 07eb106 from a clean
-checkout (runs/signoff-release-2.rst), with the area of their LEF
+netlists (``D.v``) of release 1.1, from the whole sign-off of commit
+3747baf from a clean checkout (runs/release-2.rst), with the area of their LEF
 outlines. Decap cells, memories and lanes are left out, and the netlists
 hold no tap or filler cells. ``make figures-lane figures-top``
 (scripts/design_figures.py) prints the same table and fails when SLVT

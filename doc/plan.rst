@@ -348,8 +348,8 @@ The static IR limit is 3% per rail at 1.25 times peak power, which is 2.4% at
 the workload's peak. It is shared as 0.4% inside the lane and 2.0% from the
 bumps to the lane pins and top cells. At the workload's peak the lane drops
 0.25% and the top 1.36% on VDD and 1.36% on VSS, both worst at ``u_lane1``,
-so a cell in ``u_lane1`` sees 1.61% (signoff-lane-6 and signoff-top-5;
-release 1.0: 0.34%, 1.57% and 1.50%, 1.90%).
+so a cell in ``u_lane1`` sees 1.61% (release 1.1, signoff-lane-7 and
+signoff-top-6; release 1.0: 0.34%, 1.57% and 1.50%, 1.90%).
 
 Memory power
 ~~~~~~~~~~~~

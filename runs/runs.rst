@@ -428,3 +428,80 @@ last column.
      - 0 (DRC)
      - 5,233
      - signoff-release-2.rst
+   * - drc-seeds-2
+     - both
+     - 07eb106
+     - drc check, seeds 4 to 6 at each level, PASS
+     - 
+     - 
+     - 
+     - 
+     - 0 (DRC)
+     - 
+     - drc-seeds-2.rst
+   * - handoff-1
+     - both
+     - 07eb106
+     - make handoff, top's SDC check FAIL (1.53 ps at TT)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release-2.rst
+   * - signoff-lane-7
+     - lane
+     - 3747baf
+     - release run, whole sign-off from a clean checkout, PASS
+     - +48.1
+     - 0
+     - +11.8 (FF)
+     - 
+     - 0 (DRC)
+     - 4,888
+     - release-2.rst
+   * - signoff-top-6
+     - top
+     - 3747baf
+     - release run, whole sign-off from a clean checkout, PASS
+     - +60.0
+     - 0
+     - +11.3 (FF)
+     - 
+     - 0 (DRC)
+     - 5,233
+     - release-2.rst
+   * - release-lane-2
+     - lane
+     - 3747baf
+     - sign-off with the release bars, PASS
+     - +48.1
+     - 0
+     - +11.8 (FF)
+     - 
+     - 0 (DRC)
+     - 4,888
+     - release-2.rst
+   * - release-top-2
+     - top
+     - 3747baf
+     - sign-off with the release bars, PASS
+     - +60.0
+     - 0
+     - +11.3 (FF)
+     - 
+     - 0 (DRC)
+     - 5,233
+     - release-2.rst
+   * - lead-trial-1
+     - lane
+     - 87ffb70 and runs/lead-trial-1.patch
+     - routed, 12 sign-off checks PASS; not taken
+     - +52.7
+     - 0
+     - +8.2 (FF)
+     - 
+     - 
+     - 4,888
+     - lead-trial-1.rst
