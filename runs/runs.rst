@@ -505,3 +505,14 @@ last column.
      - 
      - 4,888
      - lead-trial-1.rst
+   * - ci-3
+     - both
+     - 0969942
+     - CI on a fresh clone, 16 of 16 steps PASS in 637 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ci-3.rst
