@@ -26,12 +26,12 @@ check ran with three further seeds at each level (runs/drc-seeds-2.rst).
 Same layout as the candidate
 ----------------------------
 
-Commit 3747baf differs from the release candidate 07eb106 (runs/
-signoff-release-2.rst) in documents, records, CI, unit benches, analysis
-scripts and the hand-off SDC writer, and in no input of synthesis or of a
-layout stage. The release run built the same layout. Its synthesized and
-final netlists, DEF files, parasitics, abstracts and timing views are byte
-for byte those of the candidate's run, at both levels. The GDS files differ
+Commit 3747baf differs from the release candidate 07eb106
+(runs/signoff-release-2.rst) in documents, records, CI, unit benches, analysis scripts
+and the hand-off SDC writer, and in no input of synthesis or of a layout
+stage. The release run built the same layout. Its synthesized and final
+netlists, DEF files, parasitics, abstracts and timing views are byte for
+byte those of the candidate's run, at both levels. The GDS files differ
 only in the time stamps of their records, and klayout's layout comparison
 finds them identical. Every figure of the sign-off's reports is the same,
 except the lane's mutants: there survivor 9 (``u_fft.u_stage1.sum``), which
