@@ -73,9 +73,8 @@ SDC commands alone, with no ``source``, procedure or variable. The final
 layout must also have the same worst setup and hold slack under it as under
 the original constraints, within 1 ps, in each mode at each corner. Each of
 these timings is a session of its own with one corner loaded, as in the
-sign-off. With one corner loaded the original constraints take the register
-nearest that corner's own mean, so the two forms can differ by a fraction
-of a picosecond. The results are in build/cdd_lane/handoff/sdc_check.txt
+sign-off. In release 1.1 the two forms lie at most 0.33 ps apart in the
+lane and 0.62 ps in the top. The results are in build/cdd_lane/handoff/sdc_check.txt
 and build/cdd_top/handoff/sdc_check.txt, and ``make handoff`` stops when
 the check fails.
 
