@@ -216,14 +216,21 @@ proc even_sizes {total count} {
   return $sizes
 }
 
-# collect the scan flops by clock port and branch
+# Collect the scan flops by clock port and branch. Spare flops stay off the
+# chains, since their scan inputs are tied for later fixes.
+set spare_pattern "^$pnr(spare_prefix)_r\\d+c\\d+_"
 set flops_by_root [dict create]
 set first_stages {}
+set spares 0
 foreach inst [$block getInsts] {
   if {![regexp $kit(scan_pattern) [[$inst getMaster] getName]]} {
     continue
   }
   set name [$inst getName]
+  if {[regexp $spare_pattern $name]} {
+    incr spares
+    continue
+  }
   set clock_net [[$inst findITerm CLK] getNet]
   if {$clock_net eq "NULL"} {
     error "scan: $name has no clock"
@@ -241,6 +248,7 @@ foreach inst [$block getInsts] {
 dict for {root names} $flops_by_root {
   puts "scan: [llength $names] flops on $root"
 }
+puts "scan: $spares spare flops left off the chains"
 
 # keep each synchronizer's first stage right before its second stage
 set second_stage_of [dict create]
@@ -558,7 +566,7 @@ if {$enable_port eq "NULL" || [$enable_port getNet] eq "NULL"} {
 set enable_net [$enable_port getNet]
 set select_nets [dict create]
 foreach inst [$block getInsts] {
-  if {![regexp $kit(scan_pattern) [[$inst getMaster] getName]]} {
+  if {![regexp $kit(scan_pattern) [[$inst getMaster] getName]] || [regexp $spare_pattern [$inst getName]]} {
     continue
   }
   set select [[$inst findITerm SE] getNet]

@@ -85,9 +85,9 @@ $(call PNR_STAGE,$1,3_macros,$(PNR_FLOW)/$1/macros.tcl,$(PNR_OUT_$1)/pnr/2_scan.
 $(call PNR_STAGE,$1,4_taps,$(PNR_FLOW)/taps.tcl,$(PNR_OUT_$1)/pnr/3_macros.odb,taps)
 $(call PNR_STAGE,$1,5_pdn,$(PNR_FLOW)/$1/pdn.tcl,$(PNR_OUT_$1)/pnr/4_taps.odb,pdn)
 $(call PNR_STAGE,$1,6_pins,$(PNR_FLOW)/$1/pins.tcl,$(PNR_OUT_$1)/pnr/5_pdn.odb,pins)
-$(call PNR_STAGE,$1,7_place,$(PNR_FLOW)/place.tcl,$(PNR_OUT_$1)/pnr/6_pins.odb,place,$(PNR_SDC_$1))
+$(call PNR_STAGE,$1,7_place,$(PNR_FLOW)/place.tcl,$(PNR_OUT_$1)/pnr/6_pins.odb,place$(comma)spares,$(PNR_SDC_$1) $(PNR_FLOW)/spares.tcl)
 
-$(call PNR_STAGE,$1,8_scan,$(PNR_SCAN_STITCH),$(PNR_OUT_$1)/pnr/7_place.odb,scan,$(PNR_SCAN_INPUTS_$1),$(PNR_SCAN_ENV))
+$(call PNR_STAGE,$1,8_scan,$(PNR_SCAN_STITCH),$(PNR_OUT_$1)/pnr/7_place.odb,scan$(comma)spares,$(PNR_SCAN_INPUTS_$1),$(PNR_SCAN_ENV))
 $(call PNR_STAGE,$1,9_cts,$(PNR_FLOW)/cts.tcl,$(PNR_OUT_$1)/pnr/8_scan.odb,cts,$(PNR_SDC_$1) $(PNR_SHIFT_SDC_$1) $(PNR_TIMING))
 $(call PNR_STAGE,$1,10_route,$(PNR_FLOW)/route.tcl,$(PNR_OUT_$1)/pnr/9_cts.odb,cts$(comma)route,$(PNR_SDC_$1) $(PNR_SHIFT_SDC_$1) $(PNR_TIMING))
 
@@ -147,6 +147,15 @@ $(PNR_OUT_$1)/final/$(PNR_NAME_$1).png: $(PNR_OUT_$1)/final/$(PNR_NAME_$1).def $
 	  -exit -no_init $(PNR_FLOW)/route_image.tcl > $(PNR_OUT_$1)/pnr/route_image.log 2>&1 && test -s $$@ \
 	  || { tail -20 $(PNR_OUT_$1)/pnr/route_image.log; exit 1; }
 
+# the free cells of each spare group, checked against the groups that
+# placement made
+$(PNR_OUT_$1)/final/$(PNR_NAME_$1).spares.txt: $(PNR_OUT_$1)/final/$(PNR_NAME_$1).odb \
+  $(PNR_ROOT)/scripts/spare_list.tcl $(PNR_FLOW)/$1/settings.tcl
+	@echo "pnr: $(PNR_NAME_$1) spare list"
+	@$$(call PNR_RUN,$1,$(PNR_ROOT)/scripts/spare_list.tcl,$(PNR_OUT_$1)/pnr/spare_list.log,\
+	  DB_IN=$(PNR_OUT_$1)/final/$(PNR_NAME_$1).odb SPARE_PLAN=$(PNR_OUT_$1)/pnr/reports/spare_groups.txt SPARES_OUT=$$@)
+	@grep "^spares:" $(PNR_OUT_$1)/pnr/spare_list.log
+
 # views of the routed level for the level above, one session a corner, from
 # constraints without driving cells
 $(PNR_OUT_$1)/views/$(PNR_NAME_$1).sdc: $(PNR_SDC_$1) $(PNR_FLOW)/strip_driving_cell.py
@@ -180,7 +189,8 @@ $(PNR_OUT_lane)/scan/chains.txt: $(PNR_OUT_lane)/pnr/8_scan.odb
 PNR_PLACED = $(PNR_OUT_$1)/placed.def $(PNR_OUT_$1)/pnr/reports/placed_timing.txt $(PNR_OUT_$1)/placed.png
 PNR_GDS = $(PNR_OUT_$1)/final/$(PNR_NAME_$1).gds
 PNR_VIEWS = $(PNR_OUT_$1)/views/$(PNR_NAME_$1).lef $(foreach corner,$(PNR_CORNERS),$(PNR_OUT_$1)/views/$(PNR_NAME_$1)_$(corner).lib)
-PNR_FINAL = $(call PNR_GDS,$1) $(PNR_OUT_$1)/final/$(PNR_NAME_$1).png $(call PNR_VIEWS,$1)
+PNR_SPARES = $(PNR_OUT_$1)/final/$(PNR_NAME_$1).spares.txt
+PNR_FINAL = $(call PNR_GDS,$1) $(PNR_OUT_$1)/final/$(PNR_NAME_$1).png $(call PNR_VIEWS,$1) $(call PNR_SPARES,$1)
 
 floorplan-lane: $(PNR_OUT_lane)/pnr/6_pins.odb
 place-lane: $(call PNR_PLACED,lane)
@@ -209,8 +219,9 @@ check-floorplan-top: $(PNR_OUT_top)/placed.def
   check-floorplan-lane check-floorplan-top FORCE
 FORCE:
 
-# Hand-off views of a level: layout, abstract, timing views by corner,
-# netlist, parasitics and constraints by mode, with a list of checksums
+# Hand-off views of a level: layout, abstract, timing views by corner, the
+# spare list, netlist, parasitics and constraints by mode, with a list of
+# checksums
 HANDOFF_OUT := $(PNR_ROOT)/build/handoff
 HANDOFF_MODES := func shift
 HANDOFF_SDC_func = $(PNR_SDC_$1)

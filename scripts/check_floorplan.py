@@ -97,6 +97,9 @@ def read_lef(path, library):
                 pin, use = words[1], ""
             elif words[0] == "USE" and pin:
                 use = words[1]
+                entry.setdefault("uses", {})[pin] = use
+            elif words[0] == "DIRECTION" and pin:
+                entry.setdefault("directions", {})[pin] = words[1]
             elif words[0] == "RECT" and pin and use not in ("POWER", "GROUND"):
                 entry["pins"].setdefault(pin, []).append(tuple(float(w) for w in words[1:5]))
             elif words[0] == "OBS":
@@ -209,6 +212,13 @@ def read_def(path):
                     rect = (min(ax, bx), ay - half, max(ax, bx), ay + half)
                 layout["wires"].append((layer, width, rect))
 
+    layout["nets"] = {}
+    for statement in sections.get("NETS", "").split(";"):
+        head = re.match(r"\s*-\s+(\S+)", statement)
+        if head:
+            pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+")[0][head.end():])
+            layout["nets"][head.group(1).replace("\\", "")] = [(c.replace("\\", ""), p) for c, p in pins]
+
     for match in re.finditer(r"^TRACKS ([XY]) (-?\d+) DO (\d+) STEP (\d+) LAYER (\S+) ;", text, re.M):
         axis, start, count, step, layer = match.groups()
         positions = layout["tracks"].setdefault((layer, axis), set())
@@ -263,6 +273,94 @@ def turned_side(side, orient):
     return side
 
 
+# Spare groups
+
+def spare_groups(settings, layout, macros, core, spares, logic, plan_path, report):
+    # Read the groups that placement made, by name, grid square and second clock
+    if not plan_path.is_file():
+        raise Unreadable(f"missing {plan_path}")
+    plan = {}
+    for line in plan_path.read_text().splitlines():
+        words = line.split()
+        if words and not words[0].startswith("#"):
+            plan[words[0]] = (int(words[1]), int(words[2]), words[7] == "1")
+    if not plan:
+        raise Unreadable(f"{plan_path} names no group")
+
+    # cells that a group holds, by kind and index
+    words = tcl_words(settings["spare_masters"])
+    masters = dict(zip(words[0::2], words[1::2]))
+    rows = [tcl_words(row) for row in tcl_words(settings["spare_rows"])]
+    hclk_rows = rows + [tcl_words(settings["spare_hclk_row"])] if "spare_hclk_row" in settings else rows
+
+    def expected(hclk):
+        cells, serial = {}, {}
+        for kind in (kind for row in (hclk_rows if hclk else rows) for kind in row):
+            cells[f"{kind}_{serial.get(kind, 0)}"] = masters[kind]
+            serial[kind] = serial.get(kind, 0) + 1
+        return cells
+
+    # grid points, as the placement script lays them
+    pitch = number(settings, "spare_pitch")
+    columns = int((core[2] - core[0]) / pitch + 1e-9)
+    grid_rows = int((core[3] - core[1]) / pitch + 1e-9)
+    grid_x = core[0] + ((core[2] - core[0]) - columns * pitch) / 2
+    grid_y = core[1] + ((core[3] - core[1]) - grid_rows * pitch) / 2
+
+    # the net of each pin, and what drives each net
+    net_of, drivers = {}, {}
+    for net, pins in layout["nets"].items():
+        for component, pin in pins:
+            net_of[(component, pin)] = net
+            master = layout["components"].get(component, (None,))[0]
+            if macros.get(master, {}).get("directions", {}).get(pin) == "OUTPUT":
+                drivers.setdefault(net, []).append(master)
+
+    faults = [f"{group} is missing" for group in sorted(set(plan) - set(spares))]
+    faults += [f"{group} is not in {plan_path.name}" for group in sorted(set(spares) - set(plan))]
+    centers, count = [], 0
+    for group in sorted(set(plan) & set(spares)):
+        row, column, hclk = plan[group]
+        found = spares[group]
+        wanted = expected(hclk)
+        for cell in sorted(set(wanted) - set(found)):
+            faults.append(f"{group} has no {cell}")
+        for cell in sorted(set(found) - set(wanted)):
+            faults.append(f"{group} has a {cell} too many")
+        boxes = []
+        for cell, (name, master, box) in sorted(found.items()):
+            count += 1
+            boxes.append(box)
+            if wanted.get(cell, master) != master:
+                faults.append(f"{name} is a {master}, not a {wanted[cell]}")
+            entry = macros[master]
+            for pin, direction in sorted(entry.get("directions", {}).items()):
+                use = entry.get("uses", {}).get(pin, "SIGNAL")
+                if direction != "INPUT" or use in ("POWER", "GROUND"):
+                    continue
+                net = net_of.get((name, pin))
+                if net is None:
+                    faults.append(f"{name}/{pin} is floating")
+                elif use == "CLOCK":
+                    clock = settings.get("spare_hclk" if cell.startswith("hflop_") else "spare_clock")
+                    if ("PIN", clock) not in layout["nets"][net]:
+                        faults.append(f"{name}/{pin} is not on the port net {clock}")
+                elif drivers.get(net) != [masters["tie"]]:
+                    faults.append(f"{name}/{pin} is on {net}, which no tie cell alone drives")
+        center = ((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2,
+                  (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2)
+        centers.append(center)
+        point = (grid_x + (column + 0.5) * pitch, grid_y + (row + 0.5) * pitch)
+        if math.dist(center, point) > pitch / 2 + 0.01:
+            faults.append(f"{group} stands {math.dist(center, point):.1f} um from its grid point")
+
+    farthest = max((min(math.dist(cell, center) for center in centers) for cell in logic), default=0.0)
+    report.item(not faults, "spare groups",
+                f"{len(set(plan) & set(spares))} of {len(plan)} groups, {count} cells on a {pitch:g} um grid; "
+                f"farthest logic cell {farthest:.1f} um from a group center"
+                + (f"; {len(faults)} faults: {'; '.join(faults[:6])}" if faults else ""))
+
+
 # Report
 
 class Report:
@@ -278,7 +376,7 @@ class Report:
             self.failed += 1
 
 
-def check(level, def_path, lef_paths, report):
+def check(level, def_path, lef_paths, plan_path, report):
     design = DESIGNS[level]
     settings = read_settings(ROOT / "flow" / level / "settings.tcl", "pnr")
     kit = read_settings(ROOT / "flow" / "asap7.tcl", "kit")
@@ -297,9 +395,11 @@ def check(level, def_path, lef_paths, report):
 
     # sort the components by kind
     cells = blocks_placed = 0
-    cell_area = macro_area = lane_area = 0.0
+    cell_area = macro_area = lane_area = spare_area = 0.0
     placed_blocks = {}
     flops, scan, exempt = [], 0, []
+    spare_name = re.compile(r"(%s_r\d+c\d+)_([a-z0-9]+_\d+)" % re.escape(settings.get("spare_prefix", "spare")))
+    spares, logic = {}, []
     for name, (master, x, y, orient) in layout["components"].items():
         if master not in macros or "size" not in macros[master]:
             raise Unreadable(f"no LEF size for {master}")
@@ -316,6 +416,12 @@ def check(level, def_path, lef_paths, report):
             continue
         if "WELLTAP" in entry.get("class", "") or "SPACER" in entry.get("class", ""):
             continue
+        spare = spare_name.fullmatch(name)
+        if spare:
+            spares.setdefault(spare.group(1), {})[spare.group(2)] = (name, master, (x, y, x + width, y + height))
+            spare_area += width * height
+            continue
+        logic.append((x + width / 2, y + height / 2))
         cells += 1
         cell_area += width * height
         if re.search(kit["scan_pattern"], master):
@@ -324,13 +430,17 @@ def check(level, def_path, lef_paths, report):
             patterns = tcl_words(settings.get("scan_exempt", ""))
             (exempt if any(fnmatch.fnmatchcase(name, p) for p in patterns) else flops).append(name)
 
-    # utilization over the core less the blocks
+    # utilization over the core less the blocks, which the spares do not count in
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = (cell_area + macro_area) / (core_area - lane_area)
+    with_spares = (cell_area + spare_area + macro_area) / (core_area - lane_area)
     target = number(settings, "utilization")
     report.item(abs(utilization - target) <= 0.01, "utilization",
-                f"{utilization:.4f} of the core{' less the lanes' if blocks else ''} "
-                f"(target {target:.2f} +/- 0.01; cells {cell_area:.1f} um2, macros {macro_area:.1f} um2)")
+                f"{utilization:.4f} of the core{' less the lanes' if blocks else ''} without the spares, "
+                f"{with_spares:.4f} with them (target {target:.2f} +/- 0.01; cells {cell_area:.1f} um2, "
+                f"spares {spare_area:.1f} um2, macros {macro_area:.1f} um2)")
+
+    spare_groups(settings, layout, macros, core, spares, logic, plan_path, report)
 
     # macros inside the core, apart, and facing logic
     outlines = {}
@@ -465,6 +575,8 @@ def main():
     parser.add_argument("def_file", type=pathlib.Path)
     parser.add_argument("--lef", type=pathlib.Path, action="append", default=[],
                         help="further LEF files (default: the kit's and the lane views)")
+    parser.add_argument("--spares", type=pathlib.Path,
+                        help="the spare groups that placement made (default: the level's pnr/reports/spare_groups.txt)")
     args = parser.parse_args()
 
     kit = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lef"
@@ -475,11 +587,12 @@ def main():
     lefs += args.lef
 
     report = Report()
+    plan = args.spares or ROOT / "build" / DESIGNS[args.level] / "pnr" / "reports" / "spare_groups.txt"
     try:
         for path in lefs + [args.def_file]:
             if not path.is_file():
                 raise Unreadable(f"missing {path}")
-        check(args.level, args.def_file, lefs, report)
+        check(args.level, args.def_file, lefs, plan, report)
     except (Unreadable, OSError, KeyError, ValueError, tomllib.TOMLDecodeError) as error:
         report.item(False, "input", f"cannot read: {error}")
     print(f"{report.passed} passed, {report.failed} failed")

@@ -81,6 +81,44 @@ set pnr(north_half_width) 80.0
 set pnr(place_density) 0.65
 set pnr(multiplier_patterns) {}
 
+# spares
+# Spare groups stand on a grid over the logic, for metal-only fixes. A grid
+# point takes a group where its square holds enough logic cells and port
+# pins. A group that is blocked at its point moves half a pitch at most, and
+# is left out where it comes within the spacing of another group.
+set pnr(spare_prefix) spare
+# The top's logic is denser than the lane's, so a wider pitch keeps the
+# spares near 2% of its cells (59 groups at 18 um, 48 at 21 um).
+set pnr(spare_pitch) 21.0
+set pnr(spare_min_cells) 20
+set pnr(spare_spacing) 13.5
+set pnr(spare_clock) clk
+# Rows of a group from the south. Each tie cell feeds its own row and the
+# flop row below it, 15 loads at most.
+set pnr(spare_rows) {
+  {flop flop}
+  {inv inv buf nand2 nand2 nor2 tie}
+  {nor2 xor2 xnor2 ao22 oai22 tie}
+}
+# Spares are RVT, the flavor of most of the placed logic.
+set pnr(spare_masters) {
+  flop  SDFHx1_ASAP7_75t_R
+  inv   INVx2_ASAP7_75t_R
+  buf   BUFx2_ASAP7_75t_R
+  nand2 NAND2x1_ASAP7_75t_R
+  nor2  NOR2x1_ASAP7_75t_R
+  xor2  XOR2x1_ASAP7_75t_R
+  xnor2 XNOR2x1_ASAP7_75t_R
+  ao22  AO22x1_ASAP7_75t_R
+  oai22 OAI22x1_ASAP7_75t_R
+  tie   TIELOx1_ASAP7_75t_R
+  hflop SDFHx1_ASAP7_75t_R
+}
+# Groups whose square holds registers on hclk take a fourth row of flops
+# on that clock, with a tie cell of its own.
+set pnr(spare_hclk) hclk
+set pnr(spare_hclk_row) {hflop hflop tie}
+
 # cts
 # Clock wires are estimated on M5, where the tree is routed, and the tree is
 # built of low-threshold buffers. The core clock enters on the north edge, so
