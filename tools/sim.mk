@@ -4,11 +4,13 @@ SIM = poppy
 SIM_SEED ?= 1
 SIM_THREADS ?= 2
 SIM_PERIOD_NS ?= 0.88889
-SIM_RUN = $(SIM) sim --threads $(SIM_THREADS) --timescale 1ns/1ps -f tb/cdd_tb.f --top cdd_tb --seed $(SIM_SEED)
+BENCH_LIST ?= tb/cdd_tb.f
+LANE_BENCH_LIST ?= tb/lane_tb.f
+SIM_RUN = $(SIM) sim --threads $(SIM_THREADS) --timescale 1ns/1ps -f $(BENCH_LIST) --top cdd_tb --seed $(SIM_SEED)
 SIM_OUT = build/bench/sim
 BENCH_TESTS = workload core_reset fabric_reset stalls saturate fft_overflow fold apply seeds span_align format
 
-.PHONY: bench
+.PHONY: bench lane-bench
 
 # Run one bench test, for example make bench-stalls
 bench-%:
@@ -20,6 +22,15 @@ bench-%:
 
 # Run every bench test
 bench: $(addprefix bench-,$(BENCH_TESTS))
+
+# Run the lane's own bench
+lane-bench:
+	@mkdir -p $(SIM_OUT)
+	@echo "bench: lane"
+	@$(SIM) sim --threads $(SIM_THREADS) --timescale 1ns/1ps -f $(LANE_BENCH_LIST) --top lane_tb --seed $(SIM_SEED) \
+	  +test=lane > $(SIM_OUT)/lane.log 2>&1; status=$$?; \
+	  tail -n 2 $(SIM_OUT)/lane.log; \
+	  [ $$status -eq 0 ] && [ "$$(tail -n 1 $(SIM_OUT)/lane.log)" = "BENCH PASS" ]
 
 # Unit benches: file list tests/*/<name>.f, bench <name>_tb
 UNIT_BENCHES = fft_engine fft_rotator_w16 fft_rotator_w16_rounding output_buffer cdd_lane fold_engine config xcheck

@@ -71,6 +71,10 @@ define check_layout_equivalence
 	$(call run_equivalence,$(2),$(4))
 endef
 
+# SAT solver of the equivalence checker, which the ECO's planner runs on its miters:
+# COMMAND CNF PROOF, exit 10 with a solution and 20 without
+ECO_SOLVER = $(EQUIVALENCE) sat
+
 # Check that the tools are installed
 .PHONY: tool-check
 tool-check:
