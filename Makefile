@@ -8,6 +8,7 @@ include tools/tools.mk
 include mk/synth.mk
 include mk/pnr.mk
 include mk/checks.mk
+include mk/eco.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
@@ -29,6 +30,7 @@ help:
 	@echo "make signoff               both levels to GDS, the whole sign-off and the project's checks"
 	@echo "make handoff               GDS, LEF, Liberty, netlist, SPEF and SDC of both levels"
 	@echo "make scan-shift            scan shift test of the routed netlists"
+	@echo "make eco-lane ECO=eco/N.patch  metal-only ECO of the routed lane on its spares (also -top)"
 
 # Continuous integration
 test:

@@ -516,3 +516,25 @@ last column.
      - 
      - 
      - ci-3.rst
+   * - eco-trial-1
+     - lane
+     - ECO stage on 9b4e3cb, eco/lane-trial.patch, a base with spares
+     - metal-only ECO to hand-off, 6 sign-off checks PASS; not taken
+     - +43.7
+     - 0
+     - +9.2 (FF)
+     - 
+     - 0 (router)
+     - 
+     - eco-trial-1.rst
+   * - eco-trial-1
+     - top
+     - ECO stage on 9b4e3cb, eco/top-trial.patch, a base with spares
+     - metal-only ECO to hand-off, 6 sign-off checks PASS; not taken
+     - +52.5
+     - 0
+     - +10.1 (FF)
+     - 
+     - 0 (router)
+     - 
+     - eco-trial-1.rst
