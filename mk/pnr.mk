@@ -300,16 +300,21 @@ $(eval $(call BUFFER_CAUSES,top))
 
 # Each memory's clock lead, its clock gate's slew and the slack of its
 # paths at every corner, on the extracted wires of a routed level, failing
-# where a gate's slew at TT is over the limit: $1 level
+# where the leads spread too far at SS or a clock slew at TT is over the
+# limit: $1 level
 define MEMORY_CLOCK
 memory-clock-$1: final-$1
 	@mkdir -p $(PNR_OUT_$1)/analysis
-	@for corner in slow fast typical; do \
-	  $$(call PNR_RUN,$1,$(PNR_ROOT)/scripts/memory_clock_lead.tcl,$(PNR_OUT_$1)/analysis/memory_clock_$$$$corner.log,\
-	    DB_IN=$(PNR_OUT_$1)/final/$(PNR_NAME_$1).odb SPEF_IN=$(PNR_OUT_$1)/final/$(PNR_NAME_$1).spef \
-	    CORNER=$$$$corner LEAD_OUT=$(PNR_OUT_$1)/analysis) || exit 1; \
-	  grep -h "^memory clock:" $(PNR_OUT_$1)/analysis/memory_clock_$$$$corner.log; \
-	done
+	@status=0; \
+	for corner in slow fast typical; do \
+	  log=$(PNR_OUT_$1)/analysis/memory_clock_$$$$corner.log; \
+	  (cd $(PNR_ROOT) && env $(call PNR_ENV,$1) DB_IN=$(PNR_OUT_$1)/final/$(PNR_NAME_$1).odb \
+	    SPEF_IN=$(PNR_OUT_$1)/final/$(PNR_NAME_$1).spef CORNER=$$$$corner LEAD_OUT=$(PNR_OUT_$1)/analysis \
+	    $(PNR_PIN) $(PNR) $(PNR_FLAGS) $(PNR_ROOT)/scripts/memory_clock_lead.tcl > $$$$log 2>&1) || status=1; \
+	  grep -h "^memory clock:\|^Error" $$$$log || echo "memory clock: no result at the $$$$corner corner, see $$$$log"; \
+	done; \
+	if [ $$$$status != 0 ]; then echo "memory clock: $(PNR_NAME_$1) FAIL"; fi; \
+	exit $$$$status
 endef
 $(eval $(call MEMORY_CLOCK,lane))
 $(eval $(call MEMORY_CLOCK,top))

@@ -7,8 +7,13 @@ set out $::env(LEAD_OUT)
 file mkdir $out
 
 # Sign-off holds only register clock pins to 60 ps of slew at the typical
-# corner, so the memories' clock gates are held to that limit here.
+# corner, so the memories' clock gates and clock pins are held to that
+# limit here.
 set slew_limit 60.0
+
+# Skew meets the hold time of the memory pins only where every memory leads
+# its registers alike, so the leads at the slow corner may spread this far.
+set spread_limit 15.0
 
 # time one corner on extracted wires where given
 open_stage $corner
@@ -118,24 +123,37 @@ foreach row [lsort -index 0 $rows] {
   puts $stream [join [list $pin $gate $feed $clock [format %.1f $lead] [format %.1f $arrival] \
     [format %.1f $gate_arrival] [format %.1f $gate_slew] [format %.1f $memory_slew] \
     [format %.1f $setup] [format %.1f $hold]] \t]
-  puts [format "  %-44s lead %6.1f ps  gate slew %5.1f ps  setup in %6.1f ps  hold out %6.1f ps" \
-    $pin $lead $gate_slew $setup $hold]
+  puts [format "  %-44s lead %6.1f ps  gate slew %5.1f ps  pin slew %5.1f ps  setup in %6.1f ps  hold out %6.1f ps" \
+    $pin $lead $gate_slew $memory_slew $setup $hold]
   lappend leads $lead
-  if {$gate_slew > $slew_limit} {
+  if {max($gate_slew, $memory_slew) > $slew_limit} {
     incr over
   }
 }
 close $stream
-set slews [lmap row $rows {lindex $row 7}]
+set slews [concat [lmap row $rows {lindex $row 7}] [lmap row $rows {lindex $row 8}]]
 set setups [lmap row $rows {lindex $row 9}]
 set holds [lmap row $rows {lindex $row 10}]
 dict for {clock value} $mean {
   puts [format "memory clock: registers of %s arrive at %.1f ps on average" $clock $value]
 }
-puts [format "memory clock: lead %.1f to %.1f ps, worst gate slew %.1f ps (at most %.0f at the typical corner)" \
-  [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] [tcl::mathfunc::max {*}$slews] $slew_limit]
+set spread [expr {[tcl::mathfunc::max {*}$leads] - [tcl::mathfunc::min {*}$leads]}]
+puts [format "memory clock: lead %.1f to %.1f ps, spread %.1f ps (at most %.0f at the slow corner)" \
+  [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] $spread $spread_limit]
+puts [format "memory clock: worst slew %.1f ps at a gate or memory clock pin (at most %.0f at the typical corner)" \
+  [tcl::mathfunc::max {*}$slews] $slew_limit]
 puts [format "memory clock: setup into the memories at least %.1f ps, hold out of them at least %.1f ps" \
   [tcl::mathfunc::min {*}$setups] [tcl::mathfunc::min {*}$holds]]
+
+# judge the corner
+set failures {}
 if {$corner eq "typical" && $over} {
-  error "memory clock: $over clock gates over $slew_limit ps of slew at the typical corner"
+  lappend failures "$over memory clock pins over $slew_limit ps of slew at the gate or the pin"
 }
+if {$corner eq "slow" && $spread > $spread_limit} {
+  lappend failures [format "leads spread over %.1f ps, more than %.0f" $spread $spread_limit]
+}
+if {[llength $failures]} {
+  error "memory clock: [join $failures {, and }] at the $corner corner"
+}
+puts "memory clock: $corner corner passes"

@@ -116,9 +116,19 @@ set pnr(slew_margin) 20
 set pnr(macro_buffer_offset) 4.0
 set pnr(macro_clock_pins) {clk rclk wclk}
 set pnr(setup_margin) 10
-# Memory clock gates are fed one tree level above their leaf, which clocks
-# the memories about 45 ps (SS) ahead of the registers around them.
-set pnr(macro_clock_lead) 1
+# The memory clock gates hang on a branch of their own, tapped the given
+# number of tree buffers below the clock port, or below the center root
+# where the clock has one. The branch is built of low-threshold cells for
+# speed, and delayed at its root until the memories clock this far (ps)
+# ahead of the registers' mean arrival at the fast corner, where their hold
+# is judged. The leads may spread this far at the slow corner.
+set pnr(memory_clock_tap) {clk 0}
+set pnr(memory_clock_root) BUFx24_ASAP7_75t_SL
+set pnr(memory_clock_buffers) {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set pnr(memory_clock_skew) 5
+set pnr(memory_clock_delays) 8
+set pnr(macro_clock_lead) 25
+set pnr(macro_lead_spread) 15
 # Hold is repaired to a margin on the estimates here and at global routing.
 # Most paths between registers lose under 2 ps of it by extraction, those
 # from the input ports 5 to 15 ps, so the registers behind the ports are

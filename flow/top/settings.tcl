@@ -140,11 +140,24 @@ set pnr(slew_margin) 20
 set pnr(macro_buffer_offset) 4.0
 set pnr(macro_clock_pins) {clk}
 set pnr(setup_margin) 10
-# Fold bank clock gates are fed one tree level above their leaf, as in the lane.
-set pnr(macro_clock_lead) 1
+# The memory clock gates hang on a branch of their own, tapped the given
+# number of tree buffers below the clock port, or below the center root
+# where the clock has one. The branch is built of low-threshold cells for
+# speed, and delayed at its root until the memories clock this far (ps)
+# ahead of the registers' mean arrival at the fast corner, where their hold
+# is judged. The leads may spread this far at the slow corner.
+set pnr(memory_clock_tap) {clk 0}
+set pnr(memory_clock_root) BUFx24_ASAP7_75t_SL
+set pnr(memory_clock_buffers) {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set pnr(memory_clock_skew) 5
+set pnr(memory_clock_delays) 8
+set pnr(macro_clock_lead) 30
+set pnr(macro_lead_spread) 15
 set pnr(hold_margin) 5
-# The top's port registers keep the constraints' hold uncertainty in repair.
-set pnr(port_hold_uncertainty) 8
+# The top's port registers are repaired with 4 ps of hold uncertainty over
+# the constraints' 8, since the ingest paths lose about 5 ps from the
+# flow's extraction to sign-off.
+set pnr(port_hold_uncertainty) 12
 
 # route
 # Signals start on M2 as in the kit's own flow, since M1 holds the cells' pins.
