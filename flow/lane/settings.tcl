@@ -143,7 +143,7 @@ set pnr(layer_adjustment) 0.25
 # Hold inside the lane reads a few ps worse at the top, so the lane keeps
 # more than the top.
 set pnr(route_hold_margin) 12
-set pnr(slvt_keep_slack) 50
+set pnr(slvt_keep_slack) 40
 # Fill comes in every threshold flavor, since a gap may only take cells of
 # the flavor beside it.
 set pnr(fillers) {DECAPx*_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

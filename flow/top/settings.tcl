@@ -164,7 +164,7 @@ set pnr(port_hold_uncertainty) 12
 set pnr(clock_min_layer) M4
 set pnr(layer_adjustment) 0.25
 set pnr(route_hold_margin) 10
-set pnr(slvt_keep_slack) 50
+set pnr(slvt_keep_slack) 40
 # Fill comes in every threshold flavor, since a gap may only take cells of
 # the flavor beside it.
 set pnr(fillers) {DECAPx*_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
