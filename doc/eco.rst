@@ -58,7 +58,10 @@ commit in a worktree of its own and give its build folder as ``ECO_BASE``::
   make eco-top ECO=eco/top-trial.patch ECO_BASE=/path/to/base/build
 
 The patch must apply to this tree's ``rtl/``, so keep the RTL of the base
-commit there. The stage writes into ``build/eco/<level>-<NAME>/``, where
+commit there. The stage first checks the base's DEF and netlists against
+the release's checksums in eco/release.sha256 and stops if they differ, so
+that a base rebuilt by another machine or flow is never patched. ``make
+eco-release-sums`` writes that file from a release run's build/. The stage writes into ``build/eco/<level>-<NAME>/``, where
 ``NAME`` is the patch's name without ``.patch``:
 
 =====================  ========================================================
@@ -173,15 +176,23 @@ Routing
 -------
 
 The edits run between ``global_route -start_incremental`` and ``global_route
--end_incremental``. The wires of every touched net are removed with
-``odb::dbWire_destroy``, and ``detailed_route`` draws them anew around the
-routed base. If the router stops with DRT-1231, a pin without an access
-point on a net that the ECO did not touch, the wires of the nets that the
-message names are removed too and the route runs again, three times at
-most. No detailed placement runs. Before and after the edits, flow/eco.tcl
-compares every instance, fill included, with the base's DEF by name, master,
-location and orientation, and stops on any difference. It also stops if a
-touched net with two pins or more is left without a wire.
+-end_incremental``, and the wires of every touched net are removed. Before
+the detailed routing, every other routed net is held as it is: its shapes
+are copied into special wiring, which the router treats as fixed, and its
+own wire is set aside. The router otherwise moves neighbouring wires and
+clock trunks to make room. After the routing the special wiring is removed
+and each held net gets its own wire back, unchanged. If the router stops
+with DRT-1231, a pin without an access point, on touched nets, their wires
+are removed again and the route runs again, three times at most. On any
+other net the stage stops. No detailed placement runs.
+
+Before and after the edits, flow/eco.tcl compares every instance, fill
+included, with the base's DEF by name, master, location and orientation,
+and stops on any difference. It also stops if a touched net with two pins
+or more is left without a wire. After the final files are written,
+scripts/check_eco_wires.py compares the ECO's DEF with the base's: every
+component, the supply wiring and every net that the ECO did not touch must
+be the same, and any difference stops the stage.
 
 Sign-off
 --------
@@ -254,12 +265,14 @@ Limitations
   or a cell outside the table above cannot be built and stops the stage.
 * New logic is built from the spares' sizes (x1 and x2), and no timing
   repair runs. The last step stops the stage when the worst setup slack at
-  SS or hold slack at FF is negative after the ECO, or when the final
+  SS falls under +20 ps or the hold slack at FF under +8 ps in either mode
+  (or under the base's own slack, where that is lower), or when the final
   layout has more slew, capacitance or fanout violations than the base.
+  Mend a hold miss in the patch, with a spare buffer as delay.
 * Where synthesis folds a changed term deep into shared logic, the patch
   copies that logic too. The top trial's read-back bit takes about fifty
   spares for this reason.
 * An endpoint that the solver cannot settle in ``ECO_SOLVER_SECONDS`` (600)
-  is taken as unchanged on random simulation alone and named in the report.
-  The sign-off's equiv check then judges it.
+  is copied as a changed one and named in the report, which costs spares
+  but never leaves a change out. Without a solver the stage stops.
 * Old logic that the change leaves without a load stays in the layout.

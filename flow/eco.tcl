@@ -169,9 +169,54 @@ foreach name $touched {
 global_route -end_incremental
 progress "global routes updated"
 
+# Hold every other routed net as special wiring while the router runs, since
+# the router otherwise moves neighbouring wires and clock trunks to make room.
+# Each held net's own wire is set aside and put back unchanged afterwards.
+proc hold_untouched {block touched} {
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getName] in $touched || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set wire [$net getWire]
+    set swire [odb::dbSWire_create $net ROUTED]
+    set iterator [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+      if {[$shape isVia]} {
+        lassign [$shape getViaXY] x y
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $swire $via $x $y NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+          [$shape xMax] [$shape yMax] NONE
+      }
+    }
+    $wire detach
+    $net setSpecial
+    lappend held $net $wire $swire
+  }
+  return $held
+}
+
+proc release_held {held} {
+  foreach {net wire swire} $held {
+    odb::dbSWire_destroy $swire
+    $net clearSpecial
+    $wire attach $net
+  }
+}
+
+set held [hold_untouched $block $touched]
+progress "[expr {[llength $held] / 3}] untouched nets held as they are"
+
 # Route in detail. A pin without an access point (DRT-1231) can stop the
-# router on nets that were not touched; their wires are taken off too and the
-# route is run again.
+# router; where it names touched nets, their wires are taken off again and
+# the route is run again, and any other net stops the stage.
 set drc_report $reports/eco_drc.rpt
 set rounds 0
 while 1 {
@@ -199,6 +244,10 @@ while 1 {
   if {![llength $blocked]} {
     error "eco: DRT-1231 names no net: $message"
   }
+  set others [lmap name $blocked {expr {$name in $touched ? [continue] : $name}}]
+  if {[llength $others]} {
+    error "eco: DRT-1231 on untouched nets [join $others {, }], which the stage may not reroute"
+  }
   puts "eco: DRT-1231 on [join $blocked {, }]; their wires are taken off and the route runs again"
   global_route -start_incremental
   foreach name $blocked {
@@ -218,6 +267,7 @@ if {[file exists $drc_report]} {
   set violations [regexp -all -line {^\s*violation type} [read $report_stream]]
   close $report_stream
 }
+release_held $held
 progress "routed in detail in $rounds rounds, $violations violations"
 
 # tie every supply pin

@@ -13,6 +13,8 @@ ECO_HOLD = --hold scan_en=0 test_mode=0
 # The RTL ties the scan outputs low and the layout drives them from its chains.
 ECO_VERIFY = $(ECO_HOLD) --ignore 'scan_out*' '*/scan_in*'
 ECO_SOLVER_SECONDS ?= 600
+# DEF and netlist checksums of the release that ECOs apply to
+ECO_RELEASE_SUMS ?= eco/release.sha256
 
 # per level: folder, file list, synthesis settings, design description, views of the blocks
 ECO_DIR_lane = $(ECO_ROOT)/lane-$(ECO_NAME)
@@ -39,7 +41,16 @@ ECO_RUN = $(call PNR_RUN,$1,$2,$3,BLOCK_VIEWS=$(ECO_BLOCKS_$1) REPORTS=$(ECO_DIR
 eco_start = @mkdir -p $1 && date +%s > $1/.$2.start
 eco_stop = @echo "$2 $$(( $$(date +%s) - $$(cat $1/.$2.start) ))" >> $1/steps.txt && rm -f $1/.$2.start
 
-.PHONY: eco-lane eco-top eco-lane-at-top eco-check-name eco-bench-lane eco-bench-top FORCE
+.PHONY: eco-lane eco-top eco-lane-at-top eco-release-sums eco-check-name eco-bench-lane eco-bench-top FORCE
+
+# Checksums of the release's layouts and netlists, which ECOs check their
+# base against, written from the release run's build/
+eco-release-sums:
+	@( echo "# Written by make eco-release-sums from the release run's build/; ECOs check their base against it"; \
+	  cd build && sha256sum $(foreach level,lane top,$(PNR_NAME_$(level))/final/$(PNR_NAME_$(level)).def \
+	    $(PNR_NAME_$(level))/final/$(PNR_NAME_$(level)).v $(PNR_NAME_$(level))/synth/$(PNR_NAME_$(level)).v) ) \
+	  > $(ECO_RELEASE_SUMS).new && mv $(ECO_RELEASE_SUMS).new $(ECO_RELEASE_SUMS)
+	@cat $(ECO_RELEASE_SUMS)
 
 eco-check-name:
 	@test -n "$(ECO)" || { echo "eco: give the change as ECO=eco/NAME.patch"; exit 1; }
@@ -72,9 +83,15 @@ $(ECO_DIR_$1)/synth/$(PNR_NAME_$1).v: $(ECO_DIR_$1)/rtl/files_$1.f constraints/$
 	$$(call eco_stop,$(ECO_DIR_$1),synthesis)
 
 # The base that the ECO applies to, by content, so that another base plans anew.
-# A missing file fails the hash and so the stage.
+# A missing file fails the hash and so the stage, and so does a base whose
+# layout or netlist is not the release's.
 $(ECO_DIR_$1)/base/inputs.sha256: FORCE | eco-check-name
 	@mkdir -p $$(@D)
+	@test -f $(ECO_RELEASE_SUMS) || { echo "eco: no release checksums $(ECO_RELEASE_SUMS)"; exit 1; }
+	@grep " $(PNR_NAME_$1)/" $(ECO_RELEASE_SUMS) > $$(@D)/release.sha256 \
+	  || { echo "eco: $(ECO_RELEASE_SUMS) lists no $(PNR_NAME_$1) files"; exit 1; }
+	@cd $(ECO_BASE_DIR) && sha256sum --quiet -c $$(@D)/release.sha256 \
+	  || { echo "eco: the base in $(ECO_BASE_DIR) is not the release of $(ECO_RELEASE_SUMS)"; exit 1; }
 	@cd $$(ECO_BASE_$1) && sha256sum final/$(PNR_NAME_$1).def final/$(PNR_NAME_$1).v synth/$(PNR_NAME_$1).v \
 	  pnr/10_route.odb > $$@.new || { echo "eco: the base in $$(ECO_BASE_$1) is incomplete; run make final-$1 first"; \
 	  rm -f $$@.new; exit 1; }
@@ -116,6 +133,9 @@ $(ECO_DIR_$1)/final/$(PNR_NAME_$1).def: $(ECO_DIR_$1)/pnr/eco.odb $(PNR_FLOW)/fi
 	@$(ECO_SCRIPT) verify --new-netlist $(ECO_DIR_$1)/synth/$(PNR_NAME_$1).v \
 	  --layout-netlist $(ECO_DIR_$1)/final/$(PNR_NAME_$1).v --flops $(ECO_DIR_$1)/plan/flops.json \
 	  --liberty $(ECO_LIBERTY) $(ECO_BLOCK_LIBERTY_$1) $(ECO_VERIFY) | tee $(ECO_DIR_$1)/final/verify.log; \
+	  test $$$${PIPESTATUS[0]} -eq 0 || { rm -f $$@; exit 1; }
+	@$(PYTHON) $(PNR_ROOT)/scripts/check_eco_wires.py --base $(ECO_DIR_$1)/base/$(PNR_NAME_$1).def \
+	  --eco $$@ --touched $(ECO_DIR_$1)/pnr/touched.txt | tee $(ECO_DIR_$1)/final/wires.log; \
 	  test $$$${PIPESTATUS[0]} -eq 0 || { rm -f $$@; exit 1; }
 	$$(call eco_stop,$(ECO_DIR_$1),final)
 

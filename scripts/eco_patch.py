@@ -690,16 +690,19 @@ class Plan:
                 changed.extend(claims[claim])
                 for key in claims[claim]:
                     self.counterexamples[key] = self.prover.models.get(claim, [])
-            self.restructured = sum(len(claims[claim]) for claim in proved + unsettled)
+            self.restructured = sum(len(claims[claim]) for claim in proved)
             print(f"eco: {len(proved)} nets at endpoints that synthesis built another way proved equal to the base, "
                   f"{len(refuted)} differ, {len(unsettled)} unsettled, in {self.prover.calls} solver runs")
+            # An endpoint without a proof is copied like a changed one, since
+            # random vectors alone cannot show that it kept its function.
             for claim in unsettled:
+                changed.extend(claims[claim])
                 for key in claims[claim]:
-                    self.notes.append(f"endpoint {'/'.join(key)} is taken as unchanged on random simulation "
-                                      "alone: the solver found no answer in time")
+                    self.notes.append(f"endpoint {'/'.join(key)} is copied as changed: the solver found no answer "
+                                      "in time")
         elif claims:
-            self.notes.append(f"{self.restructured} endpoints are taken as unchanged on random simulation alone: "
-                              "no solver")
+            sys.exit(f"eco: {self.restructured} endpoints that synthesis built another way need a proof, "
+                     "and no solver is set")
         changed = sorted(set(changed))
         removed = sorted(key for key in base if key not in new)
         gone = sorted({key[0] for key in removed if key[0] != "port" and key[0] not in self.new_registers})
@@ -849,8 +852,8 @@ class Plan:
             self.build_cones(changed)
             if not self.prover:
                 if self.proposals:
-                    self.notes.append(f"{len(self.proposals)} nets are paired with base nets on random simulation "
-                                      "alone: no solver")
+                    sys.exit(f"eco: {len(self.proposals)} nets would pair with base nets on random simulation "
+                             "alone, and no solver is set")
                 return
             open_claims = [claim for claim in dict.fromkeys(self.proposals) if claim not in proven]
             if not open_claims:
@@ -1555,11 +1558,15 @@ def command_summary(args):
     with open(args.out, "w") as stream:
         stream.write(text)
     print(text, end="")
+    # The ECO keeps the release margins (setup +20 ps at SS, hold +8 ps at
+    # FF), or the base's own slack where that is already lower.
     failed = 0
-    for key in ("setup_worst_slow_ps", "hold_worst_fast_ps"):
+    for key, margin in (("setup_worst_slow_ps", 20.0), ("hold_worst_fast_ps", 8.0),
+                        ("hold_worst_fast_shift_ps", 8.0)):
         value = after.get(key)
-        if value is None or float(value) < 0:
-            print(f"eco: FAIL, {key} is {value} after the ECO")
+        floor = min(margin, float(base[key])) if key in base else margin
+        if value is None or float(value) < floor:
+            print(f"eco: FAIL, {key} is {value} after the ECO, under {floor:.1f}")
             failed = 1
     if not str(limits.get("eco", "")).isdigit() or int(limits["eco"]) > int(limits.get("base", 0)):
         print(f"eco: FAIL, {limits.get('eco', 'no count of')} limit violations after the ECO, "
