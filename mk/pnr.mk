@@ -320,3 +320,18 @@ $(eval $(call MEMORY_CLOCK,lane))
 $(eval $(call MEMORY_CLOCK,top))
 
 .PHONY: memory-clock-lane memory-clock-top
+
+# Power of the spare cells at TT, with their inputs tied and the spare flops
+# clocked: $1 level
+define SPARE_POWER
+spare-power-$1: final-$1
+	@mkdir -p $(PNR_OUT_$1)/analysis
+	@$$(call PNR_RUN,$1,$(PNR_ROOT)/scripts/spare_power.tcl,$(PNR_OUT_$1)/analysis/spare_power.log,\
+	  DB_IN=$(PNR_OUT_$1)/final/$(PNR_NAME_$1).odb SPEF_IN=$(PNR_OUT_$1)/final/$(PNR_NAME_$1).spef \
+	  POWER_OUT=$(PNR_OUT_$1)/analysis)
+	@grep -h "^spare power:" $(PNR_OUT_$1)/analysis/spare_power.log
+endef
+$(eval $(call SPARE_POWER,lane))
+$(eval $(call SPARE_POWER,top))
+
+.PHONY: spare-power-lane spare-power-top
