@@ -85,11 +85,11 @@ $(call PNR_STAGE,$1,3_macros,$(PNR_FLOW)/$1/macros.tcl,$(PNR_OUT_$1)/pnr/2_scan.
 $(call PNR_STAGE,$1,4_taps,$(PNR_FLOW)/taps.tcl,$(PNR_OUT_$1)/pnr/3_macros.odb,taps)
 $(call PNR_STAGE,$1,5_pdn,$(PNR_FLOW)/$1/pdn.tcl,$(PNR_OUT_$1)/pnr/4_taps.odb,pdn)
 $(call PNR_STAGE,$1,6_pins,$(PNR_FLOW)/$1/pins.tcl,$(PNR_OUT_$1)/pnr/5_pdn.odb,pins)
-$(call PNR_STAGE,$1,7_place,$(PNR_FLOW)/place.tcl,$(PNR_OUT_$1)/pnr/6_pins.odb,place$(comma)spares,$(PNR_SDC_$1) $(PNR_FLOW)/spares.tcl)
+$(call PNR_STAGE,$1,7_place,$(PNR_FLOW)/place.tcl,$(PNR_OUT_$1)/pnr/6_pins.odb,place$(comma)spares,$(PNR_SDC_$1) $(PNR_FLOW)/spares.tcl $(PNR_VIEW_FILES_$1))
 
 $(call PNR_STAGE,$1,8_scan,$(PNR_SCAN_STITCH),$(PNR_OUT_$1)/pnr/7_place.odb,scan$(comma)spares,$(PNR_SCAN_INPUTS_$1),$(PNR_SCAN_ENV))
-$(call PNR_STAGE,$1,9_cts,$(PNR_FLOW)/cts.tcl,$(PNR_OUT_$1)/pnr/8_scan.odb,cts,$(PNR_SDC_$1) $(PNR_SHIFT_SDC_$1) $(PNR_TIMING))
-$(call PNR_STAGE,$1,10_route,$(PNR_FLOW)/route.tcl,$(PNR_OUT_$1)/pnr/9_cts.odb,cts$(comma)route,$(PNR_SDC_$1) $(PNR_SHIFT_SDC_$1) $(PNR_TIMING))
+$(call PNR_STAGE,$1,9_cts,$(PNR_FLOW)/cts.tcl,$(PNR_OUT_$1)/pnr/8_scan.odb,cts,$(PNR_SDC_$1) $(PNR_SHIFT_SDC_$1) $(PNR_TIMING) $(PNR_VIEW_FILES_$1))
+$(call PNR_STAGE,$1,10_route,$(PNR_FLOW)/route.tcl,$(PNR_OUT_$1)/pnr/9_cts.odb,cts$(comma)route,$(PNR_SDC_$1) $(PNR_SHIFT_SDC_$1) $(PNR_TIMING) $(PNR_VIEW_FILES_$1))
 
 # the placed design as DEF, its timing and its picture
 $(PNR_OUT_$1)/placed.def: $(PNR_OUT_$1)/pnr/7_place.odb
@@ -116,10 +116,10 @@ $(PNR_OUT_$1)/placed.png: $(PNR_OUT_$1)/pnr/placed_png.sum
 	  || { tail -20 $(PNR_OUT_$1)/pnr/image.log; exit 1; }
 
 # the final layout, netlist and parasitics
-$(PNR_OUT_$1)/pnr/final.sum: $(PNR_OUT_$1)/pnr/10_route.odb $(PNR_SDC_$1) $(PNR_SHIFT_SDC_$1) FORCE
+$(PNR_OUT_$1)/pnr/final.sum: $(PNR_OUT_$1)/pnr/10_route.odb $(PNR_SDC_$1) $(PNR_SHIFT_SDC_$1) $(PNR_VIEW_FILES_$1) FORCE
 	@$$(PNR_STAMP) $$@ $(PNR_FLOW)/finish.tcl $(PNR_COMMON) $(PNR_TIMING) \
 	  $(PNR_FLOW)/$1/settings.tcl:design,cts,finish $(PNR_OUT_$1)/pnr/10_route.odb $(PNR_SDC_$1) \
-	  $(PNR_SHIFT_SDC_$1) '=$$(PNR) $$(PNR_FLAGS)'
+	  $(PNR_SHIFT_SDC_$1) $(PNR_VIEW_FILES_$1) '=$$(PNR) $$(PNR_FLAGS)'
 
 $(PNR_OUT_$1)/final/$(PNR_NAME_$1).def: $(PNR_OUT_$1)/pnr/final.sum
 	@echo "pnr: $(PNR_NAME_$1) final"
