@@ -10,7 +10,9 @@ to G3 are faults of the planned power grid that the first sign-off runs
 showed. Rows P1 to P6, V1, L1, E1, X1 and I1 come from the closure of the design:
 P1 is the cause of the top's IR drop, P2 to P5 work concrete cases through
 the gated memory clocks that fixed it, and the rest are faults that the
-closing runs found. Severity "none" marks a case that showed no fault.
+closing runs found. Rows N1 to N18 come from a reading of the plan for
+release 1.2's spare cells, memory clock branch and metal-only ECO stage,
+before they were built. Severity "none" marks a case that showed no fault.
 
 Test names are runs of the top-level testbench (``+test=NAME``) or unit
 benches under tests/unit/. All named testbench runs pass. Where a cover entry
@@ -365,15 +367,15 @@ names a run that is still open, signoff/pending lists it.
        counts register clock pins only. The stage 2 line's outputs keep
        80 ps of hold, not over 160 ps.
      - medium
-     - Open as a risk. Every timing check passes with it. On the release
-       databases, ``make memory-clock-lane`` measures a lead of 10 to
-       38 ps at SS, setup into the memories of at least 407 ps, and three
-       gates over 60 ps of slew at TT (worst 92.1 ps), so it fails. A lane
-       trial with the buffer beside its gate, sized for its wire and tapped
-       by arrival, cut the worst slew to 19.5 ps, but the lead stayed
-       uneven (5 to 44 ps) and hold at FF fell to +8.2 ps, so it was not
-       taken into release 1.1.
-     - ``make memory-clock-lane``, runs/lead-trial-1.rst
+     - Fixed in release 1.2. The memory clock gates hang on a branch of
+       their own from the clock's root net, balanced by the tree builder
+       and delayed at its root to a lead set at FF (doc/plan.rst, Memory
+       clock). The tree step stops on a spread over 15 ps at SS or a slew
+       over 50 ps, and ``make memory-clock-lane`` and ``-top`` fail on
+       release 1.1's layouts (spread 27.8 and 22.3 ps, three lane gates
+       over 60 ps at TT).
+     - ``make memory-clock-lane`` and ``-top`` in the release run
+       (runs/release-3.rst), runs/lead-trial-1.rst
    * - B5
      - ``make buffer-causes-lane`` printed "Nothing to be done", because
        make searches no pattern rule for a phony target.
@@ -429,8 +431,168 @@ names a run that is still open, signoff/pending lists it.
        scan inputs in shift mode, which took their hold buffers from 183
        to 282.
      - low
-     - Open. In the lane trial, setting it in functional mode alone
+     - None. In the lane trial, setting it in functional mode alone
        changed nothing, because that mode times the scan inputs too.
        Leaving the port registers' scan inputs out of that repair saved
-       17 hold buffers, not 100.
-     - runs/lead-trial-1.rst
+       17 hold buffers, not 100, and with the memory branch of release 1.2
+       it took the lane's hold at FF from +11.3 to +8.9 ps
+       (``scan_in[0]`` to ``re_carry[15]/SI``), so the repair stays.
+     - runs/lead-trial-1.rst, runs/clock-branch-1.rst
+   * - N1
+     - A plain grid of spare groups misses the lane's channels between
+       memory pairs, which hold 4,399 cells and 880 flops: at a 17 um
+       pitch no column lands in the reorder channel (51 um to a group), at
+       16 um the segment channel is empty.
+     - high
+     - A grid point takes a group where its square holds at least 20
+       logic cells or port pins, and a blocked group moves up to half a
+       pitch, so the channels get a group in every row. The farthest
+       logic cell is 17.6 um from a group's center.
+     - ``scripts/spare_list.tcl`` (``make final-lane``), which reports the
+       farthest logic cell
+   * - N2
+     - At a top pitch of 20 to 25 um no grid row falls in the 11.88 um
+       channels, where the ingest slices stand from x = 62 to 193 um, and
+       at 22 um a bank channel is 77.5 um from a group.
+     - medium
+     - The same placement by logic count, at 21 um in the top: the west
+       channel carries a row of groups and each bank channel a column.
+       The farthest logic cell, a repeater in the east channel, is about
+       31 um from a group's center.
+     - ``scripts/spare_list.tcl`` (``make final-top``)
+   * - N3
+     - The chain stitcher takes every scan flop, so a spare flop that
+       exists at stitching joins a chain, and the check of its select
+       then stops on its tied enable.
+     - medium
+     - The stitcher skips the spare flops by name (``spare_rNNcNN_``),
+       in its chains and in its select check.
+     - ``make scan-shift`` (chains as in release 1.1)
+   * - N4
+     - The router moves neighbouring wires and clock trunks during an
+       ECO, and the frozen check compares the tree's cells, not its
+       wires. A moved trunk would change the lane's insertion against a
+       top that was balanced to it.
+     - high
+     - The ECO stage holds every untouched net as special wiring while it
+       routes, and puts each net's own wire back afterwards.
+       ``scripts/check_eco_wires.py`` then compares every untouched net,
+       every component and the supplies with the base's DEF, and stops on
+       any difference.
+     - ``make eco-lane`` and ``make eco-top`` on the trials
+       (runs/eco-trial-2.rst); the check fails on a DEF with ten nets
+       rerouted but not listed
+   * - N5
+     - The stage adds paths without hold repair: at FF a new path between
+       flops has about 30 ps less the skew, and lane clocks span 108 to
+       141 ps there.
+     - high
+     - The stage stops where hold at FF falls under +8 ps (or the base's
+       own slack) or setup at SS under +20 ps. A miss is mended in the
+       patch with a spare buffer as delay. The spare flops stay off the
+       chains, so no new scan path is made.
+     - ``eco_patch.py summary`` in each trial (runs/eco-trial-2.rst)
+   * - N6
+     - Comparing register cones alone misses a changed clock gate enable,
+       and a new register behind a gate would get an ungated spare flop.
+     - medium
+     - Every non-clock input of a sequential cell is an endpoint: register
+       data, clock gate enables and memory inputs, and so are the output
+       ports. A new register behind a clock gate stops the stage.
+     - the endpoint counts in the trials' plans (runs/eco-trial-1.rst)
+   * - N7
+     - Joining a spare flop to a lane chain changes its length and parity,
+       and the top's chain list, which runs through the lane's, goes
+       stale.
+     - high
+     - A spare flop brought into use stays off the chains, so no chain
+       list changes. The ECO report lists it, and it has no scan test
+       until a base-layer release stitches it.
+     - doc/plan.rst, Spare cells; the trials' reports
+   * - N8
+     - The top's stages hash the lane's views and chain list, so a lane
+       ECO that rewrote them would lay the whole top out again.
+     - high
+     - The lane ECO writes its own folder, and ``make eco-lane-at-top``
+       merges the top's GDS again with the ECO'd lane, writes the top's
+       views and runs flat timing, without touching the top's layout.
+     - runs/eco-trial-2.rst (the top's DEF checksum unchanged)
+   * - N9
+     - An included configuration cannot be overridden, the rtl check reads
+       rtl/ rather than the patched copy, and a frozen start in the
+       folder that the ECO writes compares the result with itself.
+     - medium
+     - ECO variants are configurations of their own
+       (``signoff/cdd_lane.eco.toml``, ``signoff/cdd_top.eco.toml``,
+       ``signoff/cdd_top.lane-eco.toml``) with the ECO's name in
+       ``[vars]``, a design description on the patched RTL, and a frozen
+       start copied into the ECO's ``base/`` folder.
+     - ``signoff validate`` on the three; the trials' sign-off runs
+   * - N10
+     - A base rebuilt from the release's commit may differ from the
+       release, and the frozen check would still pass against it.
+     - medium
+     - The stage checks the base's DEF and netlist against the release's
+       checksums in eco/release.sha256 and stops on a difference.
+     - ``make eco-lane`` on a base that differs
+   * - N11
+     - A spread check alone passes even leads that are all too small to
+       meet the memories' 50 ps of hold, and the plan gave no lead.
+     - medium
+     - The lead is set at FF, where that hold is judged (25 ps in the lane,
+       30 in the top), and the report gives the lead at every corner.
+       Memory inputs that the lead does not cover are repaired with
+       buffers, so a short lead costs cells, not function.
+     - ``make memory-clock-lane`` and ``-top``, ``make buffer-causes-lane``
+   * - N12
+     - A top branch from the root would lead the fold banks by about
+       250 ps and break hold out of them (196 ps of clock to output).
+     - medium
+     - The top's branch is delayed at its root to a lead of 30 ps at FF,
+       about 90 ps at SS, and hold out of the banks keeps about 95 ps at
+       SS.
+     - ``make memory-clock-top``
+   * - N13
+     - The plan overstated the hold out of the memories, gave 40 ps for
+       their hold time and kept the old lead in two sections.
+     - low
+     - The plan gives the figures of the first release run of 1.2, 50 ps
+       of hold time and the branch in every section.
+     - doc/plan.rst against runs/release-3.rst and runs/clock-branch-1.rst
+   * - N14
+     - Spares and their tie nets are dont_touch, which stops a rewiring,
+       and a check of places alone misses a resize or a threshold swap.
+     - low
+     - The stage lifts dont_touch for each move alone and compares each
+       cell's master as well as its place.
+     - the trials' logs; the place check fails on a moved fill cell
+   * - N15
+     - The plan gave no spare count, area, leakage, clock power, pitch or
+       distance.
+     - low
+     - doc/plan.rst gives them from the release run.
+     - runs/release-3.rst
+   * - N16
+     - The plan left out the ``hclk`` skew and B11.
+     - low
+     - The 124 ps is a clock gating check high in the tree, not register
+       skew (doc/plan.rst, Memory clock). B11 is closed above.
+     - doc/plan.rst
+   * - N17
+     - The trial changes were not chosen, and the locked bench must not
+       see them.
+     - low
+     - The lane trial writes a marker flop from a reserved lane address
+       and shows it on ``result_channel[8]`` while ``result_valid`` is
+       low. The top trial holds a scratch bit in the reserved bit 31 of
+       ``CORE_STATE`` on ``hclk``.
+     - ``make eco-bench-lane`` and ``-top`` (runs/eco-trial-1.rst)
+   * - N18
+     - Checked without a fault: the mix builds a 2-bit counter with enable
+       and reset, an enabled register, a set and clear flag, a two-way mux
+       and the reset bypass in one group each; a tie cell's fanout has no
+       limit; the kit has no antenna rules; the keep-out holds no column
+       logic; the spare flops are constant to equiv, rtl and crossings.
+     - none
+     - None needed.
+     - the release run's checks

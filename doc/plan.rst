@@ -242,10 +242,10 @@ Recovery in the layout
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The table shows 2,098 hold buffers in the lane and 1,014 in the top, most
-of them on memory inputs. The memories' Liberty asks about 40 ps of hold at
+of them on memory inputs. The memories' Liberty asks 50 ps of hold at
 every pin, and the memories were clocked inside the registers' spread.
-Each memory's clock gate is now fed from one tree level above its leaf
-(``pnr(macro_clock_lead)``), so the memories clock ahead of their
+In release 1.1 each memory's clock gate was fed from one tree level above
+its leaf, so the memories clock ahead of their
 registers: by 6 to 80 ps at SS against the registers' mean arrival in the
 routed lane, since the level above a leaf is not the same distance from
 every leaf. Their input paths keep over 400 ps of setup and their outputs
@@ -505,10 +505,9 @@ releases after two edges. Every other flop takes a synchronous reset from it,
 so every flop but the four synchronizer flops is a scan flop. In test mode the
 synchronizers are bypassed from the reset pins.
 
-Each memory's clock gate is fed from one level above the leaf that its
-registers share, through a buffer of its own beside that level's buffer,
-so that the memories clock ahead of their registers (6 to 80 ps at SS) and
-meet the hold time of their pins by skew. The fold engines gate seven held
+Each memory's clock gate hangs on a branch of its own, so that the
+memories clock ahead of their registers and meet the hold time of their
+pins by skew (Memory clock, below). The fold engines gate seven held
 register groups each with six new ``cdd_clock_gate`` instances, whose test enable is
 ``scan_en``, so the gated registers shift with the rest in scan mode.
 
@@ -516,6 +515,236 @@ There are four chains in each lane and four in the top (three on ``clk``, one
 on ``hclk``), 20 in all. Top chain 4b + i runs through lane b's chain i. No
 chain ends on a synchronizer's first stage, and a lockup latch sits where a
 chain changes clock branch.
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells in their base layers, so that a late
+change to the function can be built in metal only. The groups are placed by
+region, so that every region of logic has a group close by. In the lane a
+grid covers the logic south of the memory row, and a column of groups runs
+up the center line of each channel between memory pairs, since a channel
+is narrower than the grid's pitch. In the top, a row of groups runs along
+the center line of each bank channel (the fold pipelines), a grid covers
+the column's middle band (Stokes units, readout, AHB slave and
+configuration crossing), and a row runs along the west channel, where the
+ingest slices sit. The east channel carries only repeaters and gets one
+group at its mouth. No group stands in a macro, a lane, a halo or the fuse
+keep-out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells of a group
+     - Count
+     - Use
+   * - ``INVx2``, ``BUFx2``
+     - 2, 1
+     - polarity, a short repeater, or delay on a hold path
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2, 2
+     - any two-input function, with the inverters
+   * - ``XOR2x1``, ``XNOR2x1``
+     - 1, 1
+     - comparisons, parity, counters
+   * - ``AO22x1``, ``OAI22x1``
+     - 1, 1
+     - a two-way mux, a register enable, a set and clear term
+   * - ``SDFHx1``
+     - 2
+     - a new register bit on ``clk`` (and 2 more on ``hclk`` in the groups
+       near the AHB slave)
+   * - ``TIELOx1``
+     - 1
+     - holds every spare input low
+
+All spare cells are of the threshold flavor that most of the logic uses,
+so that they raise neither the SLVT share nor the fill's flavor changes.
+Every spare input is tied low and every spare output is left open. The
+gates and tie cells are kept from the timing repairs (dont_touch), which an
+ECO clears on the cells that it uses. The spare flops are not kept, because
+the tree builder does not take a flop that it may not touch. Their clock
+pins join the ungated net of their clock before the tree is built, so they
+are ordinary leaves of an ungated branch and a fix that uses one needs no
+clock wiring. They are made after the scan chains are stitched, so no chain
+takes them.
+
+The spare flops are scan flops with their scan input and enable tied low.
+A flop that a fix brings into use stays off the chains, so the chains, the
+chain list and the scan shift simulation stay as they are, and the flop
+works as a plain register. Its own faults and what only it controls are
+then untested by scan, so the ECO report lists every spare flop in use, and
+the next base-layer release stitches it. The spare flops are constant and
+drive nothing, so the equivalence, RTL and crossings checks see nothing new
+in them.
+
+Groups are named by their place, ``spare_rRRcCC``, and each cell after its
+function and number (``spare_r03c07_nand2_1``, ``spare_r03c07_flop_0``, and
+``spare_r03c07_hflop_0`` for ``hclk``). The hand-off holds a list of the
+groups of each level with their centers and free cells
+(``DESIGN.spares.txt``), which the ECO stage reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lane
+     - Top
+   * - Grid pitch
+     - 18 um
+     - 21 um
+   * - Groups (with ``hclk`` flops)
+     - 44
+     - 49 (9)
+   * - Spare cells, tie cells included
+     - 660 (2.2% of the placed cells)
+     - 762 (2.4%)
+   * - Spare flops
+     - 88
+     - 98 on ``clk``, 18 on ``hclk``
+   * - Area
+     - 87.2 um2
+     - 104.1 um2
+   * - Leakage at TT
+     - 79 nW
+     - 93 nW
+   * - Clock power of the spare flops at TT
+     - 120 uW
+     - 139 uW
+   * - Farthest logic cell from a group's center, routed
+     - 17.6 um
+     - 31.6 um (a repeater in the east channel)
+   * - Utilization at placement without and with the spares
+     - 53.5% and 53.9%
+     - 52.5% and 52.8%
+
+A grid point takes a group where its square holds at least 20 logic cells
+or port pins, and a group that is blocked at its point moves up to half a
+pitch, which puts one in every row of the lane's memory channels. The top's
+logic is denser, so its wider pitch keeps the spares near 2% of its cells
+(59 groups at 18 um). Utilization is the specification's: the cells and
+macros over the core, less the lanes in the top. The spares' power, about
+0.6 mW for the four lanes and the top, is 0.4% of the peak power, almost
+all of it on the spare flops' clock pins (``make spare-power-lane`` and
+``-top``). The spare flops are 1.3% of the lane's 6,644 register clock
+pins and 1.5% and 1.4% of the top's 6,747 on ``clk`` and 1,323 on
+``hclk``. At about 40 pins a leaf buffer, they add two or three leaf
+buffers to each tree and no level (``make buffer-causes-lane`` and
+``-top``).
+
+The mix is sized for the changes that followed the freezes of releases 1.0
+and 1.1. The reset bypass of release 1.0 (an inverter and an AO22 cell)
+fits one group. The memory clock gating of release 1.0 needed new clock
+gates and a new tree, and release 1.1 restructured whole datapaths for
+area, so neither is a metal-only change, and no spare mix would have served
+them. A group builds a 2-bit counter with enable and synchronous reset, or
+a register with enable (an OAI22 and two inverters), a set and clear flag, a
+two-way mux and the reset bypass each. A control fix of a few gates and one
+or two register bits therefore takes one group, so about 45 groups a level
+leave room for twenty or more such fixes, two or three of them in any one
+region.
+
+Memory clock
+------------
+
+Each memory is clocked through its own clock gate, which stands 4 um off
+the memory's edge beside its clock pin. The gates are not leaves of the
+register tree. They hang on a branch of their own that taps the clock's
+root net (the ``clk`` port's net in the lane, the center root's in the
+top). Its first buffer stands beside the tap's driver and takes the clock
+in one wire to a hub at the center of the gates, and below the hub the tree
+builder balances a small tree of SLVT buffers over every gate of the level
+(``clock_tree_synthesis -clk_nets``). The gates stay in the register tree
+while that tree is built and are moved to the branch afterwards. Taken out
+beforehand, they changed the register tree enough that the top's tree came
+out 50 to 85 ps shorter and its lanes late.
+
+The lead is the registers' mean late arrival less the memory clock pin's.
+It meets the hold time of the memory pins (50 ps in their Liberty) by skew
+instead of by buffers on every input, so it is set where that hold is
+judged, at FF: the flow adds delay at the branch's root until the mean lead
+at FF is 25 ps in the lane and 30 ps in the top. The branch is a long wire
+through a few fast cells, so its delay grows less from FF to SS than the
+register tree's, and the lead at SS is larger. The lane's branch needs no
+added delay and still reaches only about 20 ps at FF, so the FFT delay
+lines' inputs, which need about 50 ps of hold, keep their hold buffers.
+Memory inputs are left out of the hold repair of the tree step, whose
+estimates put the branch 10 to 14 ps later at FF than extraction does, and
+are repaired after global routing.
+
+The lead costs setup into the memories and at each gate's enable, and hold
+out of the memories. The tree step stops where the leads of a level spread
+by more than 15 ps at SS or a gate or memory clock pin has more than the
+tree's 50 ps of slew. ``make memory-clock-lane`` and ``make
+memory-clock-top`` report each memory's lead, gate slew and path slacks on
+the routed layout, and fail where a gate or memory clock pin has more than
+60 ps of slew at TT or the leads of a level spread by more than 15 ps at SS.
+
+The lane's timing view takes the memories as its earliest clock sinks, so
+its shortest clock path fell from 177.5 to 151.6 ps with the branch, and the
+top's tree, balanced against it, came out about 60 ps shorter. The top's
+input ports therefore repair hold with 12 ps of hold uncertainty at their
+registers, 4 ps over the constraints', since the ingest paths lose about
+5 ps from the flow's extraction to the sign-off's.
+
+The ``hclk`` tree reports 124 ps of setup skew at SS, but that pairs a
+register clocked at about 199 ps with the clock gate of the configuration
+crossing (``u_config_cdc.u_command_gate``), two buffers below the port at
+88 ps, whose gating check keeps over 1.3 ns of slack at the 4 ns period.
+The ``hclk`` registers themselves arrive within about 20 ps of each other
+(187.5 to 207.7 ps late at SS), so the tree is left as it is.
+
+Metal-only ECO
+--------------
+
+A change that is asked for after a release is made on that release's
+routed database, not by a new layout. The change goes into eco/ as a patch
+against rtl/, and ``make eco-lane ECO=eco/NAME.patch`` or ``make eco-top``
+then does the following on a copy of the RTL:
+
+1. Checks that the base database, rebuilt from the release's commit by
+   ``make final-lane`` and ``make final-top``, has the DEF and netlist
+   checksums of the release (eco/release.sha256), and stops if it does
+   not.
+2. Synthesizes the changed RTL with the project's own settings.
+3. Compares every endpoint's cone with the base's synthesized netlist:
+   register next states, clock gate enables, macro inputs and outputs.
+   Registers keep their names from one synthesis to the next. A small
+   change resynthesized rebuilds about a third of the endpoints in another
+   structure, so cones that differ in structure are compared on random
+   vectors and then proved equal with a SAT solver. An endpoint that the
+   solver does not settle is copied as changed.
+4. Copies the parts of the changed cones that the base does not have into
+   the routed database, on spare cells from the nearest groups with free
+   cells of the needed type. Cells that the mix lacks are built from it by
+   a fixed table (an AND2 from a NAND2 and an inverter, for example). A new
+   register takes a spare flop of its clock. The spare flops are ungated,
+   so a new register behind a clock gate stops the stage. Such a change
+   is written in the patch as an enable mux on an ungated register.
+5. Reroutes only the nets that it touched. Every other net is held as it
+   is, clock trunks included, and the stage compares every untouched net's
+   wiring and every cell's master and place with the base, fill included,
+   and stops on any difference.
+6. Writes the database, netlist, parasitics, GDS, timing views and
+   hand-off files, with the slack before and after and each step's time.
+   It stops where setup at SS falls under +20 ps or hold at FF under
+   +8 ps (or under the base's own slack, where that is lower), or where a
+   limit is broken that the base kept. The stage does not repair timing. A
+   hold miss on a copied path is mended in the patch, with a spare buffer
+   as delay, and the stage is run again.
+
+An ECO signs off with the level's configuration in an ECO variant, whose
+``[frozen]`` section starts from a copy of the base's routed layout that
+the stage never writes, and keeps its base layers, ports, pins, outline and
+clock tree. Its synthesized netlist is the changed RTL's, so the
+equivalence check proves the patched layout against it, and its RTL is the
+patched copy, which the RTL check compares it with.
+
+A metal change to the lane keeps its abstract, since the outline and pins
+stay, but changes its timing views and GDS. The top's own layout then
+stays, so a separate target merges the top's GDS again with the new lane,
+writes the top's views again, and runs flat timing across both levels, and
+the top is signed off with the new lane views.
 
 Timing budgets
 --------------

@@ -518,7 +518,7 @@ last column.
      - ci-3.rst
    * - eco-trial-1
      - lane
-     - ECO stage on 9b4e3cb, eco/lane-trial.patch, a base with spares
+     - 8433b81, eco/lane-trial.patch, a base with spares
      - metal-only ECO to hand-off, 6 sign-off checks PASS; not taken
      - +43.7
      - 0
@@ -529,7 +529,7 @@ last column.
      - eco-trial-1.rst
    * - eco-trial-1
      - top
-     - ECO stage on 9b4e3cb, eco/top-trial.patch, a base with spares
+     - 8433b81, eco/top-trial.patch, a base with spares
      - metal-only ECO to hand-off, 6 sign-off checks PASS; not taken
      - +52.5
      - 0
@@ -538,3 +538,80 @@ last column.
      - 0 (router)
      - 
      - eco-trial-1.rst
+   * - spares-1
+     - both
+     - 9b4e3cb and the spare groups (0741c81)
+     - routed, 6 sign-off checks PASS at each level
+     - +53.2 / +51.0
+     - 0
+     - +11.7 / +9.6 (FF)
+     - 
+     - 
+     - 
+     - spares-1.rst
+   * - clock-branch-1
+     - both
+     - 9b4e3cb and the memory branch (88f31b0)
+     - routed, 8 sign-off checks PASS at each level, memory clock reports PASS
+     - +44.4 / +59.1
+     - 0
+     - +11.3 / +9.4 (FF)
+     - 
+     - 
+     - 
+     - clock-branch-1.rst
+   * - release-3
+     - lane
+     - 0d04328
+     - whole sign-off from a clean checkout, PASS
+     - +50.0
+     - 0
+     - +10.1 (FF)
+     - 
+     - 0 (DRC)
+     - 4,962
+     - release-3.rst
+   * - release-3
+     - top
+     - 0d04328
+     - whole sign-off from a clean checkout, PASS; hold margin missed, not released
+     - +39.6
+     - 0
+     - +3.0 (FF)
+     - 
+     - 0 (DRC)
+     - 
+     - release-3.rst
+   * - drc-seeds-3
+     - lane
+     - 0d04328
+     - drc on seeds 7 to 9, PASS
+     - 
+     - 
+     - 
+     - 
+     - 0 (DRC)
+     - 
+     - drc-seeds-3.rst
+   * - eco-trial-2
+     - both
+     - 0d04328
+     - metal-only ECO to hand-off on the release run's layout, 7 sign-off checks PASS at each level
+     - +40.9 / +28.1 (flow)
+     - 0
+     - +10.2 / +10.5 (flow, FF)
+     - 
+     - 0 (router)
+     - 
+     - eco-trial-2.rst
+   * - ci-4
+     - both
+     - 9aed200
+     - CI on a fresh clone, 16 of 16 steps PASS in 657 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ci-4.rst

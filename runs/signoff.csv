@@ -1,28 +1,28 @@
 name,figure,value
 cdd_lane,bench_lane_msps,421.875
-cdd_lane,cell_area_um2,4887.57
+cdd_lane,cell_area_um2,4961.68
 cdd_lane,core_area_um2,21520.5
 cdd_lane,die_area_um2,22179.6
 cdd_lane,excepted_endpoints,0
 cdd_lane,exceptions,2
-cdd_lane,hold_slack_ns,0.011797
+cdd_lane,hold_slack_ns,0.010117
 cdd_lane,period_ns,0.88889
-cdd_lane,power_mw,36.5652
-cdd_lane,setup_slack_ns,0.048121
+cdd_lane,power_mw,36.7957
+cdd_lane,setup_slack_ns,0.050018
 cdd_lane,synth_cells,26249
 cdd_lane,timed_endpoints,27938
-cdd_lane,wire_length_um,164209
+cdd_lane,wire_length_um,164799
 cdd_top,bench_lane_msps,421.875
-cdd_top,cell_area_um2,5233.29
+cdd_top,cell_area_um2,5320.01
 cdd_top,core_area_um2,119677
 cdd_top,die_area_um2,121268
 cdd_top,excepted_endpoints,880
 cdd_top,exceptions,12
-cdd_top,hold_slack_ns,0.011283
+cdd_top,hold_slack_ns,0.003043
 cdd_top,max_delays_ns,10.8889
 cdd_top,period_ns,0.88889
-cdd_top,power_mw,160.87
-cdd_top,setup_slack_ns,0.060014
+cdd_top,power_mw,162.064
+cdd_top,setup_slack_ns,0.039619
 cdd_top,synth_cells,25933
 cdd_top,timed_endpoints,34748
-cdd_top,wire_length_um,326485
+cdd_top,wire_length_um,326123
