@@ -22,4 +22,6 @@ floorplan targets and the placed-lane equivalence took in:
    ci: wall time 657 s, logs in build/ci
    ci: 16 passed, 0 failed
 
-The commits after 9aed200 change only documents and records.
+A second run, on a fresh clone of 4a81716, which adds the block views to
+the top's layout stamps (1b78533) and the records, passed 16 of 16 steps in
+696 s beside the ECO sign-off runs.

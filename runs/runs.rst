@@ -596,7 +596,7 @@ last column.
    * - eco-trial-2
      - both
      - 0d04328
-     - metal-only ECO to hand-off on the release run's layout, 7 sign-off checks PASS at each level
+     - metal-only ECO to hand-off on the release run's layout, 7 sign-off checks PASS at each level; lane ECO whole sign-off PASS
      - +40.9 / +28.1 (flow)
      - 0
      - +10.2 / +10.5 (flow, FF)
@@ -606,8 +606,8 @@ last column.
      - eco-trial-2.rst
    * - ci-4
      - both
-     - 9aed200
-     - CI on a fresh clone, 16 of 16 steps PASS in 657 s
+     - 9aed200, 4a81716
+     - CI on a fresh clone, 16 of 16 steps PASS in 657 and 696 s
      - 
      - 
      - 

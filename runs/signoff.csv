@@ -12,6 +12,19 @@ cdd_lane,setup_slack_ns,0.050018
 cdd_lane,synth_cells,26249
 cdd_lane,timed_endpoints,27938
 cdd_lane,wire_length_um,164799
+cdd_lane-eco,bench_lane_msps,421.875
+cdd_lane-eco,cell_area_um2,4961.68
+cdd_lane-eco,core_area_um2,21520.5
+cdd_lane-eco,die_area_um2,22179.6
+cdd_lane-eco,excepted_endpoints,0
+cdd_lane-eco,exceptions,2
+cdd_lane-eco,hold_slack_ns,0.010145
+cdd_lane-eco,period_ns,0.88889
+cdd_lane-eco,power_mw,36.798
+cdd_lane-eco,setup_slack_ns,0.044674
+cdd_lane-eco,synth_cells,26420
+cdd_lane-eco,timed_endpoints,27940
+cdd_lane-eco,wire_length_um,165309
 cdd_top,bench_lane_msps,421.875
 cdd_top,cell_area_um2,5320.01
 cdd_top,core_area_um2,119677
