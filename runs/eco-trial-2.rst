@@ -26,24 +26,39 @@ The spares, the routing and the timing
 Each change alters two endpoints, as on the spare base of the first trial:
 a new register and the register that shows it.
 
-=============================  ==========================  ==========================
-Figure                         Lane                        Top
-=============================  ==========================  ==========================
-Changed endpoints              ``channel_marker/D`` (new), ``u_config_regs.scratch/D``
-                               ``u_output.result_channel`` (new),
-                               ``[8]/D``                   ``u_ahb_slave.hrdata[31]/D``
-Spare cells used               25, in 8 groups             51, in 12 groups
-Spare flops                    1 on ``clk``                1 on ``hclk``
-                               (``spare_r01c08_flop_0``)
-Spare gates                    10 INV, 7 NOR2, 4 NAND2,    22 INV, 13 NOR2, 6 NAND2,
-                               2 AO22, 1 OAI22             5 OAI22, 4 AO22
-Nets created, pins attached    25, 71                      51, 149
-Nets rerouted                  53                          107
-Untouched nets held            32,751                      33,109
-Router rounds, violations      1, 0                        1, 0
-Untouched wires and cells      32,773 nets and 86,263      33,205 nets and 95,800
-                               components as in the base   components as in the base
-=============================  ==========================  ==========================
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lane
+     - Top
+   * - Changed endpoints
+     - ``channel_marker/D`` (new), ``u_output.result_channel[8]/D``
+     - ``u_config_regs.scratch/D`` (new), ``u_ahb_slave.hrdata[31]/D``
+   * - Spare cells used
+     - 25, in 8 groups
+     - 51, in 12 groups
+   * - Spare flops
+     - 1 on ``clk`` (``spare_r01c08_flop_0``)
+     - 1 on ``hclk``
+   * - Spare gates
+     - 10 INV, 7 NOR2, 4 NAND2, 2 AO22, 1 OAI22
+     - 22 INV, 13 NOR2, 6 NAND2, 5 OAI22, 4 AO22
+   * - Nets created, pins attached
+     - 25, 71
+     - 51, 149
+   * - Nets rerouted
+     - 53
+     - 107
+   * - Untouched nets held
+     - 32,751
+     - 33,109
+   * - Router rounds, violations
+     - 1, 0
+     - 1, 0
+   * - Untouched wires and cells as in the base
+     - 32,773 nets, 86,263 components
+     - 33,205 nets, 95,800 components
 
 Slack from each level's final report, in ps, before and after:
 
