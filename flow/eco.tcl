@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/timing.tcl
+source $flow_dir/held_route.tcl
 open_corners
 read_modes $::env(SDC) $::env(SHIFT_SDC)
 set_routing_layers -signal $pnr(min_layer)-$pnr(max_layer) -clock $pnr(clock_min_layer)-$pnr(max_layer)
@@ -93,20 +94,6 @@ proc move_pin {term net} {
   lappend touched [$net getName]
 }
 
-# Touched nets with two pins or more and no wire
-proc unrouted {names} {
-  set block [ord::get_db_block]
-  set found {}
-  foreach name $names {
-    set net [$block findNet $name]
-    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-    if {$pins > 1 && [$net getWire] eq "NULL"} {
-      lappend found $name
-    }
-  }
-  return $found
-}
-
 # check the base before any edit
 stop_on_faults [placement_faults $::env(PLACEMENT)] "before the edits"
 progress "base matches its place list"
@@ -160,114 +147,14 @@ set touched [lsort -unique $touched]
 progress "$created nets created, $attached pins attached, [llength $touched] nets touched"
 
 # take the wires off every touched net, so that the router draws them anew
-foreach name $touched {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+unroute_nets $block $touched
 global_route -end_incremental
 progress "global routes updated"
 
-# Hold every other routed net as special wiring while the router runs, since
-# the router otherwise moves neighbouring wires and clock trunks to make room.
-# Each held net's own wire is set aside and put back unchanged afterwards.
-proc hold_untouched {block touched} {
-  set held {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getName] in $touched || [$net getWire] eq "NULL"} {
-      continue
-    }
-    set wire [$net getWire]
-    set swire [odb::dbSWire_create $net ROUTED]
-    set iterator [odb::dbWireShapeItr]
-    set shape [odb::dbShape]
-    $iterator begin $wire
-    while {[$iterator next $shape]} {
-      if {[$shape isVia]} {
-        lassign [$shape getViaXY] x y
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        odb::dbSBox_create $swire $via $x $y NONE
-      } else {
-        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
-          [$shape xMax] [$shape yMax] NONE
-      }
-    }
-    $wire detach
-    $net setSpecial
-    lappend held $net $wire $swire
-  }
-  return $held
-}
-
-proc release_held {held} {
-  foreach {net wire swire} $held {
-    odb::dbSWire_destroy $swire
-    $net clearSpecial
-    $wire attach $net
-  }
-}
-
-set held [hold_untouched $block $touched]
-progress "[expr {[llength $held] / 3}] untouched nets held as they are"
-
-# Route in detail. A pin without an access point (DRT-1231) can stop the
-# router; where it names touched nets, their wires are taken off again and
-# the route is run again, and any other net stops the stage.
-set drc_report $reports/eco_drc.rpt
-set rounds 0
-while 1 {
-  incr rounds
-  if {![catch {detailed_route -output_drc $drc_report \
-         -bottom_routing_layer $pnr(min_layer) -top_routing_layer $pnr(max_layer)} message]} {
-    break
-  }
-  if {![string match *DRT-1231* $message] || $rounds >= 3} {
-    error $message
-  }
-  set blocked {}
-  foreach word [regexp -all -inline {[^\s,;:()'"]+} $message] {
-    set net [$block findNet $word]
-    if {$net eq "NULL" && [regexp {^(.+)/([^/]+)$} $word -> name pin]} {
-      set inst [$block findInst $name]
-      if {$inst ne "NULL" && [$inst findITerm $pin] ne "NULL"} {
-        set net [[$inst findITerm $pin] getNet]
-      }
-    }
-    if {$net ne "NULL" && [$net getName] ni $blocked} {
-      lappend blocked [$net getName]
-    }
-  }
-  if {![llength $blocked]} {
-    error "eco: DRT-1231 names no net: $message"
-  }
-  set others [lmap name $blocked {expr {$name in $touched ? [continue] : $name}}]
-  if {[llength $others]} {
-    error "eco: DRT-1231 on untouched nets [join $others {, }], which the stage may not reroute"
-  }
-  puts "eco: DRT-1231 on [join $blocked {, }]; their wires are taken off and the route runs again"
-  global_route -start_incremental
-  foreach name $blocked {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    if {$name ni $touched} {
-      lappend touched $name
-    }
-  }
-  global_route -end_incremental
-}
-set violations 0
-if {[file exists $drc_report]} {
-  set report_stream [open $drc_report]
-  set violations [regexp -all -line {^\s*violation type} [read $report_stream]]
-  close $report_stream
-}
-release_held $held
+# Route the touched nets in detail with every other net held as special
+# wiring, since the router otherwise moves neighbouring wires and clock trunks
+# to make room
+lassign [route_touched $block $touched $reports/eco_drc.rpt eco] rounds violations touched
 progress "routed in detail in $rounds rounds, $violations violations"
 
 # tie every supply pin
@@ -277,7 +164,7 @@ global_connect
 
 # check that nothing moved and every touched net has its wire, then write
 stop_on_faults [placement_faults $::env(PLACEMENT)] "after routing"
-set open_nets [unrouted $touched]
+set open_nets [unrouted $block $touched]
 if {[llength $open_nets]} {
   error "eco: [llength $open_nets] touched nets have no wire: [lrange $open_nets 0 9]"
 }

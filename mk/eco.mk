@@ -93,7 +93,7 @@ $(ECO_DIR_$1)/base/inputs.sha256: FORCE | eco-check-name
 	@cd $(ECO_BASE_DIR) && sha256sum --quiet -c $$(@D)/release.sha256 \
 	  || { echo "eco: the base in $(ECO_BASE_DIR) is not the release of $(ECO_RELEASE_SUMS)"; exit 1; }
 	@cd $$(ECO_BASE_$1) && sha256sum final/$(PNR_NAME_$1).def final/$(PNR_NAME_$1).v synth/$(PNR_NAME_$1).v \
-	  pnr/10_route.odb > $$@.new || { echo "eco: the base in $$(ECO_BASE_$1) is incomplete; run make final-$1 first"; \
+	  pnr/11_hold.odb > $$@.new || { echo "eco: the base in $$(ECO_BASE_$1) is incomplete; run make final-$1 first"; \
 	  rm -f $$@.new; exit 1; }
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "eco: base $$(ECO_BASE_$1)"; fi
 
@@ -116,10 +116,10 @@ $(ECO_DIR_$1)/plan/edits.tcl: $(ECO_DIR_$1)/synth/$(PNR_NAME_$1).v $(ECO_DIR_$1)
 	$$(call eco_stop,$(ECO_DIR_$1),plan)
 
 # the edits on the routed base, and the touched nets routed again
-$(ECO_DIR_$1)/pnr/eco.odb: $(ECO_DIR_$1)/plan/edits.tcl $(PNR_FLOW)/eco.tcl
+$(ECO_DIR_$1)/pnr/eco.odb: $(ECO_DIR_$1)/plan/edits.tcl $(PNR_FLOW)/eco.tcl $(PNR_FLOW)/held_route.tcl
 	$(call eco_start,$(ECO_DIR_$1),route)
 	@mkdir -p $(ECO_DIR_$1)/pnr/reports
-	@$$(call ECO_RUN,$1,$(PNR_FLOW)/eco.tcl,$(ECO_DIR_$1)/pnr/eco.log,DB_IN=$$(ECO_BASE_$1)/pnr/10_route.odb \
+	@$$(call ECO_RUN,$1,$(PNR_FLOW)/eco.tcl,$(ECO_DIR_$1)/pnr/eco.log,DB_IN=$$(ECO_BASE_$1)/pnr/11_hold.odb \
 	  DB_OUT=$$@ EDITS=$(ECO_DIR_$1)/plan/edits.tcl PLACEMENT=$(ECO_DIR_$1)/plan/placement.txt \
 	  TOUCHED_OUT=$(ECO_DIR_$1)/pnr/touched.txt REPORTS=$(ECO_DIR_$1)/pnr/reports)
 	@grep "^eco:" $(ECO_DIR_$1)/pnr/eco.log

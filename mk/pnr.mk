@@ -90,6 +90,7 @@ $(call PNR_STAGE,$1,7_place,$(PNR_FLOW)/place.tcl,$(PNR_OUT_$1)/pnr/6_pins.odb,p
 $(call PNR_STAGE,$1,8_scan,$(PNR_SCAN_STITCH),$(PNR_OUT_$1)/pnr/7_place.odb,scan$(comma)spares,$(PNR_SCAN_INPUTS_$1),$(PNR_SCAN_ENV))
 $(call PNR_STAGE,$1,9_cts,$(PNR_FLOW)/cts.tcl,$(PNR_OUT_$1)/pnr/8_scan.odb,cts,$(PNR_SDC_$1) $(PNR_SHIFT_SDC_$1) $(PNR_TIMING) $(PNR_VIEW_FILES_$1))
 $(call PNR_STAGE,$1,10_route,$(PNR_FLOW)/route.tcl,$(PNR_OUT_$1)/pnr/9_cts.odb,cts$(comma)route,$(PNR_SDC_$1) $(PNR_SHIFT_SDC_$1) $(PNR_TIMING) $(PNR_VIEW_FILES_$1))
+$(call PNR_STAGE,$1,11_hold,$(PNR_FLOW)/hold.tcl,$(PNR_OUT_$1)/pnr/10_route.odb,cts$(comma)route$(comma)hold,$(PNR_SDC_$1) $(PNR_SHIFT_SDC_$1) $(PNR_TIMING) $(PNR_FLOW)/held_route.tcl $(PNR_VIEW_FILES_$1))
 
 # the placed design as DEF, its timing and its picture
 $(PNR_OUT_$1)/placed.def: $(PNR_OUT_$1)/pnr/7_place.odb
@@ -116,14 +117,14 @@ $(PNR_OUT_$1)/placed.png: $(PNR_OUT_$1)/pnr/placed_png.sum
 	  || { tail -20 $(PNR_OUT_$1)/pnr/image.log; exit 1; }
 
 # the final layout, netlist and parasitics
-$(PNR_OUT_$1)/pnr/final.sum: $(PNR_OUT_$1)/pnr/10_route.odb $(PNR_SDC_$1) $(PNR_SHIFT_SDC_$1) $(PNR_VIEW_FILES_$1) FORCE
+$(PNR_OUT_$1)/pnr/final.sum: $(PNR_OUT_$1)/pnr/11_hold.odb $(PNR_SDC_$1) $(PNR_SHIFT_SDC_$1) $(PNR_VIEW_FILES_$1) FORCE
 	@$$(PNR_STAMP) $$@ $(PNR_FLOW)/finish.tcl $(PNR_COMMON) $(PNR_TIMING) \
-	  $(PNR_FLOW)/$1/settings.tcl:design,cts,finish $(PNR_OUT_$1)/pnr/10_route.odb $(PNR_SDC_$1) \
+	  $(PNR_FLOW)/$1/settings.tcl:design,cts,finish $(PNR_OUT_$1)/pnr/11_hold.odb $(PNR_SDC_$1) \
 	  $(PNR_SHIFT_SDC_$1) $(PNR_VIEW_FILES_$1) '=$$(PNR) $$(PNR_FLAGS)'
 
 $(PNR_OUT_$1)/final/$(PNR_NAME_$1).def: $(PNR_OUT_$1)/pnr/final.sum
 	@echo "pnr: $(PNR_NAME_$1) final"
-	@$$(call PNR_RUN,$1,$(PNR_FLOW)/finish.tcl,$(PNR_OUT_$1)/pnr/final.log,DB_IN=$(PNR_OUT_$1)/pnr/10_route.odb \
+	@$$(call PNR_RUN,$1,$(PNR_FLOW)/finish.tcl,$(PNR_OUT_$1)/pnr/final.log,DB_IN=$(PNR_OUT_$1)/pnr/11_hold.odb \
 	  FINAL_DIR=$(PNR_OUT_$1)/final)
 
 $(PNR_OUT_$1)/final/$(PNR_NAME_$1).odb $(PNR_OUT_$1)/final/$(PNR_NAME_$1).v \
@@ -195,7 +196,7 @@ PNR_FINAL = $(call PNR_GDS,$1) $(PNR_OUT_$1)/final/$(PNR_NAME_$1).png $(call PNR
 floorplan-lane: $(PNR_OUT_lane)/pnr/6_pins.odb
 place-lane: $(call PNR_PLACED,lane)
 cts-lane: $(PNR_OUT_lane)/pnr/9_cts.odb
-route-lane: $(PNR_OUT_lane)/pnr/10_route.odb
+route-lane: $(PNR_OUT_lane)/pnr/11_hold.odb
 gds-lane: $(call PNR_GDS,lane)
 views-lane: $(call PNR_VIEWS,lane)
 abstract-lane: views-lane
@@ -203,7 +204,7 @@ final-lane: $(call PNR_FINAL,lane)
 floorplan-top: $(PNR_OUT_top)/pnr/6_pins.odb
 place-top: $(call PNR_PLACED,top)
 cts-top: $(PNR_OUT_top)/pnr/9_cts.odb
-route-top: $(PNR_OUT_top)/pnr/10_route.odb
+route-top: $(PNR_OUT_top)/pnr/11_hold.odb
 gds-top: $(call PNR_GDS,top)
 views-top: $(call PNR_VIEWS,top)
 final-top: $(call PNR_FINAL,top)

@@ -148,6 +148,14 @@ set pnr(slvt_keep_slack) 40
 # the flavor beside it.
 set pnr(fillers) {DECAPx*_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
+# hold
+# Hold is repaired once more on the routed layout's extracted wires, up to
+# this margin (ps) at every mode and corner, since short paths lose part of
+# the routing stage's margin to the detailed routes. The lane's own
+# extraction reads within 0.1 ps of the sign-off's, and a margin of 12 ps
+# would cost some 700 buffers a lane for 2 ps.
+set pnr(final_hold_margin) 10
+
 # finish
 set pnr(physical_cells) {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL
   FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
