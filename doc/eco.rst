@@ -50,7 +50,7 @@ Running a stage
 Write the change as a patch against ``rtl/`` (``diff -ru a b`` of two copies
 of the tree, paths ``a/rtl/...`` and ``b/rtl/...``) and keep it in
 ``eco/``. The base release is this tree's ``build/<level>/``:
-``final/`` and ``pnr/10_route.odb``, which ``make final-<level>`` builds from
+``final/`` and ``pnr/11_hold.odb``, which ``make final-<level>`` builds from
 the base commit. To patch a base built from another commit, build that
 commit in a worktree of its own and give its build folder as ``ECO_BASE``::
 
@@ -92,7 +92,7 @@ The steps are:
    base's routed netlist with the edits against the new netlist at every
    register input and output port on 4,096 random vectors, and the stage
    stops unless they agree.
-3. flow/eco.tcl applies the edits to ``pnr/10_route.odb`` inside one
+3. flow/eco.tcl applies the edits to ``pnr/11_hold.odb`` inside one
    incremental session of the global router, takes the wires off every
    touched net, routes in detail and ties the supplies.
 4. flow/finish.tcl writes the final files, and the final netlist is

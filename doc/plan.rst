@@ -617,6 +617,9 @@ groups of each level with their centers and free cells
    * - Utilization at placement without and with the spares
      - 53.5% and 53.9%
      - 52.5% and 52.8%
+   * - Utilization after routing, with the spares (runs/release-4.rst)
+     - 54.6%
+     - 53.6%
 
 A grid point takes a group where its square holds at least 20 logic cells
 or port pins, and a group that is blocked at its point moves up to half a
@@ -687,12 +690,15 @@ input ports therefore repair hold with 12 ps of hold uncertainty at their
 registers, 4 ps over the constraints', since the ingest paths lose about
 5 ps from the flow's extraction to the sign-off's.
 
-The ``hclk`` tree reports 124 ps of setup skew at SS, but that pairs a
-register clocked at about 199 ps with the clock gate of the configuration
-crossing (``u_config_cdc.u_command_gate``), two buffers below the port at
-88 ps, whose gating check keeps over 1.3 ns of slack at the 4 ns period.
-The ``hclk`` registers themselves arrive within about 20 ps of each other
-(187.5 to 207.7 ps late at SS), so the tree is left as it is.
+The ``hclk`` tree reports 135 ps of setup skew at SS in the release run
+of release 1.2 (124 ps in release 1.1), but that pairs a register
+(``u_fabric_reset.stage2``, clocked at 214 ps) with the clock gate of a
+configuration register group (``u_config_regs.g_fold[0].u_gate``, 92 ps),
+which hangs two buffers below the port. Its gating check is timed at the
+4 ns period with the rest of ``hclk`` and passes with the level's setup
+check. The ``hclk`` registers arrive at 157 to 219 ps at SS, early and late
+with derating (design figures of runs/release-4.rst). The skew costs
+nothing at 4 ns, so the tree is left as it is.
 
 Metal-only ECO
 --------------
@@ -786,6 +792,21 @@ little above it (+38 ps at SS) whatever the grid. Hold inside the lane
 can read 4 to 6 ps worse in flat timing than in the lane alone, so the lane
 keeps a hold margin of 12 ps in its repair at global routing (5 ps after the
 clock tree), and flat timing is checked after every whole sign-off.
+
+Short paths also lose hold from the global routes to the detailed ones: the
+top's scan paths between neighbouring fold flops read +10.5 ps at FF on the
+global routes and +3.0 ps in the sign-off in the first release run of
+release 1.2 (runs/release-3.rst). A last stage after routing
+(flow/hold.tcl, ``pnr/11_hold.odb``) therefore extracts the routed layout
+and, where hold at a mode and corner is under ``pnr(final_hold_margin)``,
+takes the fill out, repairs hold to that margin with the setup margin kept,
+routes only the nets that the repair touched with every other wire held
+(flow/held_route.tcl, shared with the ECO stage) and fills again. The top
+aims at 12 ps, since its sign-off reads up to 2 ps below the flow's
+extraction; the lane aims at 10 ps, which it meets, so its database passes
+as a copy. On the first release run's layout the stage added 373 buffers
+to the top and took its hold at FF from +5.0 to +14.9 ps
+(runs/hold-stage-1.rst).
 
 Arithmetic
 ----------
