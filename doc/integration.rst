@@ -4,11 +4,14 @@ Vegreville-CDD integration notes
 These notes are for you if you put Vegreville-CDD (``cdd_top`` with its four
 hardened lanes ``cdd_lane``) on a chip. Ports, registers and formats are in
 doc/interface.rst; doc/plan.rst gives earlier planned sizes, which the build
-reports below supersede. These notes describe release 1.1 (tag ``v1.1``,
-commit 3747baf). Both levels are signed off, from one whole sign-off run of a
+reports below supersede. These notes describe release 1.2 (commit
+8ee1265f6d9a2da5ecbe956e850d5be555d08627). Both levels are signed off, from one whole sign-off run of a
 clean checkout, with the release bars, and ``make handoff`` built the files
-below (runs/release-2.rst). Release 1.0 (tag ``v1.0``) keeps its own notes at
-that tag. Read "Known limitations" for what the sign-off estimates or leaves
+below (runs/release-4.rst). Release 1.2 has the function, outlines, pins and
+bump map of release 1.1 (commit 3747baf98c684ebd76b0c0e99375009af2e0cb81)
+and adds spare cells to both levels' base layers, a memory clock branch,
+a hold repair on the routed layout and a metal-only ECO stage. Earlier releases keep their notes at their own
+commits. Read "Known limitations" for what the sign-off estimates or leaves
 out.
 
 What you receive
@@ -37,6 +40,7 @@ File (``D`` is cdd_top, cdd_lane)  Content
 ``D.def``                          Routed layout
 ``D.func.sdc``, ``D.shift.sdc``    Constraints of the two timing modes, plain
                                    SDC in ps and fF
+``D.spares.txt``                   Spare groups: name, center and free cells
 ``SHA256SUMS``                     Checksums of every file in the folder
 =================================  =============================================
 
@@ -73,8 +77,8 @@ SDC commands alone, with no ``source``, procedure or variable. The final
 layout must also have the same worst setup and hold slack under it as under
 the original constraints, within 1 ps, in each mode at each corner. Each of
 these timings is a session of its own with one corner loaded, as in the
-sign-off. In release 1.1 the two forms lie at most 0.33 ps apart in the
-lane and 0.62 ps in the top. The results are in build/cdd_lane/handoff/sdc_check.txt
+sign-off. In release 1.2 the two forms lie at most 0.26 ps apart in the
+lane and 0.57 ps in the top. The results are in build/cdd_lane/handoff/sdc_check.txt
 and build/cdd_top/handoff/sdc_check.txt, and ``make handoff`` stops when
 the check fails.
 
@@ -154,10 +158,10 @@ bump-sources``).
 The static IR limit is 3% per rail at 1.25 times peak power, which is 2.4%
 at peak. Of that, 0.4% at peak is a lane's share and 2.0% the top's, from the
 bumps to the lane pins and the top's cells; each level is checked against
-its own share. At the workload (TT) a lane draws 36.6 mW, 13.4 mW of it in
-its memories, and the whole block 160.9 mW. The lane drops 0.25% and the
-top 1.36%, both worst at ``u_lane1`` (release run, runs/release-2.rst;
-the figures are listed in runs/signoff-release-2.rst).
+its own share. At the workload (TT) a lane draws 36.8 mW, 13.4 mW of it in
+its memories, and the whole block 162.1 mW. The lane drops 0.22% and the
+top 1.37%, both worst at ``u_lane1``, 1.58% together (release run,
+runs/release-4.rst).
 
 Clocks and resets
 -----------------
@@ -165,18 +169,18 @@ Clocks and resets
 =====  ============  ===========  =======================  =====================
 Clock  Func period   Shift        Drives                   Latency, SS and FF
 =====  ============  ===========  =======================  =====================
-clk    888.89 ps     10 ns        Lanes, fold, ingest,     316.3-429.7 ps,
-       (1.125 GHz)   (100 MHz)    readout, chains 0-18     192.9-254.5 ps
-hclk   4 ns          10 ns        AHB-Lite slave, fabric   156.7-207.7 ps,
-       (250 MHz)     (100 MHz)    side of the crossing,    89.8-120.9 ps
+clk    888.89 ps     10 ns        Lanes, fold, ingest,     291.4-404.3 ps,
+       (1.125 GHz)   (100 MHz)    readout, chains 0-18     174.4-247.5 ps
+hclk   4 ns          10 ns        AHB-Lite slave, fabric   157.3-218.6 ps,
+       (250 MHz)     (100 MHz)    side of the crossing,    91.5-127.7 ps
                                   chain 19
 =====  ============  ===========  =======================  =====================
 
 The two clocks are asynchronous. ``clk`` enters on the north edge and its
 tree starts from a buffer at the die's center. The latencies are those of
 the flat timing of both levels with extracted parasitics, over the top's
-and the lanes' registers (design figures of the release run, listed in
-runs/signoff-release-2.rst). Both clocks have 27 ps setup and 8 ps hold uncertainty and 5%
+and the lanes' registers (design figures of the release run,
+runs/release-4.rst). Both clocks have 27 ps setup and 8 ps hold uncertainty and 5%
 derating on cells and wires (10% on the memories). The crossings between
 them are held to one core period with no hold check and ask nothing of you.
 
@@ -258,6 +262,28 @@ its M6 straps (0.16 um, a strap of each net every 5.4 um), which the top
 joins to its M7 straps with vias. The top's own M6 straps stop 1.0 um short
 of a lane.
 
+Spare cells and metal-only changes
+----------------------------------
+
+Both levels carry groups of spare cells in their base layers: 44 groups of 15 cells on a grid
+of 18 um in the lane (660 cells), and 49 groups on a grid of 21 um in the top
+(762 cells, 9 groups with ``hclk`` flops).
+Each group holds two ``INVx2``, a ``BUFx2``, two ``NAND2x1``, two
+``NOR2x1``, an ``XOR2x1``, an ``XNOR2x1``, an ``AO22x1``, an ``OAI22x1``
+and two ``SDFHx1`` on ``clk``, all RVT, with their inputs tied low by
+``TIELOx1`` cells and their outputs open. Groups near the AHB slave hold
+two more ``SDFHx1`` on ``hclk``. The spare flops are leaves of the ungated
+clock trees and stay off the scan chains. ``D.spares.txt`` lists each
+group's name (``spare_rRRcCC``, by its place), center and free cells.
+
+A change after this release is made in metal only, on the spares, by
+``make eco-lane`` or ``make eco-top`` on the release's routed database
+(doc/eco.rst). A metal-only change to the lane keeps ``cdd_lane.lef``, so
+the top's layout stays, but it changes the lane's GDS, netlist, parasitics
+and timing views, so you take the lane's hand-off again, with the top's GDS
+and views rebuilt by ``make eco-lane-at-top``. A spare flop brought into
+use by such a change is not on a scan chain.
+
 Memories
 --------
 
@@ -285,28 +311,29 @@ Threshold voltages
 The logic uses the kit's three threshold flavors, RVT, LVT and SLVT (cell
 names ending in ``_R``, ``_L`` and ``_SL``). The specification allows SLVT
 for at most 25% of the cells. The table counts the cells of the release
-netlists (``D.v``) of release 1.1, from the whole sign-off of commit
-3747baf from a clean checkout (runs/release-2.rst), with the area of their LEF
+netlists (``D.v``) of release 1.2, from the whole sign-off of commit
+8ee1265 from a clean checkout (runs/release-4.rst), with the area of their LEF
 outlines. Decap cells, memories and lanes are left out, and the netlists
-hold no tap or filler cells. ``make figures-lane figures-top``
+hold no tap or filler cells. The spare cells, all RVT, are counted: 660 in
+each lane and 762 in the top. ``make figures-lane figures-top``
 (scripts/design_figures.py) prints the same table and fails when SLVT
 exceeds the limit.
 
 ======================  =====  =======  =====  ==========  =====
 Level                   Vt       Cells  Share  Area (um2)  Share
 ======================  =====  =======  =====  ==========  =====
-``cdd_lane``            RVT     23,460  79.5%     3,994.6  81.7%
-\                       LVT      5,745  19.5%       838.1  17.1%
-\                       SLVT       316   1.1%        54.8   1.1%
-\                       All     29,521            4,887.6
-``cdd_top``, own cells  RVT     24,142  79.5%     4,425.7  84.6%
-\                       LVT      5,871  19.3%       726.4  13.9%
-\                       SLVT       349   1.1%        81.3   1.6%
-\                       All     30,362            5,233.3
-Top and four lanes      RVT    117,982  79.5%    20,404.1  82.3%
-\                       LVT     28,851  19.4%     4,078.9  16.5%
-\                       SLVT     1,613   1.1%       300.5   1.2%
-\                       All    148,446           24,783.6
+``cdd_lane``            RVT     23,885  79.8%     4,066.5  82.0%
+\                       LVT      5,745  19.2%       834.9  16.8%
+\                       SLVT       300   1.0%        60.3   1.2%
+\                       All     29,930            4,961.7
+``cdd_top``, own cells  RVT     26,096  82.9%     4,610.1  86.2%
+\                       LVT      5,117  16.3%       663.7  12.4%
+\                       SLVT       256   0.8%        74.6   1.4%
+\                       All     31,469            5,348.4
+Top and four lanes      RVT    121,636  80.5%    20,876.0  82.9%
+\                       LVT     28,097  18.6%     4,003.3  15.9%
+\                       SLVT     1,456   1.0%       315.8   1.3%
+\                       All    151,189           25,195.1
 ======================  =====  =======  =====  ==========  =====
 
 Known limitations
@@ -330,11 +357,11 @@ Known limitations
   alone.
 * No SDC covers capture with ``test_mode`` at 1 and ``scan_en`` at 0.
 * The sign-off's DRC checks a sample of each die's windows, not all of them.
-* Each memory's clock gate hangs one tree level above its registers' leaf,
-  so the lane's memories clock 10 to 38 ps ahead of their registers' mean
-  arrival at SS, unevenly. Three of the lane's memory clock gates see more
-  than 60 ps of slew at their clock pin at TT (worst 92.1 ps, at
-  ``u_reorder``'s second memory), which the sign-off's clock slew check,
-  counting register pins only, does not judge. The top's fold bank gates
-  see at most 56.4 ps. ``make memory-clock-lane`` and ``make
-  memory-clock-top`` report each memory (doc/design_review.rst, B4).
+* Each memory's clock gate hangs on a branch of its own, which leads the
+  registers' mean arrival by 70.7 to 77.1 ps at SS in the lane and 85.4 to
+  87.7 ps in the top (26.4 to 30.7 and 34.5 to 36.8 ps at FF), with at most
+  21.4 ps of slew at a memory clock pin or gate at TT. The memory paths
+  keep at least 191 ps of setup into the memories and 73 ps of hold out of
+  them at any corner. ``make memory-clock-lane`` and ``make
+  memory-clock-top`` report each memory's lead and clock slew on the
+  release layout; the sign-off's clock checks count register pins only.

@@ -126,9 +126,10 @@ the outlines and pins are unchanged. A second build of the top from the
 fixed stamps, in the working tree, gave the same DEF
 (32f2d55c10f4aaf5).
 
-The routed pictures of both levels from this run mark each spare group
-with a box: runs/cdd_lane_routed.png and runs/cdd_top_routed_spares.png,
-where the large box over ``u_lane1`` is the fuse keep-out.
+The routed pictures of both levels from this run marked each spare group
+with a box: runs/cdd_lane_routed.png, which stays, since release 1.2's
+lane is this run's, and runs/cdd_top_routed_spares.png, which now shows
+the top of release 1.2 (runs/release-4.rst).
 
 Release bars and DRC seeds
 --------------------------

@@ -615,3 +615,58 @@ last column.
      - 
      - 
      - ci-4.rst
+   * - hold-stage-1
+     - both
+     - 8ee1265 on the first release run's layout
+     - hold repair on the routed layout; sign-off slack PASS in the top, flat timing PASS
+     - +40.4 (top)
+     - 0
+     - +14.7 (top, FF); +11.6 (flat)
+     - 
+     - 0 (router)
+     - 
+     - hold-stage-1.rst
+   * - release-4
+     - lane
+     - 8ee1265
+     - whole sign-off from a clean checkout, PASS; release 1.2
+     - +50.0
+     - 0
+     - +10.1 (FF)
+     - 
+     - 0 (DRC)
+     - 4,962
+     - release-4.rst
+   * - release-4
+     - top
+     - 8ee1265
+     - whole sign-off from a clean checkout, PASS; release 1.2
+     - +40.4
+     - 0
+     - +14.7 (FF)
+     - 
+     - 0 (DRC)
+     - 5,348
+     - release-4.rst
+   * - drc-seeds-4
+     - top
+     - 8ee1265
+     - drc on seeds 7 to 9, PASS
+     - 
+     - 
+     - 
+     - 
+     - 0 (DRC)
+     - 
+     - drc-seeds-4.rst
+   * - eco-trial-3
+     - both
+     - 8ee1265
+     - metal-only ECO to hand-off on release 1.2's layout, 7 sign-off checks PASS at each level
+     - +40.9 / +35.9 (flow)
+     - 0
+     - +10.2 / +14.9 (flow, FF)
+     - 
+     - 0 (router)
+     - 
+     - eco-trial-3.rst
