@@ -81,3 +81,24 @@ The lane's final database, netlist and DEF came out byte for byte as
 before, so its views, and eco/release.sha256's lane rows, stay. The top's
 cells rose from 31,096 to 31,469 with its spares (30,707 without them).
 The release run of this commit is runs/release-4.rst.
+
+The stage's own checks, seen to fail
+------------------------------------
+
+Each of the stage's three stops was run once on a bad input: a scratch
+copy of flow/hold.tcl with one fault put in, on the lane's routing
+database, with the margin raised to 11 ps so that the lane enters the
+repair (it then adds 538 buffers and routes 1,162 nets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault put in
+     - Stop
+   * - a fixed tap cell moved by one site after legalization
+     - ``hold: fixed instance PHY_EDGE_ROW_261_8_Right_0 moved or changed``,
+       exit 1
+   * - a clock net (``_07220_``) added to the nets to route
+     - ``hold: the repair touched the clock net _07220_``, exit 1
+   * - the wire of one routed touched net taken off before the check
+     - ``hold: 1 touched nets have no wire: _00271_``, exit 1

@@ -670,3 +670,14 @@ last column.
      - 0 (router)
      - 
      - eco-trial-3.rst
+   * - ci-5
+     - both
+     - 8ee1265
+     - CI on a fresh clone, 16 of 16 steps PASS in 743 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ci-5.rst
