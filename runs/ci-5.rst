@@ -28,3 +28,8 @@ routed layout, so the new stage is exercised by the release run
    mutant proofs                    PASS         61s  exit 0
    ci: wall time 743 s, logs in build/ci
    ci: 16 passed, 0 failed
+
+A second run, on a fresh clone of 6164a29 (release 1.2's records, the plan
+and README figures from its release run, the tools note of the hold repair
+and the release checksums for ECOs), passed 16 of 16 steps in 496 s beside
+the whole sign-off of the top with the ECO'd lane.

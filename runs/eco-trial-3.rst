@@ -116,9 +116,53 @@ placement  PASS, 4 of 4                       PASS, 4 of 4
 structure  PASS, 7 of 7                       PASS, 7 of 7
 =========  =================================  =================================
 
-The whole sign-offs of the top's ECO configuration
-(``signoff/cdd_top.eco.toml``) and of the top with the ECO'd lane
-(``signoff/cdd_top.lane-eco.toml``) run on this layout after the release
-bars; their results follow here once they are in. The lane's ECO
-configuration passed its whole sign-off on the same lane layout in
-runs/eco-trial-2.rst.
+The top's ECO configuration then ran its whole sign-off on this layout
+(``signoff run signoff/cdd_top.eco.toml -D eco=top-trial -D base=build
+-j 10 --record --out build/signoff-eco-top-whole``). The first run failed
+one check, levels: build/ held no whole run of the lane on that lane GDS,
+which is the release run's layout but had been written again in build/
+with other time stamps, and without it the lanes' power was left out (14.9
+mW). The release run's lane GDS (8bc48f3e) and its lane sign-off were
+copied into build/, ``--only levels`` then passed, and the second whole
+run, 31 minutes, gave SIGNOFF PASS and wrote the ``cdd_top-eco`` rows of
+runs/signoff.csv::
+
+   SIGNOFF PASS cdd_top-eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+In it the frozen check found no change of the base layers, ports, pins,
+outline or clock tree. Setup at SS is +40.4 ps and hold at FF +14.7 ps, as
+in the release run, the power 162.1 mW with the four lanes, line and
+branch coverage of the patched RTL 99.8% and 99.6%, and the mutants 29 of
+30 and 19 of 20.
+
+The lane's ECO configuration ran its whole sign-off again on the ECO'd lane
+of this trial (``signoff run signoff/cdd_lane.eco.toml -D eco=lane-trial
+-j 10 --record --out build/signoff/cdd_lane-eco``, 18 minutes), so that the
+top's run below finds a run of the lane on the same GDS::
+
+   SIGNOFF PASS cdd_lane-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The frozen check found no change of the base layers, ports, pins, outline
+or clock tree. Setup at SS is +44.7 ps (the base lane +50.0 ps), hold at FF
++10.1 ps, the power 36.8 mW, line and branch coverage of the patched RTL
+99.7% and 99.5%, and the mutants 28 of 30 and 19 of 20.
+
+The top with the ECO'd lane then ran its whole sign-off
+(``signoff run signoff/cdd_top.lane-eco.toml -D eco=lane-trial -D
+base=build -j 10 --record --out build/signoff-lane-eco-top-whole``, 25
+minutes). Its levels check found the lane run above (``build/signoff/
+cdd_lane-eco/report.json says PASS``), and it wrote the
+``cdd_top-lane-eco`` rows of runs/signoff.csv::
+
+   SIGNOFF PASS cdd_top-lane-eco: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's DEF and netlist are the release's, its GDS holds the ECO'd lane,
+and it is timed with the ECO'd lane's new views: setup at SS +40.4 ps and
+hold at FF +14.7 ps, as with the release lane, the power 162.1 mW, and the
+mutants 29 of 30 and 19 of 20. Flat timing over the ECO'd lane's netlist
+and parasitics is the one above (+35.86 and +11.61 ps). So a metal-only
+change to the lane costs the top a new GDS merge, new timing views and a
+whole sign-off, and leaves its layout as it is.
+
+Every ECO configuration of both trials therefore ends in SIGNOFF PASS on
+the layout of release 1.2. Nothing of either trial is in rtl/.

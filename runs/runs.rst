@@ -662,7 +662,7 @@ last column.
    * - eco-trial-3
      - both
      - 8ee1265
-     - metal-only ECO to hand-off on release 1.2's layout, 7 sign-off checks PASS at each level
+     - metal-only ECO to hand-off on release 1.2's layout; whole sign-offs of the top's and the lane's ECO configurations and of the top with the ECO'd lane PASS (the top's first failed levels)
      - +40.9 / +35.9 (flow)
      - 0
      - +10.2 / +14.9 (flow, FF)
@@ -674,6 +674,17 @@ last column.
      - both
      - 8ee1265
      - CI on a fresh clone, 16 of 16 steps PASS in 743 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ci-5.rst
+   * - ci-6
+     - both
+     - 6164a29
+     - CI on a fresh clone, 16 of 16 steps PASS in 496 s
      - 
      - 
      - 

@@ -39,3 +39,31 @@ cdd_top,setup_slack_ns,0.040393
 cdd_top,synth_cells,25933
 cdd_top,timed_endpoints,34748
 cdd_top,wire_length_um,326333
+cdd_top-eco,bench_lane_msps,421.875
+cdd_top-eco,cell_area_um2,5348.41
+cdd_top-eco,core_area_um2,119677
+cdd_top-eco,die_area_um2,121268
+cdd_top-eco,excepted_endpoints,880
+cdd_top-eco,exceptions,12
+cdd_top-eco,hold_slack_ns,0.0147
+cdd_top-eco,max_delays_ns,10.8889
+cdd_top-eco,period_ns,0.88889
+cdd_top-eco,power_mw,162.08
+cdd_top-eco,setup_slack_ns,0.040393
+cdd_top-eco,synth_cells,26068
+cdd_top-eco,timed_endpoints,34750
+cdd_top-eco,wire_length_um,327878
+cdd_top-lane-eco,bench_lane_msps,421.875
+cdd_top-lane-eco,cell_area_um2,5348.41
+cdd_top-lane-eco,core_area_um2,119677
+cdd_top-lane-eco,die_area_um2,121268
+cdd_top-lane-eco,excepted_endpoints,880
+cdd_top-lane-eco,exceptions,12
+cdd_top-lane-eco,hold_slack_ns,0.0147
+cdd_top-lane-eco,max_delays_ns,10.8889
+cdd_top-lane-eco,period_ns,0.88889
+cdd_top-lane-eco,power_mw,162.087
+cdd_top-lane-eco,setup_slack_ns,0.040393
+cdd_top-lane-eco,synth_cells,25933
+cdd_top-lane-eco,timed_endpoints,34748
+cdd_top-lane-eco,wire_length_um,326333
