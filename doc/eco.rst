@@ -207,7 +207,14 @@ folder whose lane the top places::
   signoff run signoff/cdd_lane.eco.toml -D eco=lane-trial --only frozen,equiv,rtl,slack,routing,antenna,placement --out build/signoff-eco-lane
   signoff run signoff/cdd_top.eco.toml -D eco=top-trial -D base=build --only frozen,equiv,rtl,slack,routing,antenna,placement --out build/signoff-eco-top
 
-A release still needs the whole sign-off of each configuration.
+A release still needs the whole sign-off of each configuration. A top's
+whole sign-off also needs a passing whole run of its lane on the very GDS
+file that it places, under build/signoff/: ``build/signoff/cdd_lane`` for
+the top's own ECO, and a lane ECO's run with ``--out
+build/signoff/cdd_lane-eco`` for signoff/cdd_top.lane-eco.toml. A GDS
+streamed again carries new time stamps and counts as another file, so run
+the lane's sign-off on the lane GDS that the top's run reads
+(runs/eco-trial-3.rst).
 
 A lane ECO in the top
 ---------------------
