@@ -52,21 +52,63 @@ mutant-tests:
 	@SIM=$(SIM) SIM_THREADS=$(SIM_THREADS) SIM_SEED=$(SIM_SEED) bash tools/sim/mutant_tests.sh
 
 # Scan shift test of a routed netlist at 100 MHz: every chain of the level,
-# the top's through its lanes
+# the top's through its lanes:
+# $(call SCAN_SHIFT,TARGET,DESIGN,NETLISTS,CHAINS,OUT), the level's own netlist first
 SCAN_OUT = build/scan
-SCAN_NETLISTS_lane = build/cdd_lane/final/cdd_lane.v
-SCAN_NETLISTS_top = build/cdd_top/final/cdd_top.v build/cdd_lane/final/cdd_lane.v
 
-scan-shift-%: final-%
-	@echo "scan shift: cdd_$* routed netlist"
-	@python3 tests/scan/make_filelist.py --top cdd_$* --netlist $(SCAN_NETLISTS_$*) \
-	  --chains build/cdd_$*/scan/chains.txt --out $(SCAN_OUT)/$* > $(SCAN_OUT)-$*.log 2>&1 \
-	  || { cat $(SCAN_OUT)-$*.log; exit 1; }
-	@$(SIM) sim --threads $(SIM_THREADS) -f $(SCAN_OUT)/$*/scan.f --top scan_shift_tb --seed $(SIM_SEED) \
-	  > $(SCAN_OUT)/$*/scan.log 2>&1; status=$$?; \
-	  grep -E "^scan:" $(SCAN_OUT)/$*/scan.log | tail -n 24; tail -n 1 $(SCAN_OUT)/$*/scan.log; \
-	  [ $$status -eq 0 ] && [ "$$(tail -n 1 $(SCAN_OUT)/$*/scan.log)" = "SCAN PASS" ]
+define SCAN_SHIFT
+$1: $3 $4
+	@echo "scan shift: $2 from $3"
+	@mkdir -p $5
+	@python3 tests/scan/make_filelist.py --top $2 --netlist $3 --chains $4 --out $5 > $5/filelist.log 2>&1 \
+	  || { cat $5/filelist.log; exit 1; }
+	@$(SIM) sim --threads $(SIM_THREADS) -f $5/scan.f --top scan_shift_tb --seed $(SIM_SEED) \
+	  > $5/scan.log 2>&1; status=$$$$?; \
+	  grep -E "^scan:" $5/scan.log | tail -n 24; tail -n 1 $5/scan.log; \
+	  [ $$$$status -eq 0 ] && [ "$$$$(tail -n 1 $5/scan.log)" = "SCAN PASS" ]
+
+.PHONY: $1
+endef
+
+$(eval $(call SCAN_SHIFT,scan-shift-lane,cdd_lane,$(PNR_OUT_lane)/final/cdd_lane.v,$(PNR_OUT_lane)/scan/chains.txt,$(SCAN_OUT)/lane))
+$(eval $(call SCAN_SHIFT,scan-shift-top,cdd_top,$(PNR_OUT_top)/final/cdd_top.v $(PNR_OUT_lane)/final/cdd_lane.v,$(PNR_OUT_top)/scan/chains.txt,$(SCAN_OUT)/top))
 
 scan-shift: scan-shift-lane scan-shift-top
 
-.PHONY: scan-shift
+# The ECO'd netlists on the base's chains, which the spare flops stay off
+$(eval $(call SCAN_SHIFT,eco-scan-shift-lane,cdd_lane,$(ECO_NETLISTS_lane),$(ECO_BASE_DIR)/cdd_lane/scan/chains.txt,$(ECO_CHECKS_OUT)/scan/lane))
+$(eval $(call SCAN_SHIFT,eco-scan-shift-top,cdd_top,$(ECO_NETLISTS_top),$(ECO_BASE_DIR)/cdd_top/scan/chains.txt,$(ECO_CHECKS_OUT)/scan/top))
+
+eco-scan-shift: eco-scan-shift-lane eco-scan-shift-top
+
+.PHONY: scan-shift eco-scan-shift
+
+# Four-state reset check of a top netlist with four copies of a lane netlist
+XCHECK_TOP_NETLIST ?= build/cdd_top/final/cdd_top.v
+XCHECK_LANE_NETLIST ?= build/cdd_lane/final/cdd_lane.v
+XCHECK_OUT ?= build/xcheck/netlist
+
+xcheck-netlist:
+	@echo "xcheck: $(XCHECK_TOP_NETLIST) with $(XCHECK_LANE_NETLIST)"
+	@mkdir -p $(XCHECK_OUT)
+	@python3 tests/xcheck/make_filelist.py --top-netlist $(XCHECK_TOP_NETLIST) \
+	  --lane-netlist $(XCHECK_LANE_NETLIST) --out $(XCHECK_OUT) > $(XCHECK_OUT)/filelist.log 2>&1 \
+	  || { cat $(XCHECK_OUT)/filelist.log; echo "XCHECK FAIL"; exit 1; }
+	@start=$$(date +%s); \
+	  $(SIM) sim --threads $(SIM_THREADS) -f $(XCHECK_OUT)/xcheck.f --top xcheck_tb --seed $(SIM_SEED) \
+	  +scan_stitched > $(XCHECK_OUT)/xcheck.log 2>&1; status=$$?; \
+	  grep -E "^xcheck:" $(XCHECK_OUT)/xcheck.log | tail -n 24; \
+	  echo "xcheck: compiled and simulated in $$(( $$(date +%s) - start )) s"; \
+	  grep -xE "XCHECK (PASS|FAIL)" $(XCHECK_OUT)/xcheck.log || tail -n 5 $(XCHECK_OUT)/xcheck.log; \
+	  [ $$status -eq 0 ] && [ "$$(tail -n 1 $(XCHECK_OUT)/xcheck.log)" = "XCHECK PASS" ]
+
+.PHONY: xcheck-netlist
+
+# The four-state reset check of the ECO'd top with its ECO'd lane
+eco-xcheck: $(ECO_NETLISTS_top)
+	@$(MAKE) --no-print-directory xcheck-netlist XCHECK_TOP_NETLIST=$(word 1,$(ECO_NETLISTS_top)) \
+	  XCHECK_LANE_NETLIST=$(word 2,$(ECO_NETLISTS_top)) XCHECK_OUT=$(ECO_CHECKS_OUT)/xcheck
+
+ECO_NETLIST_CHECKS += eco-xcheck
+
+.PHONY: eco-xcheck
