@@ -4,11 +4,11 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 include tools/tools.mk
--include tools/sim.mk
 include mk/synth.mk
 include mk/pnr.mk
 include mk/checks.mk
 include mk/eco.mk
+-include tools/sim.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
@@ -17,7 +17,8 @@ SIGNOFF_OUT = build/signoff-runs
 SIGNOFF_FLAGS ?=
 
 .PHONY: help test model-check cases unit signoff-function-lane signoff-function-top \
-        signoff-early-lane signoff-early-top signoff signoff-lane signoff-top project-checks
+        signoff-early-lane signoff-early-top signoff signoff-base signoff-lane signoff-top project-checks \
+        eco-signoff-lane eco-signoff-top eco-checks
 
 help:
 	@echo "make test                  continuous integration steps (scripts/ci.py)"
@@ -27,10 +28,14 @@ help:
 	@echo "make synth-lane place-lane synthesis and placement of the lane"
 	@echo "make signoff-function-lane sign-off of lock, design, bench, coverage and mutants (also -top)"
 	@echo "make signoff-early-lane    early sign-off of constraints and taps (also -top)"
-	@echo "make signoff               both levels to GDS, the whole sign-off and the project's checks"
+	@echo "make signoff               release 1.3: release 1.2's layouts, the ECO of RELEASE_ECO at both"
+	@echo "                           levels, their whole sign-off and the project's checks on them"
+	@echo "make signoff-base          both levels to GDS, the whole sign-off and the project's checks"
 	@echo "make handoff               GDS, LEF, Liberty, netlist, SPEF and SDC of both levels"
 	@echo "make scan-shift            scan shift test of the routed netlists"
+	@echo "make xcheck-netlist        four-state reset check of the routed netlists"
 	@echo "make eco-lane ECO=eco/N.patch  metal-only ECO of the routed lane on its spares (also -top)"
+	@echo "make eco-checks            the project's checks of the ECO'd layouts"
 
 # Continuous integration
 test:
@@ -64,9 +69,14 @@ check-place-%: place-%
 	@$(call PNR_RUN,$*,$(PNR_FLOW)/check_place.tcl,$(PNR_OUT_$*)/pnr/check_place.log,DB_IN=$(PNR_OUT_$*)/pnr/7_place.odb); \
 	  status=$$?; grep -E "^(PASS|FAIL)|^check_place" $(PNR_OUT_$*)/pnr/check_place.log; exit $$status
 
-# Whole sign-off: each level to GDS, the sign-off command one level at a time,
+# Release 1.3: the release change in metal only on release 1.2's layout of
+# both levels, the sign-off command one ECO'd level at a time, then the
+# checks that the command does not make
+signoff: eco-signoff-lane eco-signoff-top eco-checks
+
+# Release 1.2: each level to GDS, the sign-off command one level at a time,
 # then the checks that the command does not make
-signoff: signoff-lane signoff-top project-checks
+signoff-base: signoff-lane signoff-top project-checks
 
 signoff-lane: final-lane
 	$(SIGNOFF) run signoff/cdd_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/cdd_lane
@@ -75,6 +85,18 @@ signoff-top: signoff-lane final-top
 	$(SIGNOFF) run signoff/cdd_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/cdd_top
 
 project-checks: unit scan-shift flat-timing ir-maps figures-lane figures-top check-bump-sources
+
+# The top's levels check reads the lane's run, so the lane signs off first.
+eco-signoff-lane: $(ECO_DIR_lane)/summary.txt
+	$(SIGNOFF) run signoff/cdd_lane.eco.toml -D eco=$(ECO_NAME) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	  --out $(ECO_SIGNOFF_lane)
+
+eco-signoff-top: eco-signoff-lane $(ECO_DIR_top)/summary.txt
+	$(SIGNOFF) run signoff/cdd_top.eco.toml -D eco=$(ECO_NAME) -D base=$(ECO_BASE) -D lane_run=$(ECO_SIGNOFF_lane) \
+	  -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_top)
+
+eco-checks: eco-scan-shift eco-flat-timing eco-ir-maps eco-figures-lane eco-figures-top eco-check-bump-sources \
+  $(ECO_NETLIST_CHECKS) $(ECO_BENCHES)
 
 # Prove the placed lane, with its chains stitched, equal to its RTL
 LANE_PLACED = build/cdd_lane/placed

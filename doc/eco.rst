@@ -10,9 +10,11 @@ Every other wire, the fill and every cell stay as the base release has them,
 so only the metal and via masks change.
 
 ``make eco-lane ECO=eco/NAME.patch`` runs the stage on the lane and
-``make eco-top ECO=eco/NAME.patch`` on the top. ``make
-eco-lane-at-top ECO=eco/NAME.patch`` then takes a lane ECO into the top
-without touching the top's layout.
+``make eco-top ECO=eco/NAME.patch`` on the top, which places the lane ECO
+of the same change. Without ``ECO``, both take the release's change,
+``RELEASE_ECO`` (eco/clear.patch), and ``make signoff`` signs off release
+1.3 from them. ``make eco-lane-at-top ECO=eco/NAME.patch`` takes a lane ECO
+into the top without touching the top's layout.
 
 Spare cells
 -----------
@@ -50,9 +52,10 @@ Running a stage
 Write the change as a patch against ``rtl/`` (``diff -ru a b`` of two copies
 of the tree, paths ``a/rtl/...`` and ``b/rtl/...``) and keep it in
 ``eco/``. The base release is this tree's ``build/<level>/``:
-``final/`` and ``pnr/11_hold.odb``, which ``make final-<level>`` builds from
-the base commit. To patch a base built from another commit, build that
-commit in a worktree of its own and give its build folder as ``ECO_BASE``::
+``final/`` and ``pnr/11_hold.odb``, which the stage builds first with
+``make final-<level>``. To patch a base built elsewhere, for example from
+another commit in a worktree of its own, give its build folder as
+``ECO_BASE``. The stage then only checks that base and never builds it::
 
   make eco-lane ECO=eco/lane-trial.patch ECO_BASE=/path/to/base/build
   make eco-top ECO=eco/top-trial.patch ECO_BASE=/path/to/base/build
@@ -72,7 +75,8 @@ Folder or file         Content
                        (``design_top.json``: the top's, for a lane ECO)
 ``synth/``             Synthesis of the patched RTL, as ``make synth-<level>``
 ``base/``              The base's routed DEF, the start of the frozen check,
-                       and the checksums of the base's files
+                       and the checksums of the base's files (the top's
+                       ``lane.sha256``: those of the lane ECO that it places)
 ``plan/eco.rpt``       Changed registers, spares used, nets created and touched
 ``plan/edits.tcl``     The edits of the layout, one a line
 ``pnr/eco.log``        The edits, the routing and the checks of the layout
@@ -86,7 +90,14 @@ Folder or file         Content
 The steps are:
 
 1. The patch is applied to a copy of ``rtl/``, and the copy is synthesized
-   with ``tools/synth.tcl`` and the level's own settings.
+   with ``tools/synth.tcl`` and the level's own settings. The top's stage
+   first waits for the lane's stage of the same change and checks that the
+   ECO'd lane's abstract equals the base lane's, with which the top was
+   laid out. It stops if they differ. From then on the top's plan, routing,
+   timing reports, slack stop and views read the ECO'd lane's views in
+   ``build/eco/lane-<NAME>/views/``, and its GDS takes the ECO'd lane's.
+   Where the change leaves the lane alone, the lane's stage edits nothing
+   and writes the base lane's DEF again.
 2. The planner (scripts/eco_patch.py) finds the changed logic, picks the
    spares and writes the edits. Before anything is routed, it simulates the
    base's routed netlist with the edits against the new netlist at every
@@ -106,7 +117,84 @@ stage keeps the checksums of the base's files in ``base/inputs.sha256`` and
 plans again when they change, so a second ``ECO_BASE`` never reuses a plan
 made for the first. ``make eco-bench-lane ECO=...`` (or ``eco-bench-top``)
 runs every test of the testbench and the lane's own bench on the patched
-RTL.
+RTL. CI runs both on ``RELEASE_ECO``.
+
+Signing off release 1.3
+-----------------------
+
+Release 1.3 is release 1.2 (commit 8ee1265) with the change in
+``RELEASE_ECO`` made in metal only at both levels. From a clean checkout
+with build/ empty, ``make signoff`` runs:
+
+1. ``make final-lane final-top``, which builds release 1.2's layouts. The
+   ECO stage checks them against eco/release.sha256 and stops if they
+   differ.
+2. The lane's ECO stage, and then the top's, which places the ECO'd lane.
+3. The whole sign-off of signoff/cdd_lane.eco.toml, and then that of
+   signoff/cdd_top.eco.toml, whose levels check reads the lane's run.
+4. ``make eco-checks``, the project's checks of the ECO'd layouts.
+
+Each step waits for the files that it reads, so ``make -j 4 signoff`` keeps
+this order, and only one whole sign-off runs at a time. No file is copied
+by hand. ``SIGNOFF_FLAGS=--record`` reaches both sign-offs. With ``ECO``
+set, the same targets run on another change, and with ``ECO_BASE`` set, on
+a base that is already built. The results of release 1.3 (``NAME`` is
+``clear``) are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Content
+   * - ``build/cdd_lane/``, ``build/cdd_top/``
+     - Release 1.2's layouts, the base of both ECOs
+   * - ``build/eco/lane-<NAME>/``
+     - The lane ECO (files as in the table above)
+   * - ``build/eco/top-<NAME>/``
+     - The top ECO, with the lane of ``build/eco/lane-<NAME>/`` placed
+   * - ``build/signoff/cdd_lane-eco/``
+     - The whole sign-off of the ECO'd lane
+   * - ``build/signoff/cdd_top-eco/``
+     - The whole sign-off of the ECO'd top
+   * - ``build/eco/checks-<NAME>/``
+     - The project's checks of the ECO'd layouts
+
+``make eco-checks`` runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Check
+   * - ``eco-flat-timing``
+     - Flat timing of the ECO'd top over the ECO'd lane's netlist and
+       parasitics, at SS and FF in both modes (``flat_timing/``)
+   * - ``eco-ir-maps``
+     - IR drop maps from the top ECO's sign-off run (``ir/``)
+   * - ``eco-figures-lane``, ``eco-figures-top``
+     - Threshold mix, utilization, channels and clock of each ECO'd level
+       (``figures/``)
+   * - ``eco-check-bump-sources``
+     - The committed feed points against the base top's bumps, which the
+       ECO keeps with the rest of the supply wiring
+   * - ``eco-scan-shift-lane``, ``eco-scan-shift-top``
+     - Scan shift of the ECO'd netlists at 100 MHz on the base's chains,
+       which the spare flops stay off (``scan/``)
+
+Further checks of the change join ``make eco-checks`` as make targets named
+in two variables. ``ECO_NETLIST_CHECKS`` takes checks of the ECO'd netlists,
+such as a four-state reset check, and ``ECO_NETLISTS_lane`` and
+``ECO_NETLISTS_top`` name those netlists (the top's with its lane).
+``ECO_BENCHES`` takes benches of the change on the patched RTL in
+``build/eco/<level>-<NAME>/rtl/``.
+
+``make signoff-base`` runs release 1.2's own sign-offs and checks, which
+``make signoff`` leaves out, into ``build/signoff/cdd_lane/``,
+``build/signoff/cdd_top/`` and ``build/checks/``. ``make ir-maps`` and
+``make eco-ir-maps`` run the whole sign-offs first. To map a run that is
+already there, clear the target that writes it, for example ``make
+eco-ir-maps ECO_SIGNOFF_RUNS= ECO_IR_RUN=build/signoff-xyz`` (``SIGNOFF_RUNS``
+and ``IR_RUN`` for ``make ir-maps``).
 
 How the changed logic is found
 ------------------------------
@@ -201,27 +289,54 @@ signoff/cdd_lane.eco.toml and signoff/cdd_top.eco.toml are the levels' own
 configurations, with the patched RTL, the ECO's netlists and layouts and a
 ``[frozen]`` section whose start is the base's routed DEF. It keeps
 ``base_layers``, ``ports``, ``pins``, ``outline`` and ``clock_tree``. The
-variable ``eco`` names the ECO folder, and the top's ``base`` names the build
-folder whose lane the top places::
+variable ``eco`` names the ECO, and in the top's configuration ``base``
+names the base's build folder, ``lane_eco`` the lane ECO that the top
+places (``build/eco/lane-$eco``) and ``lane_run`` that lane's whole sign-off
+run (``build/signoff/cdd_lane-eco``)::
 
   signoff run signoff/cdd_lane.eco.toml -D eco=lane-trial --only frozen,equiv,rtl,slack,routing,antenna,placement --out build/signoff-eco-lane
   signoff run signoff/cdd_top.eco.toml -D eco=top-trial -D base=build --only frozen,equiv,rtl,slack,routing,antenna,placement --out build/signoff-eco-top
 
-A release still needs the whole sign-off of each configuration. A top's
-whole sign-off also needs a passing whole run of its lane on the very GDS
-file that it places, under build/signoff/: ``build/signoff/cdd_lane`` for
-the top's own ECO, and a lane ECO's run with ``--out
-build/signoff/cdd_lane-eco`` for signoff/cdd_top.lane-eco.toml. A GDS
-streamed again carries new time stamps and counts as another file, so run
-the lane's sign-off on the lane GDS that the top's run reads
-(runs/eco-trial-3.rst).
+A release still needs the whole sign-off of each configuration, which
+``make eco-signoff-lane`` and ``make eco-signoff-top`` run in that order. A
+top's whole sign-off also needs a passing whole run of its lane on the very
+GDS file that it places. The top's ECO configuration reads it from
+``lane_run`` alone, and signoff/cdd_top.toml and
+signoff/cdd_top.lane-eco.toml from build/signoff/ (``build/signoff/cdd_lane``
+and ``build/signoff/cdd_lane-eco``). flow/gds.py writes every time stamp
+of the GDS as zero, so two merges of one DEF give the same bytes and a lane
+streamed again still matches its run.
+
+Reset check
+-----------
+
+The four-state reset check runs on the ECO's netlists too, the top's with
+four copies of the lane's. For the two trials::
+
+  make xcheck-netlist XCHECK_TOP_NETLIST=build/eco/top-top-trial/final/cdd_top.v \
+    XCHECK_LANE_NETLIST=build/eco/lane-lane-trial/final/cdd_lane.v XCHECK_OUT=build/xcheck/trial
+
+Pair a lane ECO alone with the base top's netlist
+(build/cdd_top/final/cdd_top.v) and a top ECO alone with the base lane's.
+
+The cells are modelled in four states from the kit's Liberty functions, as
+for the scan shift test. From an all-X start, with the scan inputs,
+``scan_en`` and ``test_mode`` held at 0, the check applies both resets and
+fails if ``ingest_ready``, ``readout_valid``, ``readout_last``,
+``ahb_hreadyout`` or ``ahb_hresp`` is unknown in the last 16 core cycles of
+reset or the 1,200 after it. ``scan_out`` is printed but not checked. In
+a netlist it is the output of each chain's last flop, and for 15 of the 20
+chains that flop holds a register that is still unknown after reset. These
+registers are unknown in the RTL as well, where ``scan_out`` is tied low.
 
 A lane ECO in the top
 ---------------------
 
 A metal-only lane ECO keeps the lane's outline, pins and obstructions, so
-the top's layout stays as it is. ``make eco-lane-at-top ECO=eco/NAME.patch``
-runs the lane's stage and then, in ``build/eco/lane-<NAME>/top/``:
+the top's layout stays as it is. ``make eco-top`` places the lane ECO of the
+same change in the top's own ECO. For a change of the lane alone, ``make
+eco-lane-at-top ECO=eco/NAME.patch`` runs the lane's stage and then, in
+``build/eco/lane-<NAME>/top/``:
 
 * checks that the ECO'd lane's abstract equals the one that the top was laid
   out with, and stops otherwise,
@@ -261,6 +376,97 @@ testbench passes on both (runs/eco-trial-1.rst).
      - ``ahb_hrdata[31]`` of a ``CORE_STATE`` read
      - The bench writes ``CORE_STATE`` only with bit 31 low, so it reads 0
        there as before.
+
+Release 1.3: CLEAR
+------------------
+
+Release 1.3 adds CLEAR, bit 2 of ``COMMAND``, which clears the sticky
+``STATUS`` bits while the beams run (doc/interface.rst, "Commands"). It is
+built as ``eco/clear.patch`` on the layouts of release 1.2, at both levels,
+and rtl/ stays release 1.2's. The change, by unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Change
+   * - ``u_ahb_slave``
+     - ``hclk``
+     - A ``COMMAND`` write is legal with exactly one of bits 0 to 2 set. A
+       CLEAR leaves as a status request (kind 3) with the new flag
+       ``request_clear``.
+   * - ``u_config_cdc``
+     - ``hclk``
+     - ``held_clear``, a new register loaded with ``request_clear`` at each
+       request launch, as ``held_kind`` is. It has no reset, so a fabric
+       reset cannot change it while the core may still take the request.
+   * - ``u_config_core``
+     - ``clk``
+     - ``clear`` is ``action_start`` of a status request with ``held_clear``
+       set. In that edge ``saturated_seen`` is cleared, and ``cfg_valid``
+       (all four lanes), ``cfg_address`` (0x002) and ``cfg_data[2:0]``
+       (0b100) are loaded. The request ends as a status request does, with
+       ``action_done`` in the next cycle.
+   * - ``u_fold0`` to ``u_fold3``
+     - ``clk``
+     - ``saturated`` is cleared by ``status_clear`` unless a saturation is
+       recorded in the same edge.
+   * - ``u_control`` (lane)
+     - ``clk``
+     - Address 0x002 acts only with exactly one of bits 0 to 2 set. Bit 2
+       gives ``status_clear``.
+   * - ``u_ingest`` (lane)
+     - ``clk``
+     - ``status_format_error`` and ``status_span_error`` are cleared by
+       ``status_clear`` unless their event comes in the same edge.
+
+The only new register is ``held_clear``. It is built from a spare ``hclk``
+flop of a group near the AHB slave, on the ungated branch, and keeps its
+value through a multiplexer at its ``D`` input, so no clock gate is added.
+Every other change is logic in front of existing registers.
+
+The lane takes the clear two core cycles after the core takes the request,
+through the registers at both ends of the configuration port. The response
+then needs the acknowledge to pass the fabric's two-flop synchronizer, and a
+``STATUS`` read after the response needs a new request to pass the core's,
+so a read always finds the bits cleared.
+
+Crossing
+~~~~~~~~
+
+``held_clear`` crosses from ``hclk`` to ``clk`` as the other holding
+registers do. It is written only at a request launch, which waits for an
+idle handshake, and it is read only in the cycle of ``action_start``, after
+the core's request synchronizer has risen. The ECO configurations list it
+as a qualified crossing with that reason. The path from ``held_clear``
+through ``clear`` to the fold engines and the lane port registers is bounded
+by the constraint on every ``hclk`` to ``clk`` path, one core period without
+clock latency, so it is timed at 888.89 ps.
+
+Timing
+~~~~~~
+
+The new core paths start at the handshake's registers (``request_sync``,
+``armed``, ``busy``, ``acknowledge``) and at ``held_clear``, and end at the
+configuration port registers, ``saturated_seen`` and the four ``saturated``
+registers of the fold. The fold engines lie across the die from the
+configuration logic, so ``status_clear`` is the longest new net in the top
+and may need a spare buffer along the way. In the lane the new paths run
+from the configuration port registers to two status registers and to the
+register paths behind ``apply`` and ``start``, a few gates each. Hold at FF
+is checked on every new path, and a miss is mended in the patch with a spare
+buffer used as delay, never in the base layers. The stage stops where setup
+at SS falls under +20 ps or hold at FF under +8 ps.
+
+Test
+~~~~
+
+``held_clear`` and any other spare flop that the change uses stay off the
+scan chains, as every spare does, so scan neither loads nor observes them.
+doc/integration.rst lists them with the faults that scan therefore does not
+reach. The CLEAR tests, written from doc/interface.rst, are in tests/clear/
+and run on the patched RTL and on the ECO'd netlists.
 
 Limitations
 -----------

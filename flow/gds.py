@@ -110,8 +110,11 @@ def main():
         sys.exit(f"gds: no layout for {', '.join(sorted(missing))}")
 
     # write the top cell and its tree alone
+    # Time stamps stay zero, so that two merges of one DEF give the same bytes,
+    # by which the top's sign-off finds the run of the lane it places.
     options = db.SaveLayoutOptions()
     options.select_cell(top.cell_index())
+    options.gds2_write_timestamps = False
     layout.write(args.out, options)
     print(f"gds: wrote {args.out} with {len(top.called_cells())} cells under {args.design}")
 

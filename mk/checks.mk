@@ -15,45 +15,64 @@ export FLOW_HOME
 TIMING_TOOL ?= $(or $(PLACE_AND_ROUTE),openroad)
 TIMING_RUN = $(TIMING_TOOL) -no_init -exit -threads $(CHECKS_THREADS)
 
-# Flat timing of the top with its lanes, one corner and mode a session
+# Final files of the levels that the checks read
+LANE_FINAL ?= $(CHECKS_ROOT)/build/cdd_lane/final
+TOP_FINAL ?= $(CHECKS_ROOT)/build/cdd_top/final
+
+# Flat timing of the top with its lanes, one corner and mode a session:
+# $(call flat_timing,OUT,LANE_FINAL,TOP_FINAL)
 FLAT_CORNERS := slow fast
 FLAT_MODES := func shift
-FLAT_OUT := $(CHECKS_OUT)/flat_timing
+FLAT_INPUTS = $1/cdd_lane.v $1/cdd_lane.spef $2/cdd_top.v $2/cdd_top.spef
 
-flat-timing:
-	@mkdir -p $(FLAT_OUT)
+define flat_timing
+	@mkdir -p $1/flat_timing
 	@status=0; \
 	for corner in $(FLAT_CORNERS); do \
 	  for mode in $(FLAT_MODES); do \
-	    part=$(FLAT_OUT)/$${corner}_$$mode; \
+	    part=$1/flat_timing/$${corner}_$$mode; \
 	    rm -f $$part.txt; \
 	    echo "flat timing: $$corner corner, $$mode mode"; \
-	    cd $(CHECKS_ROOT) && env CORNER=$$corner MODE=$$mode REPORT=$$part.txt \
+	    cd $(CHECKS_ROOT) && env CORNER=$$corner MODE=$$mode REPORT=$$part.txt LANE_FINAL=$2 TOP_FINAL=$3 \
 	      $(CHECKS_PIN) $(TIMING_RUN) scripts/flat_timing.tcl > $$part.log 2>&1 || status=1; \
 	    test -s $$part.txt || echo "$$corner $$mode: FAIL, the session ended without a result, see $$part.log" > $$part.txt; \
 	    tail -1 $$part.txt; \
 	  done; \
 	done; \
-	cat $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(FLAT_OUT)/$(corner)_$(mode).txt)) \
-	  > $(CHECKS_OUT)/flat_timing.txt; \
-	echo "flat timing: $$([ $$status = 0 ] && echo PASS || echo FAIL), report in $(CHECKS_OUT)/flat_timing.txt"; \
+	cat $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$1/flat_timing/$(corner)_$(mode).txt)) \
+	  > $1/flat_timing.txt; \
+	echo "flat timing: $$([ $$status = 0 ] && echo PASS || echo FAIL), report in $1/flat_timing.txt"; \
 	exit $$status
+endef
 
-# IR drop maps from a sign-off run of the top
+flat-timing: $(call FLAT_INPUTS,$(LANE_FINAL),$(TOP_FINAL))
+	$(call flat_timing,$(CHECKS_OUT),$(LANE_FINAL),$(TOP_FINAL))
+
+# The target that writes the whole sign-off runs that some checks read. Set
+# it empty to read runs that are already there.
+SIGNOFF_RUNS ?= signoff-top
+
+# IR drop maps from a whole sign-off run of the top
 IR_RUN ?= $(CHECKS_ROOT)/build/signoff/cdd_top
 
-ir-maps:
-	cd $(CHECKS_ROOT) && $(CHECKS_PIN) $(CHECKS_PYTHON) scripts/ir_map.py --signoff-out $(IR_RUN) --dest $(CHECKS_OUT)/ir
+ir-maps: $(SIGNOFF_RUNS) $(TOP_FINAL)/cdd_top.def $(LANE_VIEWS)/cdd_lane.lef
+	cd $(CHECKS_ROOT) && $(CHECKS_PIN) $(CHECKS_PYTHON) scripts/ir_map.py --signoff-out $(IR_RUN) \
+	  --def $(TOP_FINAL)/cdd_top.def --lane-lef $(LANE_VIEWS)/cdd_lane.lef --dest $(CHECKS_OUT)/ir
 
-# Threshold mix, utilization, channels and clock of each level. The top's
-# clock report also reads the flat timing run.
-figures-lane:
-	cd $(CHECKS_ROOT) && $(CHECKS_PIN) $(CHECKS_PYTHON) scripts/design_figures.py lane \
-	  --timing-tool "$(TIMING_RUN)" --dest $(CHECKS_OUT)/figures
+# Threshold mix, utilization, channels and clock of a level. The top's clock
+# report also reads the flat timing run:
+# $(call design_figures,LEVEL,OUT,LANE_FINAL,TOP_FINAL,LANE_VIEWS)
+define design_figures
+	cd $(CHECKS_ROOT) && $(CHECKS_PIN) $(CHECKS_PYTHON) scripts/design_figures.py $1 \
+	  --final $(if $(filter lane,$1),$3,$4) --lane-final $3 --lane-views $5 --flat-timing $2/flat_timing \
+	  --timing-tool "$(TIMING_RUN)" --dest $2/figures
+endef
 
-figures-top:
-	cd $(CHECKS_ROOT) && $(CHECKS_PIN) $(CHECKS_PYTHON) scripts/design_figures.py top \
-	  --timing-tool "$(TIMING_RUN)" --dest $(CHECKS_OUT)/figures
+figures-lane: $(LANE_FINAL)/cdd_lane.def $(LANE_FINAL)/cdd_lane.v $(LANE_FINAL)/cdd_lane.spef
+	$(call design_figures,lane,$(CHECKS_OUT),$(LANE_FINAL),$(TOP_FINAL),$(LANE_VIEWS))
+
+figures-top: flat-timing $(TOP_FINAL)/cdd_top.def $(call FLAT_INPUTS,$(LANE_FINAL),$(TOP_FINAL)) $(PNR_VIEW_FILES_top)
+	$(call design_figures,top,$(CHECKS_OUT),$(LANE_FINAL),$(TOP_FINAL),$(LANE_VIEWS))
 
 .PHONY: flat-timing ir-maps figures-lane figures-top
 
@@ -61,7 +80,7 @@ figures-top:
 IR_PATH_DIR ?= $(IR_RUN)/ir
 IR_PATH_ARGS ?=
 
-ir-path:
+ir-path: $(SIGNOFF_RUNS)
 	cd $(CHECKS_ROOT) && $(CHECKS_PIN) $(CHECKS_PYTHON) scripts/ir_path.py --ir $(IR_PATH_DIR) \
 	  --report $(CHECKS_OUT)/ir_path.txt $(IR_PATH_ARGS)
 
@@ -69,7 +88,7 @@ ir-path:
 
 # Memory access rates and power at the workload, from the whole sign-off
 # runs of both levels, as the table in doc/plan.rst
-memory-power:
+memory-power: $(SIGNOFF_RUNS)
 	cd $(CHECKS_ROOT) && $(CHECKS_PYTHON) scripts/memory_power.py --rst \
 	  build/signoff/cdd_lane build/signoff/cdd_top
 

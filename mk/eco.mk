@@ -1,7 +1,9 @@
 # Metal-only ECO of a routed level on its spare cells
 
-# The change, as a patch against rtl/, and the base release that it is applied to
-ECO ?=
+# The change, as a patch against rtl/, and the base release that it is applied to.
+# Without ECO, the stage takes the release's own change.
+RELEASE_ECO ?= eco/clear.patch
+ECO ?= $(RELEASE_ECO)
 ECO_NAME = $(basename $(notdir $(ECO)))
 ECO_BASE ?= build
 ECO_BASE_DIR = $(abspath $(ECO_BASE))
@@ -26,13 +28,24 @@ ECO_SETTINGS_top = $(TOP_SETTINGS)
 ECO_DESIGN_lane = designs/cdd_lane.json
 ECO_DESIGN_top = design.json
 ECO_BLOCKS_lane =
-ECO_BLOCKS_top = $(ECO_BASE_DIR)/cdd_lane/views
 ECO_BLOCK_LIBERTY_lane =
-ECO_BLOCK_LIBERTY_top = $(ECO_BASE_DIR)/cdd_lane/views/cdd_lane_slow.lib
 ECO_BLOCK_GDS_lane =
-ECO_BLOCK_GDS_top = $(ECO_BASE_DIR)/cdd_lane/final/cdd_lane.gds
+ECO_BLOCK_SUMS_lane =
 ECO_MACRO_LEFS_lane = $(PNR_MACRO_LEFS_lane)
-ECO_MACRO_LEFS_top = $(PNR_KIT)/lef/fakeram_256x128.lef $(ECO_BASE_DIR)/cdd_lane/views/cdd_lane.lef
+
+# The top places the lane ECO of the same change.
+ECO_BLOCKS_top = $(ECO_DIR_lane)/views
+ECO_BLOCK_LIBERTY_top = $(ECO_DIR_lane)/views/cdd_lane_slow.lib
+ECO_BLOCK_GDS_top = $(ECO_DIR_lane)/final/cdd_lane.gds
+ECO_BLOCK_SUMS_top = $(ECO_DIR_top)/base/lane.sha256
+ECO_MACRO_LEFS_top = $(PNR_KIT)/lef/fakeram_256x128.lef $(ECO_DIR_lane)/views/cdd_lane.lef
+
+# A base in this tree's build/ is built first, and another base only checked
+ECO_BASE_TARGETS = $(if $(filter $(PNR_ROOT)/build,$(ECO_BASE_DIR)),final-$1)
+
+# ECO'd netlists of each level, the top's with its lane
+ECO_NETLISTS_lane = $(ECO_DIR_lane)/final/cdd_lane.v
+ECO_NETLISTS_top = $(ECO_DIR_top)/final/cdd_top.v $(ECO_DIR_lane)/final/cdd_lane.v
 
 # Runs a layout script for an ECO: $1 level, $2 script, $3 log, then variables
 ECO_RUN = $(call PNR_RUN,$1,$2,$3,BLOCK_VIEWS=$(ECO_BLOCKS_$1) REPORTS=$(ECO_DIR_$1)/pnr/reports $4)
@@ -45,7 +58,7 @@ eco_stop = @echo "$2 $$(( $$(date +%s) - $$(cat $1/.$2.start) ))" >> $1/steps.tx
 
 # Checksums of the release's layouts and netlists, which ECOs check their
 # base against, written from the release run's build/
-eco-release-sums:
+eco-release-sums: final-lane final-top
 	@( echo "# Written by make eco-release-sums from the release run's build/; ECOs check their base against it"; \
 	  cd build && sha256sum $(foreach level,lane top,$(PNR_NAME_$(level))/final/$(PNR_NAME_$(level)).def \
 	    $(PNR_NAME_$(level))/final/$(PNR_NAME_$(level)).v $(PNR_NAME_$(level))/synth/$(PNR_NAME_$(level)).v) ) \
@@ -54,7 +67,7 @@ eco-release-sums:
 
 eco-check-name:
 	@test -n "$(ECO)" || { echo "eco: give the change as ECO=eco/NAME.patch"; exit 1; }
-	@test -f "$(ECO)" || { echo "eco: no patch $(ECO)"; exit 1; }
+	@test -f "$(ECO)" || { echo "eco: no patch $(ECO) (ECO, or RELEASE_ECO where ECO is not given)"; exit 1; }
 
 # One level: $1 level
 define ECO_LEVEL
@@ -85,7 +98,7 @@ $(ECO_DIR_$1)/synth/$(PNR_NAME_$1).v: $(ECO_DIR_$1)/rtl/files_$1.f constraints/$
 # The base that the ECO applies to, by content, so that another base plans anew.
 # A missing file fails the hash and so the stage, and so does a base whose
 # layout or netlist is not the release's.
-$(ECO_DIR_$1)/base/inputs.sha256: FORCE | eco-check-name
+$(ECO_DIR_$1)/base/inputs.sha256: $(call ECO_BASE_TARGETS,$1) FORCE | eco-check-name
 	@mkdir -p $$(@D)
 	@test -f $(ECO_RELEASE_SUMS) || { echo "eco: no release checksums $(ECO_RELEASE_SUMS)"; exit 1; }
 	@grep " $(PNR_NAME_$1)/" $(ECO_RELEASE_SUMS) > $$(@D)/release.sha256 \
@@ -99,7 +112,7 @@ $(ECO_DIR_$1)/base/inputs.sha256: FORCE | eco-check-name
 
 # changed cones onto spares, checked by random simulation against the new netlist
 $(ECO_DIR_$1)/plan/edits.tcl: $(ECO_DIR_$1)/synth/$(PNR_NAME_$1).v $(ECO_DIR_$1)/base/inputs.sha256 \
-  $(PNR_ROOT)/scripts/eco_patch.py $(PNR_ROOT)/scripts/eco_netlist.py
+  $(ECO_BLOCK_SUMS_$1) $(PNR_ROOT)/scripts/eco_patch.py $(PNR_ROOT)/scripts/eco_netlist.py
 	$(call eco_start,$(ECO_DIR_$1),plan)
 	@mkdir -p $(ECO_DIR_$1)/base $(ECO_DIR_$1)/plan
 	@cp $$(ECO_BASE_$1)/final/$(PNR_NAME_$1).def $(ECO_DIR_$1)/base/$(PNR_NAME_$1).def
@@ -198,7 +211,8 @@ $(ECO_DIR_$1)/handoff/SHA256SUMS: $(ECO_DIR_$1)/final/$(PNR_NAME_$1).gds $(ECO_D
 $(ECO_DIR_$1)/summary.txt: $(ECO_DIR_$1)/handoff/SHA256SUMS
 	@$(ECO_SCRIPT) summary --base-figures $$(ECO_BASE_$1)/pnr/reports/final.txt \
 	  --eco-figures $(ECO_DIR_$1)/pnr/reports/final.txt --base-limits $$(ECO_BASE_$1)/pnr/reports/final_limits.txt \
-	  --eco-limits $(ECO_DIR_$1)/pnr/reports/final_limits.txt --steps $(ECO_DIR_$1)/steps.txt --out $$@
+	  --eco-limits $(ECO_DIR_$1)/pnr/reports/final_limits.txt --steps $(ECO_DIR_$1)/steps.txt --out $$@ \
+	  || { rm -f $$@; exit 1; }
 	@echo "eco: $(PNR_NAME_$1) $(ECO_NAME) done, report in $(ECO_DIR_$1)/plan/eco.rpt"
 
 eco-$1: eco-check-name $(ECO_DIR_$1)/summary.txt
@@ -211,6 +225,17 @@ endef
 
 $(eval $(call ECO_LEVEL,lane))
 $(eval $(call ECO_LEVEL,top))
+
+# The lane ECO that the top places, once it has passed its own stage. A
+# metal-only change keeps the lane's abstract, and the top was laid out with
+# the base lane's, so the two must be equal.
+$(ECO_DIR_top)/base/lane.sha256: $(ECO_DIR_lane)/summary.txt $(ECO_DIR_top)/base/inputs.sha256
+	@cmp -s $(ECO_BASE_DIR)/cdd_lane/views/cdd_lane.lef $(ECO_DIR_lane)/views/cdd_lane.lef \
+	  || { echo "eco: the lane ECO's abstract differs from $(ECO_BASE_DIR)/cdd_lane/views/cdd_lane.lef, with which the top was laid out"; \
+	       diff $(ECO_BASE_DIR)/cdd_lane/views/cdd_lane.lef $(ECO_DIR_lane)/views/cdd_lane.lef | head; exit 1; }
+	@cd $(ECO_DIR_lane) && sha256sum views/cdd_lane.lef $(foreach corner,$(PNR_CORNERS),views/cdd_lane_$(corner).lib) \
+	  final/cdd_lane.gds > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco: cdd_top $(ECO_NAME) places the lane of $(ECO_DIR_lane)"; fi
 
 # A lane ECO in the top: the top's own layout stays, and its GDS and views
 # take the ECO'd lane's
@@ -243,9 +268,50 @@ $(ECO_AT_TOP)/views/cdd_top_slow.lib: $(ECO_AT_TOP)/cdd_top.gds $(PNR_FLOW)/abst
 # flat timing of the base top over the ECO'd lane's netlist and parasitics
 $(ECO_AT_TOP)/flat_timing.txt: $(ECO_AT_TOP)/views/cdd_top_slow.lib
 	$(call eco_start,$(ECO_DIR_lane),flat_timing)
-	@LANE_FINAL=$(ECO_DIR_lane)/final TOP_FINAL=$(ECO_TOP_BASE)/final $(MAKE) --no-print-directory flat-timing \
-	  CHECKS_OUT=$(ECO_AT_TOP) FLAT_OUT=$(ECO_AT_TOP)/flat_timing CHECKS_CPUS=$(PNR_CPUS) CHECKS_THREADS=$(PNR_THREADS)
+	@$(MAKE) --no-print-directory flat-timing LANE_FINAL=$(ECO_DIR_lane)/final TOP_FINAL=$(ECO_TOP_BASE)/final \
+	  CHECKS_OUT=$(ECO_AT_TOP) CHECKS_CPUS=$(PNR_CPUS) CHECKS_THREADS=$(PNR_THREADS)
 	$(call eco_stop,$(ECO_DIR_lane),flat_timing)
 
 eco-lane-at-top: eco-check-name $(ECO_AT_TOP)/flat_timing.txt
 	@echo "eco: top with lane $(ECO_NAME) in $(ECO_AT_TOP)"
+
+# Whole sign-off runs of the ECO'd levels, and the project's checks of the
+# ECO'd layouts
+ECO_SIGNOFF_lane = build/signoff/cdd_lane-eco
+ECO_SIGNOFF_top = build/signoff/cdd_top-eco
+ECO_CHECKS_OUT = $(ECO_ROOT)/checks-$(ECO_NAME)
+ECO_FINAL_lane = $(ECO_DIR_lane)/final
+ECO_FINAL_top = $(ECO_DIR_top)/final
+
+# Further checks of the change, as make targets: ECO_NETLIST_CHECKS on the
+# ECO'd netlists (ECO_NETLISTS_lane, ECO_NETLISTS_top), such as the
+# four-state reset check, and ECO_BENCHES on the patched RTL
+# (build/eco/<level>-<NAME>/rtl/). make eco-checks runs them with the rest.
+ECO_NETLIST_CHECKS ?=
+ECO_BENCHES ?=
+
+eco-flat-timing: $(ECO_DIR_lane)/summary.txt $(ECO_DIR_top)/summary.txt
+	$(call flat_timing,$(ECO_CHECKS_OUT),$(ECO_FINAL_lane),$(ECO_FINAL_top))
+
+# The target that writes ECO_IR_RUN. Set it empty to read a run that is
+# already there.
+ECO_SIGNOFF_RUNS ?= eco-signoff-top
+ECO_IR_RUN ?= $(ECO_SIGNOFF_top)
+
+eco-ir-maps: $(ECO_SIGNOFF_RUNS) $(ECO_DIR_top)/summary.txt
+	cd $(CHECKS_ROOT) && $(CHECKS_PIN) $(CHECKS_PYTHON) scripts/ir_map.py --signoff-out $(ECO_IR_RUN) \
+	  --def $(ECO_FINAL_top)/cdd_top.def --lane-lef $(ECO_DIR_lane)/views/cdd_lane.lef --dest $(ECO_CHECKS_OUT)/ir
+
+eco-figures-lane: $(ECO_DIR_lane)/summary.txt
+	$(call design_figures,lane,$(ECO_CHECKS_OUT),$(ECO_FINAL_lane),$(ECO_FINAL_top),$(ECO_DIR_lane)/views)
+
+eco-figures-top: eco-flat-timing
+	$(call design_figures,top,$(ECO_CHECKS_OUT),$(ECO_FINAL_lane),$(ECO_FINAL_top),$(ECO_DIR_lane)/views)
+
+# The ECO keeps the base's supply wiring, so the feed points are checked
+# against the base top's bumps.
+eco-check-bump-sources: $(ECO_DIR_top)/base/inputs.sha256
+	$(PYTHON) $(PNR_ROOT)/scripts/bump_sources.py $(ECO_BASE_DIR)/cdd_top/pnr/reports/bumps.txt \
+	  --out $(PNR_ROOT)/signoff/cdd_top.bumps.toml --check
+
+.PHONY: eco-flat-timing eco-ir-maps eco-figures-lane eco-figures-top eco-check-bump-sources

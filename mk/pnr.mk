@@ -187,6 +187,9 @@ $(eval $(call PNR_LEVEL,top))
 $(PNR_OUT_lane)/scan/chains.txt: $(PNR_OUT_lane)/pnr/8_scan.odb
 	@test -f $@ && touch $@
 
+$(PNR_OUT_top)/scan/chains.txt: $(PNR_OUT_top)/pnr/8_scan.odb
+	@test -f $@ && touch $@
+
 PNR_PLACED = $(PNR_OUT_$1)/placed.def $(PNR_OUT_$1)/pnr/reports/placed_timing.txt $(PNR_OUT_$1)/placed.png
 PNR_GDS = $(PNR_OUT_$1)/final/$(PNR_NAME_$1).gds
 PNR_VIEWS = $(PNR_OUT_$1)/views/$(PNR_NAME_$1).lef $(foreach corner,$(PNR_CORNERS),$(PNR_OUT_$1)/views/$(PNR_NAME_$1)_$(corner).lib)

@@ -237,7 +237,7 @@ def threshold_report(title, counts, areas, report):
                 f"{counts['SL']} SLVT of {total} cells ({100 * share:.1f}%, at most {100 * SLVT_LIMIT:.0f}%)")
 
 
-def threshold_mixes(design, netlist, lef, flavors, hardened, report):
+def threshold_mixes(design, netlist, lef, flavors, hardened, finals, report):
     counts, areas, blocks = threshold_mix(netlist, lef, flavors)
     threshold_report(f"{design} from {netlist}", counts, areas, report)
     blocks = {block: copies for block, copies in blocks.items() if block in hardened}
@@ -246,7 +246,7 @@ def threshold_mixes(design, netlist, lef, flavors, hardened, report):
 
     # whole block: the top's own cells and those of each lane it places
     for block, copies in sorted(blocks.items()):
-        block_netlist = ROOT / "build" / block / "final" / f"{block}.v"
+        block_netlist = finals[block] / f"{block}.v"
         block_counts, block_areas, _ = threshold_mix(block_netlist, lef, flavors)
         for suffix in counts:
             counts[suffix] += copies * block_counts[suffix]
@@ -282,14 +282,14 @@ def channels(die, settings, outlines, report):
 
 # Clock
 
-def clock_session(level, corner, tool, settings, folder):
+def clock_session(level, corner, tool, settings, folder, places):
     design = DESIGNS[level]
-    final = ROOT / "build" / design / "final"
+    final = places.finals[design]
     kit = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
     masters = settings["macro_masters"]
     lefs = [kit / "lef" / f"{master}.lef" for master in masters]
     libs = [kit / "lib" / "NLDM" / f"{master}.lib" for master in masters]
-    views = ROOT / "build" / "cdd_lane" / "views"
+    views = places.lane_views
     for block in settings.get("blocks", []):
         lefs.append(views / f"{block}.lef")
         libs.append(views / f"{block}_{corner}.lib")
@@ -357,9 +357,9 @@ def read_flat_clock(path, design_files):
     return skews, arrivals
 
 
-def clock_report(level, tool, settings, folder, report):
+def clock_report(level, tool, settings, folder, places, report):
     for corner in CORNERS:
-        skews, arrivals = clock_session(level, corner, tool, settings, folder)
+        skews, arrivals = clock_session(level, corner, tool, settings, folder, places)
         for clock, (early, late, count) in sorted(arrivals.items()):
             measured = (clock, "setup") in skews and (clock, "hold") in skews
             report.item(measured, f"clock {clock} at the {corner} corner",
@@ -371,12 +371,11 @@ def clock_report(level, tool, settings, folder, report):
 
     # compare each lane copy in the flat session with the lane alone
     lane_settings = read_settings(ROOT / "flow" / "lane" / "settings.tcl", "pnr")
-    design_files = [ROOT / "build" / design / "final" / f"{design}.{kind}"
+    design_files = [places.finals[design] / f"{design}.{kind}"
                     for design in DESIGNS.values() for kind in ("v", "spef")]
     for corner in CORNERS:
-        _, lane = clock_session("lane", corner, tool, lane_settings, folder)
-        flat_skews, flat = read_flat_clock(ROOT / "build" / "checks" / "flat_timing" / f"{corner}_func.clock",
-                                           design_files)
+        _, lane = clock_session("lane", corner, tool, lane_settings, folder, places)
+        flat_skews, flat = read_flat_clock(places.flat_timing / f"{corner}_func.clock", design_files)
         for clock in sorted({clock for clock, _ in flat}):
             parts = sorted(part for name, part in flat if name == clock)
             text = ", ".join(f"{part} {flat[(clock, part)][0]:.1f} to {flat[(clock, part)][1]:.1f}"
@@ -398,16 +397,23 @@ def clock_report(level, tool, settings, folder, report):
 def main():
     parser = argparse.ArgumentParser(description="Report the threshold mix, utilization, channels and clock of a level.")
     parser.add_argument("level", choices=sorted(DESIGNS))
-    parser.add_argument("--def", dest="def_file", type=pathlib.Path)
-    parser.add_argument("--netlist", type=pathlib.Path)
+    parser.add_argument("--final", type=pathlib.Path, help="the level's final folder (default build/DESIGN/final)")
+    parser.add_argument("--lane-final", type=pathlib.Path, default=ROOT / "build" / "cdd_lane" / "final",
+                        help="the lane's final folder, for the top's lanes")
+    parser.add_argument("--lane-views", type=pathlib.Path, default=ROOT / "build" / "cdd_lane" / "views",
+                        help="the lane's abstract and timing views, for the top")
+    parser.add_argument("--flat-timing", type=pathlib.Path, default=ROOT / "build" / "checks" / "flat_timing",
+                        help="folder of the flat timing run, for the top's clock")
     parser.add_argument("--timing-tool", default="sta -no_init -exit",
                         help="command line of the timing tool, which takes a Tcl script last")
     parser.add_argument("--dest", type=pathlib.Path, default=ROOT / "build" / "checks" / "figures")
     args = parser.parse_args()
 
     design = DESIGNS[args.level]
-    def_file = args.def_file or ROOT / "build" / design / "final" / f"{design}.def"
-    netlist = args.netlist or ROOT / "build" / design / "final" / f"{design}.v"
+    final = args.final or ROOT / "build" / design / "final"
+    args.finals = {design: final, "cdd_lane": final if args.level == "lane" else args.lane_final}
+    def_file = final / f"{design}.def"
+    netlist = final / f"{design}.v"
     kit = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
     report = Report()
     try:
@@ -419,19 +425,19 @@ def main():
             if block in blocks:
                 block_settings = read_settings(ROOT / "flow" / level / "settings.tcl", "pnr")
                 lefs += [kit / "lef" / f"{master}.lef" for master in block_settings["macro_masters"]]
-        lefs += [ROOT / "build" / "cdd_lane" / "views" / f"{block}.lef" for block in blocks]
+        lefs += [args.lane_views / f"{block}.lef" for block in blocks]
         print(f"design figures: {design} from {netlist} and {def_file}", flush=True)
         lef = read_lefs(lefs)
         flavors = read_flavors(kit / "lib" / "NLDM")
         die, components = read_def(def_file)
 
-        threshold_mixes(design, netlist, lef, flavors, blocks, report)
+        threshold_mixes(design, netlist, lef, flavors, blocks, args.finals, report)
         areas = placed_areas(components, lef, blocks)
         utilization(args.level, die, settings, areas, report)
         if args.level == "top":
             channels(die, settings, areas[3], report)
         args.dest.mkdir(parents=True, exist_ok=True)
-        clock_report(args.level, args.timing_tool, settings, args.dest, report)
+        clock_report(args.level, args.timing_tool, settings, args.dest, args, report)
     except (Unreadable, OSError, KeyError, ValueError) as error:
         report.item(False, "input", str(error))
     print(f"design figures: {design} {'FAIL' if report.failed else 'PASS'}, {report.failed} failed")

@@ -4,11 +4,15 @@ design = "build/eco/top-$eco/design.json"
 # The top's checks read the four lanes' layouts as well.
 patience = 3
 
-# The ECO's name, as make eco-top ECO=eco/NAME.patch gives it, and the build
-# folder of the base release, whose lane the top places
+# The ECO's name, as make eco-top ECO=eco/NAME.patch gives it, the build
+# folder of the base release, the lane ECO of the same change, whose views
+# and GDS the top places, and the whole sign-off run of that lane ECO, which
+# the levels check reads and which must have judged the same lane GDS file
 [vars]
 eco = "top-trial"
 base = "build"
+lane_eco = "build/eco/lane-$eco"
+lane_run = "build/signoff/cdd_lane-eco"
 
 [files]
 synth = "build/eco/top-$eco/synth/cdd_top.v"
@@ -42,9 +46,10 @@ output_pct = [0, 40]
 
 [[macro]]
 name = "cdd_lane"
-lef = "$base/cdd_lane/views/cdd_lane.lef"
-gds = "$base/cdd_lane/final/cdd_lane.gds"
-lib = { slow = "$base/cdd_lane/views/cdd_lane_slow.lib", fast = "$base/cdd_lane/views/cdd_lane_fast.lib", typical = "$base/cdd_lane/views/cdd_lane_typical.lib" }
+lef = "$lane_eco/views/cdd_lane.lef"
+gds = "$lane_eco/final/cdd_lane.gds"
+lib = { slow = "$lane_eco/views/cdd_lane_slow.lib", fast = "$lane_eco/views/cdd_lane_fast.lib", typical = "$lane_eco/views/cdd_lane_typical.lib" }
+report = "$lane_run/report.json"
 
 [[macro]]
 name = "fakeram_256x64"

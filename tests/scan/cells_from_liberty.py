@@ -2,7 +2,9 @@
 # Cell models from Liberty functions
 
 import argparse
+import glob
 import gzip
+import os
 import re
 import sys
 from pathlib import Path
@@ -12,6 +14,10 @@ TOKEN = re.compile(r'\s*(?:(?P<open>(?P<kind>\w+)\s*\((?P<name>[^)]*)\)\s*\{)|(?
                    r'|(?P<complex>\w+\s*\([^)]*\)\s*;?)|(?P<other>\S))', re.S)
 KEPT_GROUPS = {'library', 'cell', 'pin', 'ff', 'latch', 'statetable'}
 PHYSICAL_ONLY = re.compile(r'^(TAPCELL|FILLER|DECAP)')
+LIBERTY_PATTERN = 'platforms/asap7/lib/NLDM/asap7sc7p5t_*_{flavor}_TT_nldm_2*.lib*'
+INSTANCE = re.compile(r'^\s*([A-Za-z_]\w*)\s+(?:\\\S+|[A-Za-z_][\w$]*)\s*\(', re.M)
+MODULE = re.compile(r'^\s*module\s+([A-Za-z_]\w*)', re.M)
+KEYWORDS = {'module', 'input', 'output', 'inout', 'wire', 'assign', 'endmodule', 'reg', 'logic'}
 
 
 class Group:
@@ -194,6 +200,33 @@ def generate(cells, liberty_files, out_file):
             text += [f'module {name} ();', 'endmodule', '']
     Path(out_file).write_text('\n'.join(text))
     print(f'cells: {len(found)} models and {len(wanted) - len(found)} empty cells in {out_file}')
+
+
+def modules_in(paths):
+    names = set()
+    for path in paths:
+        names.update(MODULE.findall(Path(path).read_text()))
+    return names
+
+
+def kit_liberty():
+    """The kit's TT Liberty files of every threshold flavor"""
+    flow_home = os.environ.get('FLOW_HOME', '/opt/orfs/flow')
+    liberty = []
+    for flavor in ('RVT', 'LVT', 'SLVT'):
+        liberty += sorted(glob.glob(os.path.join(flow_home, LIBERTY_PATTERN.format(flavor=flavor))))
+    if not liberty:
+        raise SystemExit(f'cells: no Liberty files under {flow_home}')
+    return liberty
+
+
+def generate_for_netlists(netlists, models, out_file, liberty=None):
+    """Writes models of the cells that the netlists use and neither they nor the models define"""
+    used = set()
+    for path in netlists:
+        used.update(INSTANCE.findall(Path(path).read_text()))
+    used -= KEYWORDS | modules_in(netlists) | modules_in(models)
+    generate(sorted(used), liberty or kit_liberty(), out_file)
 
 
 def main():

@@ -2,8 +2,6 @@
 # File list for the scan shift test of a netlist
 
 import argparse
-import glob
-import os
 import re
 import sys
 from pathlib import Path
@@ -14,18 +12,7 @@ import cells_from_liberty  # noqa: E402
 ROOT = Path(__file__).resolve().parents[2]
 MODELS = sorted(ROOT.glob('rtl/sram_models/*.sv')) + [ROOT / 'tb/models/ICGx1_ASAP7_75t_R.sv']
 HAND_CELLS = sorted((ROOT / 'tests/scan/cells').glob('*.sv'))
-LIBERTY_PATTERN = 'platforms/asap7/lib/NLDM/asap7sc7p5t_*_{flavor}_TT_nldm_2*.lib*'
-INSTANCE = re.compile(r'^\s*([A-Za-z_]\w*)\s+(?:\\\S+|[A-Za-z_][\w$]*)\s*\(', re.M)
-MODULE = re.compile(r'^\s*module\s+([A-Za-z_]\w*)', re.M)
 PORT = re.compile(r'^\s*(input|output|inout)\s+(?:wire\s+|logic\s+)?(?:\[(\d+):(\d+)\]\s*)?([A-Za-z_]\w*)\s*;', re.M)
-KEYWORDS = {'module', 'input', 'output', 'inout', 'wire', 'assign', 'endmodule', 'reg', 'logic'}
-
-
-def modules_in(paths):
-    names = set()
-    for path in paths:
-        names.update(MODULE.findall(Path(path).read_text()))
-    return names
 
 
 def top_ports(netlist, top):
@@ -107,20 +94,8 @@ def main():
     print(f'filelist: {arguments.top} from {", ".join(str(path) for path in netlists)}')
 
     # cells that no netlist or model defines
-    used = set()
-    for path in netlists:
-        used.update(INSTANCE.findall(path.read_text()))
-    used -= KEYWORDS | modules_in(netlists) | modules_in(MODELS) | modules_in(HAND_CELLS)
-    liberty = arguments.liberty
-    if not liberty:
-        flow_home = os.environ.get('FLOW_HOME', '/opt/orfs/flow')
-        liberty = []
-        for flavor in ('RVT', 'LVT', 'SLVT'):
-            liberty += sorted(glob.glob(os.path.join(flow_home, LIBERTY_PATTERN.format(flavor=flavor))))
-        if not liberty:
-            raise SystemExit(f'filelist: no Liberty files under {flow_home}')
     cells = out / 'cells.sv'
-    cells_from_liberty.generate(sorted(used), liberty, cells)
+    cells_from_liberty.generate_for_netlists(netlists, MODELS + HAND_CELLS, cells, arguments.liberty)
 
     dut = out / 'scan_dut.sv'
     dut.write_text(wrapper(arguments.top, top_ports(netlists[0], arguments.top), report))

@@ -92,6 +92,10 @@ module xcheck_tb;
   // Report the first unknown outputs of a cycle
   int failures = 0;
 
+  // Check scan_out only in the RTL, where it is tied low. In a netlist with stitched chains it
+  // shows the last flop of each chain, which for most chains is a register that no reset clears.
+  bit scan_stitched = $test$plusargs("scan_stitched");
+
   task automatic expect_known(input string name, input logic [19:0] value, input int cycle);
     if ($isunknown(value)) begin
       failures++;
@@ -107,12 +111,17 @@ module xcheck_tb;
     expect_known("readout_last", 20'(readout_last), cycle);
     expect_known("ahb_hreadyout", 20'(ahb_hreadyout), cycle);
     expect_known("ahb_hresp", 20'(ahb_hresp), cycle);
-    expect_known("scan_out", scan_out, cycle);
+    if (!scan_stitched) begin
+      expect_known("scan_out", scan_out, cycle);
+    end
   endtask
 
   // Apply both resets with the clocks running, release them and watch the outputs
   initial begin
     $display("xcheck: resets held for %0d fabric cycles", RESET_CYCLES);
+    if (scan_stitched) begin
+      $display("xcheck: scan chains stitched, scan_out reported but not checked");
+    end
     repeat (RESET_CYCLES - 4) @(posedge hclk);
 
     // Check the last cycles of reset too, because idle inputs can clear an unreset flop in
@@ -133,6 +142,10 @@ module xcheck_tb;
       if (cycle % 200 == 0) begin
         $display("xcheck: %0d core cycles checked, %0d unknown", cycle, failures);
       end
+    end
+
+    if (scan_stitched) begin
+      $display("xcheck: scan_out is %b at the end", scan_out);
     end
 
     if (failures == 0) begin
