@@ -112,3 +112,95 @@ eco-xcheck: $(ECO_NETLISTS_top)
 ECO_NETLIST_CHECKS += eco-xcheck
 
 .PHONY: eco-xcheck
+
+# CLEAR benches on a copy of the RTL laid out as rtl/ (CLEAR_RTL), for example
+# make clear-bench CLEAR_RTL=build/eco/top-clear/rtl. CLEAR_RELEASE=1.2 checks
+# the commands by release 1.2's rule.
+CLEAR_RTL ?= rtl
+CLEAR_RELEASE ?= 1.3
+CLEAR_OUT = build/clear/$(subst /,_,$(patsubst %/,%,$(CLEAR_RTL)))
+CLEAR_TESTS = running edge core_reset commands
+CLEAR_LANE_TESTS = edge commands
+
+.PHONY: clear-bench clear-lane-bench FORCE_CLEAR_LIST
+
+# File lists with rtl/ taken from CLEAR_RTL
+$(CLEAR_OUT)/clear_tb.f $(CLEAR_OUT)/clear_lane_tb.f: $(CLEAR_OUT)/%.f: tests/clear/%.f FORCE_CLEAR_LIST
+	@mkdir -p $(@D)
+	@test -f $(CLEAR_RTL)/files_top.f || { echo "clear bench: no $(CLEAR_RTL)/files_top.f"; exit 1; }
+	@sed 's,^\(-f \)\?rtl/,\1$(patsubst %/,%,$(CLEAR_RTL))/,' $< > $@.new && \
+	  { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
+
+# Run one test of either bench: $1 bench, $2 test, $3 log name
+define CLEAR_SIM
+	@echo "clear bench: $1 $2 on $(CLEAR_RTL), release $(CLEAR_RELEASE) rules"
+	@start=$$(date +%s); \
+	  $(SIM) sim --threads $(SIM_THREADS) --timescale 1ns/1ps -f $(CLEAR_OUT)/$1.f --top $1 --seed $(SIM_SEED) \
+	  +test=$2 +release=$(CLEAR_RELEASE) +period_ns=$(SIM_PERIOD_NS) > $(CLEAR_OUT)/$3.log 2>&1; status=$$?; \
+	  grep -E "^\[[0-9]+\] (PASS|FAIL) " $(CLEAR_OUT)/$3.log | sed 's/^\[[0-9]*\] /  /'; \
+	  verdict=$$(grep -E "^BENCH (PASS|FAIL)$$" $(CLEAR_OUT)/$3.log | tail -n 1); \
+	  echo "  $${verdict:-no verdict} in $$(( $$(date +%s) - start )) s, log $(CLEAR_OUT)/$3.log"; \
+	  [ $$status -eq 0 ] && [ "$$(tail -n 1 $(CLEAR_OUT)/$3.log)" = "BENCH PASS" ]
+endef
+
+clear-bench-%: $(CLEAR_OUT)/clear_tb.f
+	$(call CLEAR_SIM,clear_tb,$*,$*)
+
+clear-lane-bench-%: $(CLEAR_OUT)/clear_lane_tb.f
+	$(call CLEAR_SIM,clear_lane_tb,$*,lane_$*)
+
+# Run every test, each to its end, and fail if any failed
+clear-bench:
+	@failed=0; for test in $(CLEAR_TESTS); do $(MAKE) --no-print-directory clear-bench-$$test || failed=1; done; \
+	  exit $$failed
+
+clear-lane-bench:
+	@failed=0; for test in $(CLEAR_LANE_TESTS); do $(MAKE) --no-print-directory clear-lane-bench-$$test || failed=1; done; \
+	  exit $$failed
+
+# CLEAR benches of netlists: the top's with its lane's, and the lane's alone
+CLEAR_TOP_NETLIST ?= build/cdd_top/final/cdd_top.v
+CLEAR_LANE_NETLIST ?= build/cdd_lane/final/cdd_lane.v
+CLEAR_NETLIST_OUT ?= build/clear/netlist
+
+define CLEAR_NETLIST_SIM
+	@failed=0; for test in $3; do \
+	  echo "clear bench: $1 $$test on netlists"; \
+	  start=$$(date +%s); \
+	  $(SIM) sim --threads $(SIM_THREADS) -f $(CLEAR_NETLIST_OUT)/$1.f --top $1 --seed $(SIM_SEED) \
+	    +test=$$test +release=$(CLEAR_RELEASE) +period_ns=$(SIM_PERIOD_NS) > $(CLEAR_NETLIST_OUT)/$2$$test.log 2>&1; \
+	  status=$$?; verdict=$$(grep -E "^BENCH (PASS|FAIL)$$" $(CLEAR_NETLIST_OUT)/$2$$test.log | tail -n 1); \
+	  echo "  $${verdict:-no verdict} in $$(( $$(date +%s) - start )) s, log $(CLEAR_NETLIST_OUT)/$2$$test.log"; \
+	  [ $$status -eq 0 ] && [ "$$(tail -n 1 $(CLEAR_NETLIST_OUT)/$2$$test.log)" = "BENCH PASS" ] || failed=1; \
+	done; exit $$failed
+endef
+
+clear-bench-netlist:
+	@mkdir -p $(CLEAR_NETLIST_OUT)
+	@python3 tests/xcheck/make_filelist.py --top-netlist $(CLEAR_TOP_NETLIST) --lane-netlist $(CLEAR_LANE_NETLIST) \
+	  --bench tests/clear/clear_tb.sv --name clear_tb.f --out $(CLEAR_NETLIST_OUT) > $(CLEAR_NETLIST_OUT)/filelist.log 2>&1 \
+	  || { cat $(CLEAR_NETLIST_OUT)/filelist.log; echo "BENCH FAIL"; exit 1; }
+	$(call CLEAR_NETLIST_SIM,clear_tb,,$(CLEAR_TESTS))
+
+clear-lane-bench-netlist:
+	@mkdir -p $(CLEAR_NETLIST_OUT)
+	@python3 tests/xcheck/make_filelist.py --lane-netlist $(CLEAR_LANE_NETLIST) \
+	  --bench tests/clear/clear_lane_tb.sv --name clear_lane_tb.f --out $(CLEAR_NETLIST_OUT) > $(CLEAR_NETLIST_OUT)/filelist_lane.log 2>&1 \
+	  || { cat $(CLEAR_NETLIST_OUT)/filelist_lane.log; echo "BENCH FAIL"; exit 1; }
+	$(call CLEAR_NETLIST_SIM,clear_lane_tb,lane_,$(CLEAR_LANE_TESTS))
+
+.PHONY: clear-bench-netlist clear-lane-bench-netlist
+
+# The CLEAR benches of the release change, on its patched RTL and on the ECO'd netlists
+eco-clear-bench: $(ECO_DIR_top)/rtl/files_top.f
+	@$(MAKE) --no-print-directory clear-bench clear-lane-bench CLEAR_RTL=$(ECO_DIR_top)/rtl
+
+eco-clear-netlist: $(ECO_NETLISTS_top)
+	@$(MAKE) --no-print-directory clear-bench-netlist clear-lane-bench-netlist \
+	  CLEAR_TOP_NETLIST=$(word 1,$(ECO_NETLISTS_top)) CLEAR_LANE_NETLIST=$(word 2,$(ECO_NETLISTS_top)) \
+	  CLEAR_NETLIST_OUT=$(ECO_CHECKS_OUT)/clear
+
+ECO_BENCHES += eco-clear-bench
+ECO_NETLIST_CHECKS += eco-clear-netlist
+
+.PHONY: eco-clear-bench eco-clear-netlist
