@@ -25,6 +25,7 @@ help:
 	@echo "make model-check           reference model self-check"
 	@echo "make cases                 regenerate the testbench cases from the model"
 	@echo "make unit                  unit benches"
+	@echo "make clear-bench CLEAR_RTL=DIR  CLEAR benches of release 1.3 on a copy of rtl/ (also clear-lane-bench)"
 	@echo "make synth-lane place-lane synthesis and placement of the lane"
 	@echo "make signoff-function-lane sign-off of lock, design, bench, coverage and mutants (also -top)"
 	@echo "make signoff-early-lane    early sign-off of constraints and taps (also -top)"
@@ -48,6 +49,7 @@ model-check:
 cases:
 	python3 model/make_cases.py
 	python3 tests/unit/gen_fft_vectors.py
+	python3 tests/clear/make_cases.py
 
 # Sign-off of the sources
 signoff-function-lane:

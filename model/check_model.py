@@ -10,9 +10,10 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from cdd_model import chirp, fft, fold, seeds  # noqa: E402
+from cdd_model import chirp, fft, fold, seeds, status  # noqa: E402
 from cdd_model import (  # noqa: E402
-    channel_seed, concat_streams, make_segment_stream, pack_seed, parse_profile, run_beam, run_lane, run_top, unpack_seed,
+    StickyStatus, channel_seed, command_action, concat_streams, lane_command_actions, make_segment_stream, pack_seed,
+    parse_profile, run_beam, run_lane, run_top, sticky_bits, unpack_seed,
 )
 
 failures = []
@@ -111,9 +112,22 @@ def plain_pass(re, im, inverse, scale_bits):
 
 
 def perturb_from_environment():
-    # Corrupt one model twiddle to show that the checks catch it
+    # Corrupt one model twiddle, or the clear's priority, to show that the checks catch it
     text = os.environ.get("CDD_CHECK_PERTURB", "")
     if not text:
+        return
+    if text == "clear":
+        kept = StickyStatus.bit
+
+        def cleared_in_its_cycle(self, kind, beam, cycle):
+            clears = [clear for clear in self.clears[kind] if clear <= cycle]
+            if clears and clears[-1] in self.events[kind][beam] and not any(
+                    event > clears[-1] for event in self.events[kind][beam] if event <= cycle):
+                return False
+            return kept(self, kind, beam, cycle)
+
+        StickyStatus.bit = cleared_in_its_cycle
+        print("note  an event in the clearing cycle is cleared on request", flush=True)
         return
     stage, position = (int(field) for field in text.split(":"))
     quarter, cosine, sine = fft.TABLES[stage - 1]
@@ -412,6 +426,102 @@ def check_fold(rng):
     report("top profiles", passed, f"headers {headers}, {len(stream['data'])} words in {elapsed:.2f} s")
 
 
+def check_status():
+    print("Status and commands", flush=True)
+
+    # Compare the command rules with the tables of each release
+    actions = {"1.2": [None, status.APPLY, status.START, None, None, status.APPLY, status.START, None],
+               "1.3": [None, status.APPLY, status.START, None, status.CLEAR, None, None, None]}
+    lane_actions = {"1.2": [set(), {1}, {2}, {1, 2}, set(), {1}, {2}, {1, 2}],
+                    "1.3": [set(), {1}, {2}, {1, 2}, {4}, {1, 4}, {2, 4}, {1, 2, 4}]}
+    equal = True
+    for release in status.RELEASES:
+        for bits in range(8):
+            for high in (0, 0x8, 0x10, 0x8000_0000, 0xFFFF_FFF8):
+                equal = equal and command_action(bits | high, release) == actions[release][bits]
+                equal = equal and lane_command_actions(bits | high, release) == lane_actions[release][bits]
+    report("command rules", equal, "bits 0 to 2 with bits 31 to 3 ignored, top and lane, releases 1.2 and 1.3")
+
+    # CLEAR against events on either side of the cycle in which it acts
+    take = 100
+    outcomes = []
+    for offset in (-1, 0, 1):
+        record = StickyStatus()
+        record.event("saturated", 1, take + offset)
+        record.event("format", 2, take + status.LANE_CLEAR_DELAY + offset)
+        record.event("span", 3, take + status.LANE_CLEAR_DELAY + offset)
+        error, action = record.command(status.CLEAR, take)
+        outcomes.append((error, action, record.read(take + 10)))
+    kept = sticky_bits(format_error=[0, 0, 1, 0], span_error=[0, 0, 0, 1], saturated=[0, 1, 0, 0])
+    expected = [(False, status.CLEAR, 0), (False, status.CLEAR, kept), (False, status.CLEAR, kept)]
+    report("event in the clearing cycle", outcomes == expected,
+           "events one cycle before the clear acts are cleared, in its cycle and after kept")
+
+    # CLEAR in a core reset, in its window and after it
+    record = StickyStatus()
+    record.event("format", 0, 10)
+    record.core_reset(20)
+    answers = []
+    for cycle in (25, 30, 30 + status.RESET_WINDOW - 1, 30 + status.RESET_WINDOW):
+        if cycle == 30:
+            record.core_release(30)
+        answers.append(record.command(status.CLEAR, cycle)[0])
+    record_12 = StickyStatus("1.2")
+    record_12.event("span", 0, 5)
+    refused_12 = record_12.command(status.CLEAR, 10)[0] and record_12.read(11) == 1 << status.SPAN_ERROR
+    report("CLEAR and the core reset", answers == [True, True, True, False] and record.read(19) == 1 << 8
+           and record.read(21) == 0 and refused_12,
+           f"ERROR in the reset and {status.RESET_WINDOW} cycles after its release, OKAY after; 0x4 refused by release 1.2")
+
+    # Lane flags after a clear point, with the results unchanged
+    rng = np.random.default_rng(5150)
+    channels, blocks = 2, 1
+    length = 64 + 192 * blocks * 5
+    x = rng.integers(-3000, 3001, (channels, length)) + 1j * rng.integers(-3000, 3001, (channels, length))
+    stream = make_segment_stream(x, x, blocks, first_span=3)
+    settings = {"start_span": 3, "config": {"channels": channels, "segment_blocks": blocks, "fft_scale": 0x1F,
+                                             "requant_shift": 3}}
+    segment_words = 2 * (64 + 192 * blocks)
+    pol_word = 3 * segment_words + 77
+    span_word = 4 * segment_words
+    stream["pol"][pol_word] ^= 1
+    stream["span"][span_word] ^= 2
+    plain, plain_status = run_lane(stream, None, settings)
+    flags = []
+    same = True
+    for clear in (pol_word, pol_word + 1, span_word, span_word + 1):
+        results, lane_status = run_lane(stream, None, settings, clear=clear)
+        flags.append((lane_status["format_error"], lane_status["span_error"]))
+        same = same and all(np.array_equal(results[name], plain[name]) for name in plain)
+    report("lane flags after a clear", same and flags == [(True, True), (False, True), (False, True), (False, False)]
+           and plain_status["format_events"] == [pol_word] and plain_status["span_events"] == [span_word],
+           f"format event at word {pol_word}, span event at word {span_word}, flags {flags}")
+
+    # Saturation after a clear point, with the profiles unchanged
+    blocks = 8
+    period = 192 * blocks
+    turns = 2.0 * np.pi * np.arange(period) / 8
+    tone = np.rint(32767.0 * np.cos(turns)) + 1j * np.rint(32767.0 * np.sin(turns))
+    series = np.concatenate([tone, tone[:64]])[None, :]
+    spans = 23
+    segment = make_segment_stream(series, series, blocks, first_span=0, span_count=1)
+    words = concat_streams(*[dict(segment, span=np.full(len(segment["span"]), span & 0xF)) for span in range(spans)])
+    settings = {"start_span": 0, "config": {"channels": 1, "segment_blocks": blocks, "integration_spans": spans,
+                                             "fft_scale": 0x00, "requant_shift": 0}}
+    memory = [channel_seed(20.0, 1.4e9)[0]] * 512
+    profiles, _, beam_status = run_beam(0, words, memory, settings)
+    events = beam_status["saturation_events"]
+    last = int(events[-1]) if len(events) else -1
+    cleared = run_beam(0, words, memory, settings, clear_sample=last + 1)
+    kept = run_beam(0, words, memory, settings, clear_sample=last)
+    same = all(np.array_equal(first["sums"], second["sums"]) and first["saturated"] == second["saturated"]
+               for first, second in zip(profiles, cleared[0]))
+    report("saturation after a clear", len(events) > 0 and beam_status["saturated"] and beam_status["profile_saturated"]
+           and kept[2]["saturated"] and not cleared[2]["saturated"] and cleared[2]["profile_saturated"] and same,
+           f"{len(events)} clamped adds from sample {int(events[0]) if len(events) else -1} to {last}, "
+           "profile header saturated whatever the clear")
+
+
 def main():
     os.environ.setdefault("OMP_NUM_THREADS", "2")
     rng = np.random.default_rng(20240611)
@@ -420,6 +530,7 @@ def main():
     check_chirp(rng)
     check_dedispersion()
     check_fold(rng)
+    check_status()
     if failures:
         print(f"FAILED: {len(failures)} check(s): {', '.join(failures)}", flush=True)
         return 1

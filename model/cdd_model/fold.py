@@ -66,18 +66,40 @@ def saturating_sums(bins, values):
     return sums, saturated
 
 
-def fold_samples(results, stokes_values, epochs, beam):
-    """Fold one beam's tagged samples into the profiles of complete integrations.
+def clamped_adds(bins, values):
+    """Return the positions, in the given order, of the adds that clamped.
 
-    results: the lane results (run_lane), stokes_values: (I, Q, U, V) per
-    sample, epochs: the lane status epochs. Returns a list of dicts with the
-    integration, first span, set, saturated flag and the (4, 256) sums, in
-    integration order.
+    This replays the same sums as saturating_sums, so that a status bit can
+    be judged from the sample on which it was set.
     """
-    if len(results["index"]) == 0:
-        return []
+    bins = as_int(bins)
+    values = as_int(values)
+    positions = []
+    if len(values) == 0:
+        return np.zeros(0, dtype=np.int64)
+    order = np.argsort(bins, kind="stable")
+    sorted_bins = bins[order]
+    running = np.cumsum(values[order])
+    starts = np.searchsorted(sorted_bins, np.arange(BINS))
+    ends = np.searchsorted(sorted_bins, np.arange(BINS), side="right")
+    before = np.where(starts > 0, running[np.maximum(starts - 1, 0)], 0)
+    partial = running - before[sorted_bins]
+    high = np.zeros(BINS, dtype=np.int64)
+    low = np.zeros(BINS, dtype=np.int64)
+    np.maximum.at(high, sorted_bins, partial)
+    np.minimum.at(low, sorted_bins, partial)
+    for bin_number in np.flatnonzero((high > INT32_MAX) | (low < INT32_MIN)):
+        total = 0
+        for position in order[starts[bin_number]:ends[bin_number]]:
+            total += int(values[position])
+            if total > INT32_MAX or total < INT32_MIN:
+                total = max(INT32_MIN, min(INT32_MAX, total))
+                positions.append(int(position))
+    return np.array(sorted(positions), dtype=np.int64)
 
-    # Compute the phase of every sample
+
+def sample_bins(results, epochs, beam):
+    """Return the fold bin of every tagged sample, complete integration or not."""
     phase = np.zeros(len(results["index"]), dtype=np.int64)
     for number, epoch in enumerate(epochs):
         select = results["epoch"] == number
@@ -90,7 +112,38 @@ def fold_samples(results, stokes_values, epochs, beam):
             + results["index"][select]
         )
         phase[select] = fold_phase(config["fold_phase"][beam], config["fold_freq"][beam], count, results["offset"][select])
-    bins = fold_bin(phase)
+    return fold_bin(phase)
+
+
+def saturation_events(results, stokes_values, epochs, beam):
+    """Return the sample numbers, in result order, whose add into any sum clamped.
+
+    Integrations that the stream does not complete count as well, because
+    the fold sets the status bit as the samples arrive.
+    """
+    if len(results["index"]) == 0:
+        return np.zeros(0, dtype=np.int64)
+    bins = sample_bins(results, epochs, beam)
+    events = []
+    for integration in np.unique(results["integration"]):
+        members = np.flatnonzero(results["integration"] == integration)
+        for part in range(4):
+            events.extend(members[clamped_adds(bins[members], stokes_values[part][members])])
+    return np.unique(np.array(events, dtype=np.int64))
+
+
+def fold_samples(results, stokes_values, epochs, beam):
+    """Fold one beam's tagged samples into the profiles of complete integrations.
+
+    results: the lane results (run_lane), stokes_values: (I, Q, U, V) per
+    sample, epochs: the lane status epochs. Returns a list of dicts with the
+    integration, first span, set, saturated flag and the (4, 256) sums, in
+    integration order.
+    """
+    if len(results["index"]) == 0:
+        return []
+
+    bins = sample_bins(results, epochs, beam)
 
     # Sum each complete integration
     profiles = []

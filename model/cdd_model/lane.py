@@ -99,20 +99,19 @@ def _segments(stream, settings, beam, status):
                     epoch_first_span = span
                     config = epochs[epoch][2]
             if stream["span"][position] != (span & 0xF):
-                status["span_error"] = True
+                status["span_events"].append(position)
 
         # Check the segment against the count
         size = OVERLAP + BLOCK_OUTPUT * config["segment_blocks"]
         end = min(position + 2 * size, words)
         count = np.arange(end - position)
-        if stream["channel"][position] != channel:
-            status["format_error"] = True
-        if np.any(stream["pol"][position:end] != count % 2):
-            status["format_error"] = True
-        if np.any(stream["last"][position:end] != (count == 2 * size - 1)):
-            status["format_error"] = True
-        if np.any(stream["first"][position:end] != (count == 0)):
-            status["format_error"] = True
+        mismatch = (
+            ((count == 0) & (stream["channel"][position] != channel))
+            | (stream["pol"][position:end] != count % 2)
+            | (stream["last"][position:end] != (count == 2 * size - 1))
+            | (stream["first"][position:end] != (count == 0))
+        )
+        status["format_events"].extend(int(word) for word in position + np.flatnonzero(mismatch))
 
         re, im = unpack_data(stream["data"][position:end])
         segments.append({
@@ -133,7 +132,7 @@ def _segments(stream, settings, beam, status):
     return segments
 
 
-def run_lane(stream, seeds, settings, beam=0):
+def run_lane(stream, seeds, settings, beam=0, clear=None):
     """Run one lane on an ingest word stream.
 
     stream: the words that the lane accepts after START (see as_stream).
@@ -143,14 +142,20 @@ def run_lane(stream, seeds, settings, beam=0):
     Returns (results, status): results is a dict of arrays keyed by
     RESULT_FIELDS, one entry per sample pair in result order, with the span
     number, integration number and set epoch added for the fold. status
-    holds the sticky format_error and span_error flags.
+    holds the sticky format_error and span_error flags, and the word
+    positions of the events that set them (format_events, span_events).
+    clear is the stream position of the word with which the lane takes a
+    CLEAR: the flags then show only events from that word on.
     """
     settings = normalize_settings(settings)
     stream = as_stream(stream)
     if seeds is None:
         seeds = [0] * 512
-    status = {"format_error": False, "span_error": False}
+    status = {"format_error": False, "span_error": False, "format_events": [], "span_events": []}
     segments = _segments(stream, settings, beam, status)
+    after = 0 if clear is None else clear
+    status["format_error"] = any(word >= after for word in status["format_events"])
+    status["span_error"] = any(word >= after for word in status["span_events"])
     status["epochs"] = _epoch_spans(segments, settings, beam)
 
     # Cut complete blocks out of every segment

@@ -1,22 +1,32 @@
 """Top-level model"""
 
 from .config import BEAMS, normalize_settings
-from .fold import fold_samples
+from .fold import fold_samples, saturation_events
 from .lane import run_lane
 from .readout import profile_words
 from .stokes import stokes
 
 
-def run_beam(beam, stream, seeds, settings):
+def run_beam(beam, stream, seeds, settings, clear=None, clear_sample=None):
     """Run one beam from ingest words to folded profiles.
 
     Returns (profiles, results, status), where profiles are the fold's
     dicts (see fold_samples) and results and status come from run_lane.
+    status adds profile_saturated (a profile header shows saturation),
+    saturation_events (result sample numbers whose add clamped) and
+    saturated, the beam's STATUS bit. clear is the word position at which
+    the lane takes a CLEAR (see run_lane) and clear_sample the result
+    sample with which the fold takes it, so that the STATUS bits show only
+    later events. A CLEAR never changes a profile.
     """
-    results, status = run_lane(stream, seeds, settings, beam)
+    results, status = run_lane(stream, seeds, settings, beam, clear=clear)
     values = stokes(results["xr"], results["xi"], results["yr"], results["yi"])
     profiles = fold_samples(results, values, status["epochs"], beam)
+    events = saturation_events(results, values, status["epochs"], beam)
+    after = 0 if clear_sample is None else clear_sample
     status["profile_saturated"] = any(profile["saturated"] for profile in profiles)
+    status["saturation_events"] = events
+    status["saturated"] = bool((events >= after).any())
     return profiles, results, status
 
 

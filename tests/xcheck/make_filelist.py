@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# File list for the reset check of netlists
+# File list for a bench of netlists
 
 import argparse
 import re
@@ -27,32 +27,38 @@ def check_netlist(path, module, instance=None):
 
 
 def main():
-    parser = argparse.ArgumentParser(description='Writes the file list of the reset check of netlists')
-    parser.add_argument('--top-netlist', required=True, help='netlist of cdd_top')
+    parser = argparse.ArgumentParser(description='Writes the file list of a bench of netlists')
+    parser.add_argument('--top-netlist', help='netlist of cdd_top (none for a bench of the lane)')
     parser.add_argument('--lane-netlist', required=True, help='netlist of cdd_lane')
     parser.add_argument('--out', required=True, help='folder for the generated files')
     parser.add_argument('--liberty', nargs='*', help='Liberty files (default: the kit TT views)')
+    parser.add_argument('--bench', default=str(BENCH), help='the bench, last in the list')
+    parser.add_argument('--name', default='xcheck.f', help='name of the list')
     arguments = parser.parse_args()
 
-    top = Path(arguments.top_netlist).absolute()
+    bench = Path(arguments.bench).absolute()
     lane = Path(arguments.lane_netlist).absolute()
-    for path in MODELS + HAND_CELLS + [BENCH]:
+    for path in MODELS + HAND_CELLS + [bench]:
         if not path.is_file():
             raise SystemExit(f'filelist: missing {path}')
-    check_netlist(top, 'cdd_top', 'cdd_lane')
+    netlists = [lane]
+    if arguments.top_netlist:
+        top = Path(arguments.top_netlist).absolute()
+        check_netlist(top, 'cdd_top', 'cdd_lane')
+        print(f'filelist: cdd_top from {top}')
+        netlists.insert(0, top)
     check_netlist(lane, 'cdd_lane')
-    print(f'filelist: cdd_top from {top}')
     print(f'filelist: cdd_lane from {lane}')
 
     # model the cells from Liberty
     out = Path(arguments.out).absolute()
     out.mkdir(parents=True, exist_ok=True)
     cells = out / 'cells.sv'
-    cells_from_liberty.generate_for_netlists([top, lane], MODELS + HAND_CELLS, cells, arguments.liberty)
+    cells_from_liberty.generate_for_netlists(netlists, MODELS + HAND_CELLS, cells, arguments.liberty)
 
     # write the list, the bench last
-    files = HAND_CELLS + [cells] + MODELS + [top, lane, BENCH]
-    filelist = out / 'xcheck.f'
+    files = HAND_CELLS + [cells] + MODELS + netlists + [bench]
+    filelist = out / arguments.name
     filelist.write_text('\n'.join(['--timescale 1ns/1ps'] + [str(path) for path in files]) + '\n')
     print(f'filelist: {filelist}')
 
