@@ -2,6 +2,7 @@
 """Metal-only ECO on spare cells"""
 
 import argparse
+import collections
 import fnmatch
 import glob
 import itertools
@@ -28,6 +29,12 @@ SPARE_PINS = {
     "AO22": (["A1", "A2", "B1", "B2"], "Y"),
     "OAI22": (["A1", "A2", "B1", "B2"], "Y"),
     "FLOP": (["D"], "QN"),
+}
+# Spares that stand in for a type that runs out, with the inputs that they use; their other
+# inputs stay on the group's tie net, which holds them low
+STAND_INS = {
+    "NAND2": [("OAI22", ["A1", "B1"])],
+    "INV": [("XNOR2", ["A"]), ("NOR2", ["A"])],
 }
 SPARE_FAMILIES = {"INV": "INV", "BUF": "BUF", "NAND2": "NAND2", "NOR2": "NOR2", "XOR2": "XOR2",
                   "XNOR2": "XNOR2", "AO22": "AO22", "OAI22": "OAI22", "SDFH": "FLOP", "TIELO": "TIE"}
@@ -386,11 +393,17 @@ class Prover:
         done = set()
         for side in ("base", "new"):
             netlist = self.netlists[side]
+            form_nets = [net for claim in claims if isinstance(claim[2], tuple) and claim[2][0] != "PIN"
+                         for net in claim[2][1:]]
+            for claim in claims:
+                if isinstance(claim[2], tuple) and claim[2][0] == "PIN":
+                    gate = self.netlists["base"].instances[claim[2][1]]
+                    form_nets.extend(("base", gate.pins.get(pin, CONST0)) for pin in gate.cell.data_inputs)
+                    form_nets.append(claim[2][4])
             if side == "base":
-                stack = [claim[0] for claim in claims]
+                stack = [claim[0] for claim in claims] + [net[1] for net in form_nets if isinstance(net, tuple)]
             else:
-                stack = [claim[1] for claim in claims] + \
-                    [net for claim in claims if isinstance(claim[2], tuple) for net in claim[2][1:]]
+                stack = [claim[1] for claim in claims] + [net for net in form_nets if not isinstance(net, tuple)]
             while stack:
                 net = stack.pop()
                 key = net_key(side, net)
@@ -428,8 +441,11 @@ class Prover:
             right = variable(net_key("new", new_net))
             if form is True:
                 right = -right
+            elif isinstance(form, tuple) and form[0] == "PIN":
+                left = self.pin_pattern(form, variable, net_key, clauses, len(differs))
             elif isinstance(form, tuple):
-                left = self.pattern(form, left, [variable(net_key("new", net)) for net in form[1:]],
+                left = self.pattern(form, left, [variable(net_key("base", net[1]) if isinstance(net, tuple)
+                                                          else net_key("new", net)) for net in form[1:]],
                                     variable(("pattern", len(differs))), clauses)
             flag = variable(("claim", len(differs)))
             clauses.append([-flag, left, right])
@@ -440,10 +456,34 @@ class Prover:
         clauses.append(differs)
         return variables, clauses, differs
 
+    def pin_pattern(self, form, variable, net_key, clauses, number):
+        """Clauses of a base gate whose one input is ANDed or ORed with a net"""
+        _, name, index, operation, other, output_pin = form
+        gate = self.netlists["base"].instances[name]
+        literals = [variable(net_key("base", gate.pins.get(pin, CONST0))) for pin in gate.cell.data_inputs]
+        term = variable(net_key("base", other[1]) if isinstance(other, tuple) else net_key("new", other))
+        present = literals[index]
+        joined = variable(("pin", number))
+        if operation == "AND":
+            clauses.extend([[present, -joined], [term, -joined], [-present, -term, joined]])
+        elif operation == "ANDN":
+            clauses.extend([[present, -joined], [-term, -joined], [-present, term, joined]])
+        else:
+            clauses.extend([[-present, joined], [-term, joined], [present, term, -joined]])
+        literals[index] = joined
+        output = variable(("pattern", number))
+        table = gate.cell.tables[output_pin]
+        for row in range(1 << len(literals)):
+            clause = [-literal if row >> bit & 1 else literal for bit, literal in enumerate(literals)]
+            clause.append(output if table >> row & 1 else -output)
+            clauses.append(clause)
+        return output
+
     @staticmethod
     def pattern(form, base, inputs, output, clauses):
         """Clauses of a patch around the base net: OR, AND or XOR with a net, AND with its
-        complement, OR with the AND of two nets, or a mux that takes a net where another is high"""
+        complement, OR with the AND of two nets, or a mux that takes a net where another is high
+        (MUX) or low (MUXN), or AND with the OR of a net and one net or two (AND_OR, AND_OR2)"""
         kind = form[0]
         if kind == "OR":
             gate = [[-base, output], [-inputs[0], output], [base, inputs[0], -output]]
@@ -460,6 +500,22 @@ class Prover:
         elif kind == "MUX":
             select, data = inputs
             gate = [[-select, -data, output], [-select, data, -output], [select, -base, output], [select, base, -output]]
+        elif kind == "MUXN":
+            select, data = inputs
+            gate = [[select, -data, output], [select, data, -output], [-select, -base, output], [-select, base, -output]]
+        elif kind == "AND_OR":
+            gate = [[base, -output], [inputs[0], inputs[1], -output], [-base, -inputs[0], output],
+                    [-base, -inputs[1], output]]
+        elif kind == "ORANDN":
+            first, second = inputs
+            gate = [[-output, base, first], [-output, -second], [output, -base, second], [output, -first, second]]
+        elif kind == "ANDNOR":
+            first, second = inputs
+            gate = [[-output, base, second], [-output, -first, second], [output, -second], [output, -base, first]]
+        elif kind == "AND_OR2":
+            first, second, third = inputs
+            gate = [[base, -output], [first, second, -output], [first, third, -output], [-base, -first, output],
+                    [-base, -second, -third, output]]
         else:
             raise EcoError(f"no patch pattern {kind}")
         clauses.extend(gate)
@@ -891,6 +947,8 @@ class Plan:
                 net = instance.pins[key[1]]
                 target = None
             found = self.rectify(key, target, net) if target is not None else None
+            if isinstance(found, tuple) and found[0] == "moved":
+                _, target, found = found
             if found is None:
                 found = self.source(net)
             if target is None:
@@ -916,6 +974,16 @@ class Plan:
         held = ("port", driver[1]) if driver[0] == "port" else ("pin", driver[0], driver[1])
         cone = [net for net in self.fan_in(new_net, 3000) if net != new_net]
         points = list(self.counterexamples.get(key, []))
+        # Nets that the new RTL names and keeps serve every endpoint, also where synthesis
+        # built the endpoint's own cone without them
+        if not hasattr(self, "kept_nets"):
+            self.kept_nets = [net for net in self.new.drivers if not net.startswith("_") and
+                              net not in self.base.drivers and self.new.drivers[net][0] != "port" and
+                              self.new.instances[self.new.drivers[net][0]].cell.kind == "logic"]
+        cone = cone + [net for net in self.kept_nets if net not in set(cone)]
+        moved = self.pin_patch(key, current, new_net, cone, points)
+        if moved is not None:
+            return moved
         tried = set()
         for _ in range(6):
             form = self.patch_form(base_net, new_net, cone, points, tried)
@@ -930,7 +998,7 @@ class Plan:
                 break
         else:
             return None
-        sources = [self.source(net) for net in form[1:]]
+        sources = [self.layout_ref(net[1]) if isinstance(net, tuple) else self.source(net) for net in form[1:]]
         kind = form[0]
         if kind == "OR":
             tree = OR2(held, sources[0])
@@ -944,10 +1012,128 @@ class Plan:
             tree = AO22(sources[0], sources[1], held, held)
         elif kind == "OR_AND3":
             tree = AO22(AND2(sources[0], sources[1]), sources[2], held, held)
+        elif kind == "MUXN":
+            tree = AO22(INV(sources[0]), sources[1], sources[0], held)
+        elif kind == "AND_OR":
+            # One AO22 stage behind the present net and behind either term
+            tree = AO22(held, sources[0], held, sources[1])
+        elif kind == "ORANDN":
+            tree = NOR2(NOR2(held, sources[0]), sources[1])
+        elif kind == "ANDNOR":
+            tree = OR2(NOR2(INV(held), sources[0]), sources[1])
+        elif kind == "AND_OR2":
+            tree = AO22(held, sources[0], AND2(sources[1], sources[2]), held)
         else:
             tree = AO22(sources[0], sources[1], INV(sources[0]), held)
         self.rectified.append((key, form))
         return self.make_node(tree, new_net)
+
+    def pin_patch(self, key, current, new_net, cone, points):
+        """A patch at one input of the gate that drives the endpoint alone: the input's net ANDed
+        or ORed with one net. It leaves the gate's other inputs, and so a late path through
+        them, as they are. Random simulation on the layout and near the points where the
+        endpoints differ chooses it, and the ECO's own simulation and the equivalence check of
+        the sign-off prove it."""
+        driver = self.layout.drivers.get(current)
+        if driver is None or driver[0] == "port" or len(self.layout.loads.get(current, [])) != 1:
+            return None
+        gate = self.layout.instances[driver[0]]
+        if gate.cell.kind != "logic" or driver[1] not in gate.cell.tables:
+            return None
+        # The proof reads the base netlist, so the gate must be the base's, wired alike
+        twin = self.base.instances.get(gate.name)
+        if self.prover is None or twin is None or family(twin.master) != family(gate.master) or \
+                twin.cell.data_inputs != gate.cell.data_inputs or \
+                any(self.layout_values.value(gate.pins.get(pin, CONST0)) != self.base_values.value(twin.pins.get(pin, CONST0))
+                    for pin in gate.cell.data_inputs):
+            return None
+        table = gate.cell.tables[driver[1]]
+        inputs = [gate.pins.get(pin, CONST0) for pin in gate.cell.data_inputs]
+        base_cone = [("base", net) for net in self.fan_in_base(self.base_endpoint_nets.get(key), 200)
+                     if self.layout_ref(net) is not None] if self.base_endpoint_nets.get(key) else []
+        sets = [(self.layout_values, self.new_values, self.base_values, self.full)]
+        if points:
+            near = Near(points, self.args.seed, 256, held=self.held())
+            sets.append((Simulator(self.layout, 256, near), Simulator(self.new, 256, near),
+                         Simulator(self.base, 256, near), (1 << 256) - 1))
+        columns = []
+        for layout_values, new_values, base_values, full in sets:
+            values = {net: new_values.value(net) for net in cone}
+            values.update({net: base_values.value(net[1]) for net in base_cone})
+            columns.append(([layout_values.value(net) for net in inputs], new_values.value(new_net), full, values))
+
+        def output(values, full):
+            total = 0
+            for row in range(1 << len(values)):
+                if table >> row & 1:
+                    term = full
+                    for index, value in enumerate(values):
+                        term &= value if row >> index & 1 else full ^ value
+                    total |= term
+            return total
+
+        operations = (("AND", lambda a, b, f: a & b), ("ANDN", lambda a, b, f: a & (f ^ b)),
+                      ("OR", lambda a, b, f: a | b))
+        found = []
+        for index, net in enumerate(inputs):
+            if net in (CONST0, CONST1) or self.layout.drivers.get(net) is None:
+                continue
+            # The value that the input needs wherever it decides the output
+            needs = []
+            for ins, now, full, values in columns:
+                low = output(ins[:index] + [0] + ins[index + 1:], full)
+                high = output(ins[:index] + [full] + ins[index + 1:], full)
+                if (now ^ low) & (now ^ high):
+                    break
+                care = low ^ high
+                needs.append(((full ^ (now ^ high)) & care, care))
+            else:
+                for other in cone + base_cone:
+                    for name, operation in operations:
+                        if all((operation(ins[index], values[other], full) ^ need) & care == 0
+                               for (ins, now, full, values), (need, care) in zip(columns, needs)):
+                            found.append((index, other, name))
+        # Patch the input nearest to the registers, which is the least likely to be late
+        found.sort(key=lambda item: (self.layout_depth(inputs[item[0]]), self.unmatched(item[1])))
+        output_net = twin.pins.get(driver[1])
+        for index, other, name in found[:6]:
+            claim = (output_net, new_net, ("PIN", gate.name, index, name, other, driver[1]))
+            proved, refuted, unsettled = self.prover.check([claim])
+            if proved:
+                break
+        else:
+            return None
+        net = inputs[index]
+        source = self.layout.drivers[net]
+        present = ("port", source[1]) if source[0] == "port" else ("pin", source[0], source[1])
+        term = self.layout_ref(other[1]) if isinstance(other, tuple) else self.source(other)
+        if name == "AND":
+            tree = AND2(present, term)
+        elif name == "ANDN":
+            tree = NOR2(INV(present), term)
+        else:
+            tree = OR2(present, term)
+        pin = gate.cell.data_inputs[index]
+        label = f"{other[1]} of the base" if isinstance(other, tuple) else f"{other} of the new netlist"
+        self.rectified.append((key, ("PIN", f"{gate.name}/{pin}", name, label)))
+        return ("moved", ("pin", gate.name, pin), self.make_node(tree, new_net))
+
+    def layout_depth(self, net, limit=40):
+        """Gates between a layout net and the nearest registers or ports, up to a limit"""
+        depths = self.__dict__.setdefault("depths", {})
+        if net in depths:
+            return depths[net]
+        driver = self.layout.drivers.get(net)
+        if driver is None or driver[0] == "port" or limit == 0:
+            return 0
+        instance = self.layout.instances[driver[0]]
+        if instance.cell.kind not in ("logic", "buffer"):
+            depths[net] = 0
+            return 0
+        depth = 1 + max((self.layout_depth(instance.pins.get(pin, CONST0), limit - 1)
+                         for pin in instance.cell.data_inputs), default=0)
+        depths[net] = depth
+        return depth
 
     def patch_form(self, base_net, new_net, cone, points, tried):
         """The cheapest patch pattern that holds on random values and near the points where
@@ -956,16 +1142,32 @@ class Plan:
         if points:
             near = Near(points, self.args.seed, 256, held=self.held())
             sets.append((Simulator(self.base, 256, near), Simulator(self.new, 256, near), (1 << 256) - 1))
+        # Nets of the base's own cone that the layout still drives can feed a patch as they are
+        base_cone = [("base", net) for net in self.fan_in_base(base_net, 200)
+                     if net != base_net and self.layout_ref(net) is not None]
         columns = []
         for base_values, new_values, full in sets:
             old = base_values.value(base_net)
             now = new_values.value(new_net)
-            columns.append((old, now, full, {net: new_values.value(net) for net in cone}))
+            values = {net: new_values.value(net) for net in cone}
+            values.update({net: base_values.value(net[1]) for net in base_cone})
+            columns.append((old, now, full, values))
 
         def holds(test):
             return all(test(old, now, full, values) for old, now, full, values in columns)
 
+        # Two kept nets of the new RTL, one that sets and one that clears, come first,
+        # since the RTL names them for this
         found = []
+        kept = [net for net in getattr(self, "kept_nets", []) if net in columns[0][3]]
+        for first in kept:
+            for second in kept:
+                if first == second:
+                    continue
+                if holds(lambda o, n, f, v: n == (o | v[first]) & (f ^ v[second])):
+                    found.append((("ORANDN", first, second), 2))
+                if holds(lambda o, n, f, v: n == (o & (f ^ v[first])) | v[second]):
+                    found.append((("ANDNOR", first, second), 3))
         for net in cone:
             for kind, test in (("OR", lambda o, n, f, v: n == o | v[net]),
                                ("AND", lambda o, n, f, v: n == o & v[net]),
@@ -990,6 +1192,41 @@ class Plan:
                 for data in cone:
                     if data != select and holds(lambda o, n, f, v: (v[data] ^ n) & v[select] == 0):
                         found.append((("MUX", select, data), 2))
+            # A select that is low wherever the nets differ, such as the complement of an enable
+            low_selects = [net for net in cone if all(~values[net] & full & (now ^ old) == now ^ old
+                                                     for old, now, full, values in columns)]
+            for select in low_selects:
+                for data in cone:
+                    if data != select and holds(lambda o, n, f, v: (v[data] ^ n) & ~v[select] & f == 0):
+                        found.append((("MUXN", select, data), 2))
+        # Forms that put two gates between the present net and the register
+        # come last, where no mux serves, since they lengthen its path.
+        if not [item for item in found if item[0] not in tried]:
+            low_selects = [net for net in cone if all(~values[net] & full & (now ^ old) == now ^ old
+                                                     for old, now, full, values in columns)]
+            # A register that a new term clears unless its own event comes: old AND (a OR b)
+            narrow = [net for net in cone + base_cone
+                      if all(values[net] & old & ~now == 0 for old, now, full, values in columns)]
+            if len(narrow) <= 400:
+                for first, second in itertools.combinations(sorted(narrow, key=str), 2):
+                    if holds(lambda o, n, f, v: n == o & (v[first] | v[second])):
+                        found.append((("AND_OR", first, second), 2))
+            # The same where the register's own event is the AND of two nets, as where the event
+            # feeds a complex gate at the register's input
+            if len(low_selects) <= 100:
+                for first in low_selects:
+                    # Bits that the other term must supply, and bits where it must stay low
+                    need = [(now & ~values[first], old & ~now) for old, now, full, values in columns]
+                    wide_enough = [net for net in base_cone
+                                   if all(values[net] & want == want for (want, _), (_, _, _, values)
+                                          in zip(need, columns))]
+                    if len(wide_enough) > 150:
+                        continue
+                    for second, third in itertools.combinations(sorted(wide_enough, key=str), 2):
+                        if all(values[second] & values[third] & kill == 0 for (_, kill), (_, _, _, values)
+                               in zip(need, columns)) and \
+                                holds(lambda o, n, f, v: n == o & (v[first] | (v[second] & v[third]))):
+                            found.append((("AND_OR2", first, second, third), 3))
         found = [item for item in found if item[0] not in tried]
         if not found:
             return None
@@ -1012,8 +1249,27 @@ class Plan:
             stack.extend(instance.pins.get(pin, CONST0) for pin in instance.cell.data_inputs)
         return seen
 
+    def fan_in_base(self, net, limit):
+        """Nets of the logic cone of a base net, nearest first, up to a count"""
+        seen = []
+        found = set()
+        stack = collections.deque([net])
+        while stack and len(seen) < limit:
+            current = stack.popleft()
+            if current in found:
+                continue
+            found.add(current)
+            seen.append(current)
+            instance = self.base.driver_cell(current)
+            if instance is None or instance.cell.kind not in ("logic", "buffer"):
+                continue
+            stack.extend(instance.pins.get(pin, CONST0) for pin in instance.cell.data_inputs)
+        return seen
+
     def unmatched(self, net):
         """Cells of a net's cone that no base net stands for, as a cost"""
+        if isinstance(net, tuple):
+            return 0
         count = 0
         stack = [net]
         seen = set()
@@ -1025,7 +1281,8 @@ class Plan:
             if any(self.layout_ref(base) for base in self.base_by_signature.get(self.new_signatures.get(current), [])):
                 continue
             value = self.new_values.value(current)
-            if self.balanced(value) and any(self.layout_ref(base) for base in self.base_by_value.get(value, [])):
+            if self.balanced(value) and any(self.layout_ref(base) and (base, current, False) not in self.forbidden
+                                            for base in self.base_by_value.get(value, [])):
                 continue
             instance = self.new.driver_cell(current)
             if instance is None or instance.cell.kind not in ("logic", "buffer"):
@@ -1075,18 +1332,25 @@ class Plan:
 
     def take_spare(self, kind, target, purpose):
         best = None
-        for group, center in self.centers.items():
-            if self.free.get(group, {}).get(kind):
-                distance = abs(center[0] - target[0]) + abs(center[1] - target[1])
-                if best is None or distance < best[0]:
-                    best = (distance, group)
+        # A stand-in is taken where it lies nearer than the type itself by more than a
+        # group's pitch, since the common types run out first near a patch
+        choices = [kind] + [stand_in for stand_in, _ in STAND_INS.get(kind, [])]
+        for penalty, choice in zip([0.0] + [18.0] * (len(choices) - 1), choices):
+            for group, center in self.centers.items():
+                if self.free.get(group, {}).get(choice):
+                    distance = abs(center[0] - target[0]) + abs(center[1] - target[1]) + penalty
+                    if best is None or distance < best[0]:
+                        best = (distance, group, choice)
         if best is None:
             used = sum(1 for node in self.nodes if node.get("spare") and node["kind"] == kind.split(":")[0])
             what = "flop on " + kind.split(":")[1] if kind.startswith("FLOP:") else kind
             raise EcoError(f"spares exhausted: no free {what} left for {purpose} ({used} taken)")
         group = best[1]
-        name = self.free[group][kind].pop(0)
+        name = self.free[group][best[2]].pop(0)
         return name, group
+
+    def spare_kind(self, name):
+        return SPARE_FAMILIES[family(self.layout.instances[name].master)]
 
     def prune(self):
         """Drop cells that no endpoint reaches, such as the inner one of two inverters"""
@@ -1135,6 +1399,128 @@ class Plan:
             if node["spare"] is None:
                 raise EcoError(f"spare cell {node['kind']} for {node.get('net')} was never reached from an endpoint")
         self.settle()
+        self.buffer_fanout()
+        self.buffer_sources()
+
+    def loads(self):
+        """Each node's loads: the node inputs and the endpoints that it drives, with their places"""
+        found = {node["id"]: [] for node in self.nodes}
+        for node in self.nodes:
+            for index, child in enumerate(node["inputs"]):
+                if child is not None and child[0] == "node":
+                    found[child[1]].append((("input", node["id"], index), node["where"]))
+        for number, endpoint in enumerate(self.endpoints):
+            source = endpoint["source"]
+            if source is not None and source[0] == "node" and endpoint["target"]:
+                found[source[1]].append((("endpoint", number), self.place_of(endpoint["target"])))
+        return found
+
+    def buffer_fanout(self):
+        """Split a spare net with more loads than a x1 spare drives across the patch into
+        clusters, each behind a spare buffer near its loads, and the buffers behind one more
+        near the driver, since no timing repair runs after the ECO"""
+        limit = self.args.fanout_limit
+        reach = self.args.source_reach
+        spread_out = set()
+        while True:
+            found = self.loads()
+            # A net of many loads, or a gate's or flop's net whose loads spread far, once
+            heavy = [node for node in self.nodes if len(found[node["id"]]) > limit or
+                     (node["kind"] != "BUF" and node["id"] not in spread_out and len(found[node["id"]]) > 1 and
+                      self.spread(found[node["id"]]) > reach)]
+            if not heavy:
+                return
+            node = max(heavy, key=lambda item: len(found[item["id"]]))
+            spread_out.add(node["id"])
+            clusters = self.split(found[node["id"]], limit, reach)
+            buffers = []
+            for cluster in clusters:
+                points = [where for _, where in cluster]
+                target = (sum(x for x, y in points) / len(points), sum(y for x, y in points) / len(points))
+                buffers.append((self.add_buffer(node, target), cluster))
+            for buffer, cluster in buffers:
+                for load, _ in cluster:
+                    self.redirect(load, ("node", buffer["id"]))
+            if len(buffers) > 1 and node["kind"] not in ("BUF", "INV"):
+                trunk = self.add_buffer(node, node["where"])
+                for buffer, _ in buffers:
+                    buffer["inputs"][0] = ("node", trunk["id"])
+            print(f"eco: net {self.node_label(node)} drives {len(found[node['id']])} loads, split behind "
+                  f"{len(buffers)} spare buffers")
+
+    def buffer_sources(self):
+        """Put a spare buffer next to a net of the layout whose new loads lie far from its driver,
+        so that the driver, often a x1 flop output, sees a short wire and the buffer drives the
+        long one"""
+        reach = self.args.source_reach
+        users = {}
+        for node in self.nodes:
+            for index, child in enumerate(node["inputs"]):
+                if child is not None and child[0] == "pin" and node["kind"] != "BUF":
+                    users.setdefault(child, []).append((node, index))
+        for source, loads in sorted(users.items()):
+            origin = self.location(source[1])
+            if origin is None:
+                continue
+            far = max(abs(node["where"][0] - origin[0]) + abs(node["where"][1] - origin[1]) for node, _ in loads)
+            if far <= reach:
+                continue
+            buffer = {"id": max(item["id"] for item in self.nodes) + 1, "kind": "BUF", "inputs": [source],
+                      "net": f"{source[1]}/{source[2]}", "spare": None}
+            try:
+                buffer["spare"], buffer["group"] = self.take_spare("BUF", origin, f"a buffer of {source[1]}/{source[2]}")
+            except EcoError:
+                buffer["spare"] = None
+            where = self.location(buffer["spare"]) if buffer["spare"] else None
+            if where is None or abs(where[0] - origin[0]) + abs(where[1] - origin[1]) > reach / 2:
+                if buffer["spare"]:
+                    self.free[buffer["group"]].setdefault(self.spare_kind(buffer["spare"]), []).insert(0, buffer["spare"])
+                self.notes.append(f"no spare buffer near {source[1]}/{source[2]}, whose new loads lie {far:.0f} um away")
+                continue
+            buffer["where"] = self.location(buffer["spare"])
+            self.nodes.append(buffer)
+            self.node_by_id[buffer["id"]] = buffer
+            for node, index in loads:
+                node["inputs"][index] = ("node", buffer["id"])
+            print(f"eco: {source[1]}/{source[2]} reaches new loads {far:.0f} um away, through a spare buffer")
+
+    @staticmethod
+    def spread(loads):
+        xs = [where[0] for _, where in loads]
+        ys = [where[1] for _, where in loads]
+        return max(xs) - min(xs) + max(ys) - min(ys)
+
+    @staticmethod
+    def split(loads, limit, reach):
+        """Halve a set of loads along its longer side until each part fits the limit and
+        lies within the reach"""
+        if len(loads) <= limit and (len(loads) == 1 or Plan.spread(loads) <= reach):
+            return [loads]
+        xs = [where[0] for _, where in loads]
+        ys = [where[1] for _, where in loads]
+        axis = 0 if max(xs) - min(xs) >= max(ys) - min(ys) else 1
+        ordered = sorted(loads, key=lambda item: item[1][axis])
+        middle = len(ordered) // 2
+        return Plan.split(ordered[:middle], limit, reach) + Plan.split(ordered[middle:], limit, reach)
+
+    @staticmethod
+    def node_label(node):
+        return node["net"] if "net" in node else f"of register {node['register']}"
+
+    def add_buffer(self, driver, target):
+        buffer = {"id": max(item["id"] for item in self.nodes) + 1, "kind": "BUF",
+                  "inputs": [("node", driver["id"])], "net": self.node_label(driver), "spare": None}
+        buffer["spare"], buffer["group"] = self.take_spare("BUF", target, f"a buffer of net {self.node_label(driver)}")
+        buffer["where"] = self.location(buffer["spare"])
+        self.nodes.append(buffer)
+        self.node_by_id[buffer["id"]] = buffer
+        return buffer
+
+    def redirect(self, load, ref):
+        if load[0] == "input":
+            self.node_by_id[load[1]]["inputs"][load[2]] = ref
+        else:
+            self.endpoints[load[1]]["source"] = ref
 
     def settle(self, rounds=4):
         """Move each spare towards the middle of the pins it connects, a few times over, so that
@@ -1144,13 +1530,21 @@ class Plan:
             source = endpoint["source"]
             if source[0] == "node" and endpoint["target"]:
                 points[source[1]].append(("fixed", self.place_of(endpoint["target"])))
+        # A net of many loads is buffered near them later, so it does not pull its loads
+        # towards its driver
+        loads = {node["id"]: 0 for node in self.nodes}
+        for node in self.nodes:
+            for child in node["inputs"]:
+                if child is not None and child[0] == "node":
+                    loads[child[1]] += 1
         for node in self.nodes:
             for child in node["inputs"]:
                 if child is None:
                     continue
                 if child[0] == "node":
                     points[child[1]].append(("node", node["id"]))
-                    points[node["id"]].append(("node", child[1]))
+                    if loads[child[1]] <= self.args.fanout_limit:
+                        points[node["id"]].append(("node", child[1]))
                 elif child[0] in ("pin", "port"):
                     points[node["id"]].append(("fixed", self.place_of(child)))
         for _ in range(rounds):
@@ -1163,7 +1557,8 @@ class Plan:
                     continue
                 target = (sum(x for x, y in where) / len(where), sum(y for x, y in where) / len(where))
                 kind = f"FLOP:{node['clock']}" if node["kind"] == "FLOP" else node["kind"]
-                self.free.setdefault(node["group"], {}).setdefault(kind, []).insert(0, node["spare"])
+                own = kind if node["kind"] == "FLOP" else self.spare_kind(node["spare"])
+                self.free.setdefault(node["group"], {}).setdefault(own, []).insert(0, node["spare"])
                 spare, group = self.take_spare(kind, target, "")
                 if spare != node["spare"]:
                     moved += 1
@@ -1212,8 +1607,12 @@ class Plan:
         for node in self.nodes:
             spare = self.layout.instances[node["spare"]]
             pins, output = SPARE_PINS[node["kind"]]
+            inputs = list(node["inputs"])
+            own = self.spare_kind(node["spare"])
+            if node["kind"] != "FLOP" and own != node["kind"]:
+                pins, output = dict(STAND_INS[node["kind"]])[own], SPARE_PINS[own][1]
             lines.append(["attach", node["spare"], output, "net", node["output"]])
-            for pin, ref in zip(pins, node["inputs"]):
+            for pin, ref in zip(pins, inputs):
                 source = self.net_ref(ref, node["where"])
                 lines.append(["attach", node["spare"], pin] + source)
                 touched.add(self.layout_net(source))
@@ -1267,7 +1666,12 @@ class Plan:
                 stream.write("\nPatches around the present net of an endpoint\n")
                 for key, form in self.rectified:
                     label = f"{key[0]}/{key[1]}"
-                    stream.write(f"  {label:<48} {form[0]} with {', '.join(form[1:])} of the new netlist\n")
+                    if form[0] == "PIN":
+                        stream.write(f"  {label:<48} at {form[1]}: its net {form[2]} {form[3]}\n")
+                        continue
+                    nets = ", ".join(f"{net[1]} of the base" if isinstance(net, tuple) else f"{net} of the new netlist"
+                                     for net in form[1:])
+                    stream.write(f"  {label:<48} {form[0]} with {nets}\n")
             stream.write(f"\nSpare cells used ({len(self.nodes)})\n")
             for node in self.nodes:
                 master = self.layout.instances[node["spare"]].master
@@ -1594,6 +1998,9 @@ def main():
     plan.add_argument("--sat-seconds", type=int, default=120, help="time of one solver run")
     plan.add_argument("--vectors", type=int, default=4096)
     plan.add_argument("--seed", type=int, default=1)
+    plan.add_argument("--fanout-limit", type=int, default=10, help="loads of one spare net before it is buffered")
+    plan.add_argument("--source-reach", type=float, default=60.0,
+                      help="distance in um from a layout net's driver to new loads before they get a buffer")
     plan.add_argument("--out", required=True)
 
     verify = commands.add_parser("verify", help="random simulation of the new netlist against the patched layout")
