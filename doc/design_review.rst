@@ -12,7 +12,10 @@ P1 is the cause of the top's IR drop, P2 to P5 work concrete cases through
 the gated memory clocks that fixed it, and the rest are faults that the
 closing runs found. Rows N1 to N18 come from a reading of the plan for
 release 1.2's spare cells, memory clock branch and metal-only ECO stage,
-before they were built. Severity "none" marks a case that showed no fault.
+before they were built. Rows C1 to C20 come from a reading of release 1.3's
+interface text (doc/interface.rst) and ECO plan (doc/eco.rst, "Release 1.3:
+CLEAR") with doc/plan.rst alone, before the patch was built. Severity
+"none" marks a case that showed no fault.
 
 Test names are runs of the top-level testbench (``+test=NAME``) or unit
 benches under tests/unit/. All named testbench runs pass. Where a cover entry
@@ -596,3 +599,181 @@ names a run that is still open, signoff/pending lists it.
      - none
      - None needed.
      - the release run's checks
+   * - C1
+     - The plan cleared two saturation registers without naming which feeds
+       STATUS and which the profile header. Read one way, a CLEAR in
+       mid-integration wipes the header bit of the profile in progress;
+       read another, a saturation in the clearing edge is lost.
+     - high
+     - The fold's ``saturated`` feeds only ``saturated_seen`` (STATUS
+       [23:20]); the header takes ``integration_saturated``, which the
+       change leaves alone. ``saturated`` keeps an addition that clamps in
+       the clearing edge, and ``saturated_seen`` ignores the fold's flags
+       in that edge and takes them one cycle later (doc/eco.rst, Release
+       1.3: CLEAR).
+     - ``clear_tb`` ``+test=running`` (header bits against the model after
+       a CLEAR); the sign-off's equivalence check of the ECO'd top
+   * - C2
+     - ``status_clear`` runs from the middle of the top to four fold
+       engines up to 130 um away, and to 28 patch inputs, on x1 spares. A
+       first ECO of the top broke the slew limit on it (1,245 ps against
+       320) and missed setup by 751 ps.
+     - high
+     - ``status_clear``, a register, gives the clear a whole cycle, and the
+       planner buffers a net of many or far-spread loads and a layout net
+       whose new loads lie far away. Open: the top's ECO does not yet close
+       (C15).
+     - runs/eco-clear-1.rst
+   * - C3
+     - No flow combined the ECO'd top with the ECO'd lane; the top's ECO
+       placed release 1.2's lane, and both mixed products break CLEAR or
+       APPLY.
+     - high
+     - The top's ECO waits for the lane's ECO of the same change and places
+       its views and GDS; ``make signoff`` signs off that pair. The guide
+       says that neither ECO'd level works with the other level of release
+       1.2.
+     - ``make signoff`` (runs/release-5.rst)
+   * - C4
+     - The ordering promises depend on the ratio of the clocks, which the
+       interface did not bound: with ``hclk`` faster than ``clk`` the OKAY
+       can come before the lanes clear, and a relaunch after a fabric reset
+       can reload the holding registers while the core still takes the old
+       request.
+     - medium
+     - doc/interface.rst bounds ``hclk`` to between one fifth and two
+       thirds of ``clk`` (0.22 at the nominal clocks), the range over which
+       the crossing's orderings hold.
+     - None at other ratios; the benches run at the nominal clocks
+   * - C5
+     - "No event is lost to a clear" does not hold from software's side: an
+       event after the last STATUS read and before the clear is cleared
+       unseen.
+     - medium
+     - The interface says so, and tells software to read STATUS just before
+       a CLEAR. A write-one-to-clear mask was not taken, because it would
+       widen the patch to every lane port register.
+     - ``clear_tb`` ``+test=edge``
+   * - C6
+     - The same-cycle rules were given in internal cycles that no port
+       shows.
+     - medium
+     - The lane port's rule is given at the port (a CLEAR written in cycle
+       c acts in cycle c + 1); the top's rows name the cycle in which the
+       lane or the core takes the CLEAR and say what a read after the OKAY
+       shows.
+     - ``clear_lane_tb`` ``+test=edge`` (exact, at the lane port);
+       ``clear_tb`` ``+test=edge`` (a sweep of one core cycle steps)
+   * - C7
+     - A patch in front of a register with a deep cone lengthens its setup
+       path. The first lane ECO put five spare cells behind the format
+       check and left +14.3 ps at SS.
+     - medium
+     - The planner patches one input of the gate that drives the register,
+       the one nearest to the registers, where that gate drives nothing
+       else, and builds a clearing AND as one AO22. The lane's stage
+       reports +26.9 ps at SS after the ECO.
+     - runs/eco-clear-1.rst; the lane's ECO sign-off
+   * - C8
+     - The stage's hold stop falls to the base's own slack where that is
+       lower, and hold inside the lane reads worse in flat timing.
+     - medium
+     - Release 1.3 keeps +8 ps at FF as a goal of each ECO configuration
+       and checks flat timing over the ECO'd netlists.
+     - the ECO configurations' goals; ``make eco-checks`` (flat timing)
+   * - C9
+     - A buffer written into the patch as delay or repeater does not
+       survive synthesis or the planner.
+     - medium
+     - Repeaters are the planner's own (C2). The guide no longer offers a
+       delay buffer in the patch; no hold miss has needed one.
+     - runs/eco-clear-1.rst
+   * - C10
+     - A cleared register behind one of the fold's clock gates would lose a
+       CLEAR while the gate is closed, or a patched enable would clock the
+       gate's other registers.
+     - none
+     - Every register that the change reaches is on an ungated branch,
+       except ``cfg_address`` and ``cfg_data``, whose gate the change opens
+       in the clearing cycle.
+     - the base netlist; ``clear_tb`` ``+test=running`` (CLEAR with the
+       readout stalled)
+   * - C11
+     - The qualification of ``held_clear`` rests on a written reason.
+     - low
+     - In the ECO'd top every path from ``held_clear`` into ``clk`` logic
+       passes the gate that combines it with ``action_start``, a
+       controlling input while no request is taken. The ECO configuration
+       lists the crossing with that reason.
+     - the sign-off's crossings check of cdd_top-eco
+   * - C12
+     - ``held_clear`` has no reset, and the reset of the other holding
+       registers was not stated.
+     - low
+     - None of the holding registers has a reset (doc/eco.rst), so a fabric
+       reset changes none of them while the core may still take a request.
+     - ``clear_tb`` ``+test=running`` (a fabric reset swept over a CLEAR)
+   * - C13
+     - ``held_clear`` is off the chains, so scan neither loads nor observes
+       it, and its value in a capture cycle is unknown.
+     - medium
+     - None in metal. doc/integration.rst lists the spare flop and the
+       faults that scan does not reach; the CLEAR tests cover the function.
+     - doc/integration.rst; ``make eco-checks`` (scan shift of the ECO'd
+       netlists)
+   * - C14
+     - Probing the release with a CLEAR during a core reset gives ERROR,
+       and probing while running loses sticky bits.
+     - medium
+     - The interface tells software to probe once ``CORE_STATE`` reads 0
+       and before START, when no sticky bit can be set.
+     - ``clear_tb`` ``+test=commands`` and ``+test=core_reset``
+   * - C15
+     - Forcing the lane port registers for a CLEAR, and the AHB slave's
+       changed decisions, patch 36 or more registers in the middle of the
+       top.
+     - high
+     - Open. In eleven tries the top's patch took 123 to 231 spare cells,
+       where the groups within about 40 um of the configuration logic hold
+       about 130 of the types it needs; the spares spread, and setup or the
+       slew limit failed. The AHB slave's state machine is copied because
+       synthesis gives its unreachable states other values in the two
+       netlists, so no two-term patch matches it.
+     - runs/eco-clear-1.rst
+   * - C16
+     - Existing tests that expect release 1.2's answers, and the lane's
+       decode of several command bits, were left open.
+     - low
+     - The locked bench writes only 0x0 and 0x3 to ``COMMAND`` (ERROR in
+       both releases) and only START to the lane. The lane carries out each
+       bit that is set; the CLEAR benches check both releases' rules.
+     - ``make eco-bench-top`` and ``-lane``; ``clear_tb`` and
+       ``clear_lane_tb`` ``+test=commands`` (``+release=1.2`` on rtl/)
+   * - C17
+     - No row gave the answer to a core reset while a CLEAR is in flight.
+     - low
+     - Added to the ordering table: the bits are cleared either way, and
+       the answer is OKAY or ERROR as the acknowledge went.
+     - ``clear_tb`` ``+test=core_reset``
+   * - C18
+     - The plan's spare table gave one tie cell a group; the layout has
+       two, and three in groups with ``hclk`` flops.
+     - low
+     - doc/plan.rst and doc/eco.rst give the layout's count.
+     - the spare lists of the release run
+   * - C19
+     - Wording: "never, but as every core-side access", "shows the clear",
+       internal terms in the interface.
+     - low
+     - Reworded in doc/interface.rst.
+     - doc/interface.rst
+   * - C20
+     - The interface and the plan contradicted each other on the lane's
+       decode, and a bit 2 left in ``cfg_data`` after a CLEAR could reach a
+       later APPLY.
+     - medium
+     - The lane carries out each command bit that is set, as the interface
+       says; the top writes a whole word at every APPLY and START step, so
+       no bit 2 is left over.
+     - ``clear_tb`` ``+test=running`` (CLEAR, then APPLY, then STATUS);
+       ``clear_lane_tb`` ``+test=commands``

@@ -34,7 +34,8 @@ AO22x1         1
 OAI22x1        1
 SDFHx1         2      Off the scan chains, ``CLK`` on the ungated ``clk`` tree
 SDFHx1         2      Only in the top's groups near the AHB slave, on ``hclk``
-TIELOx1        2      Feed every spare input; spare outputs are left open
+TIELOx1        2      Feed every spare input; spare outputs are left open (3 in
+                     groups with ``hclk`` flops)
 =============  =====  ===========================================================
 
 A spare is named ``spare_r<row>c<col>_<cell>_<n>`` (for example
@@ -215,10 +216,28 @@ new. For the lane trial, 2,774 endpoints differ in structure and two in
 function.
 
 For a changed endpoint that the base already has, the planner first looks
-for a small patch around the endpoint's present net: an OR, AND or XOR with
-one net of the new cone, an OR with the AND of two or three such nets, or a
-mux. Candidates are simulated at the points where the solver told the
-endpoints apart, and the chosen one is proved. The nets that the patch
+for a patch at one input of the gate that drives the endpoint, where that
+gate drives nothing else: the input's net is ANDed or ORed with one net, and
+the gate's other inputs stay as they are. Of the inputs that serve, it takes
+the one with the fewest gates back to a register, so a late path through
+the gate keeps its length. The fold's sticky flag, behind a gate whose other
+input is the end of a saturating adder, is patched that way. This patch is
+chosen by random simulation of the layout's netlist, and it is proved by
+the stage's own simulation of the edited layout and by the sign-off's
+equivalence check. Otherwise the planner looks for a small patch around the
+endpoint's present net: an OR, AND or XOR with one net of the new cone, an
+OR with the AND of two or three such nets, or a mux that takes a net where
+another is high or low. Where none serves, it tries an AND with the OR of
+one net with another or with the AND of two (a register that a new term
+clears unless its own event comes), built as one AO22 behind the present
+net. A patch may also read a net of the base's own cone that the layout
+still drives. A net that the patched RTL names and keeps (``(* keep *)``)
+is offered to every endpoint, also where synthesis built the endpoint
+without it, and a patch may set the present net with one kept net and
+clear it with another. Write a change that alters a state machine's
+decisions that way, as one term that sets and one that clears, so that the
+machine itself is not copied. Candidates are simulated at the points where the solver told
+the endpoints apart, and the chosen one is proved. The nets that the patch
 reads, or the whole cone where no patch serves, are then copied. A net of
 the new cone that has a structural twin in the base, or a functional one
 that the solver proves, is taken from the layout by the name of its driving
@@ -259,6 +278,19 @@ each spare moved towards the middle of all its pins, which keeps a patch
 together. In the top trial the first choice alone put the scratch flop four
 group rows from the gates that it drives, and its output broke the slew
 limit.
+
+No timing repair runs after the ECO, so the planner buffers what a x1
+spare or flop cannot drive. A spare net with more than ten loads
+(``--fanout-limit``) is split: its loads are halved along the longer side
+of their spread until each part has ten or fewer, each part gets a spare
+buffer near its middle, and the buffers hang on one more buffer near the
+driver. A gate's or flop's net whose loads spread over more than 60 um
+(``--source-reach``) is split the same way once, and a net of the layout
+whose new loads lie farther than that from its driver drives them through
+a spare buffer within 30 um of the driver, where one is left, so that a
+flop's weak output sees a short wire. Where a type runs out near a patch,
+another spare stands in for it with its other inputs on the group's tie
+net: an OAI22 for a NAND2, an XNOR2 or a NOR2 for an inverter.
 
 Routing
 -------
@@ -393,9 +425,12 @@ and rtl/ stays release 1.2's. The change, by unit:
      - Change
    * - ``u_ahb_slave``
      - ``hclk``
-     - A ``COMMAND`` write is legal with exactly one of bits 0 to 2 set. A
-       CLEAR leaves as a status request (kind 3) with the new flag
-       ``request_clear``.
+     - A ``COMMAND`` write of CLEAR alone, which release 1.2 answers with
+       ERROR, is launched as a status request (kind 3) with the new flag
+       ``request_clear`` (``clear_launch``). A write of bit 2 beside bit 0
+       or 1, which release 1.2 launches, is answered with ERROR
+       (``clear_refused``). The holding registers load at both, as release
+       1.2 loads them at the second (``request_load``).
    * - ``u_config_cdc``
      - ``hclk``
      - ``held_clear``, a new register loaded with ``request_clear`` at each
@@ -403,31 +438,65 @@ and rtl/ stays release 1.2's. The change, by unit:
        reset cannot change it while the core may still take the request.
    * - ``u_config_core``
      - ``clk``
-     - ``clear`` is ``action_start`` of a status request with ``held_clear``
-       set. In that edge ``saturated_seen`` is cleared, and ``cfg_valid``
-       (all four lanes), ``cfg_address`` (0x002) and ``cfg_data[2:0]``
-       (0b100) are loaded. The request ends as a status request does, with
+     - ``clear`` is ``action_start`` of a status request with
+       ``held_clear`` set. ``status_clear``, a new register, takes it, and
+       in the next edge loads ``cfg_valid`` (all four lanes),
+       ``cfg_address`` (0x002) and ``cfg_data[2:0]`` (0b100), opens
+       ``u_data_gate`` for that load, and clears ``saturated_seen`` and the
+       folds' flags. The request ends as a status request does, with
        ``action_done`` in the next cycle.
    * - ``u_fold0`` to ``u_fold3``
      - ``clk``
-     - ``saturated`` is cleared by ``status_clear`` unless a saturation is
-       recorded in the same edge.
+     - ``saturated``, the beam's sticky flag that feeds ``saturated_seen``
+       and nothing else, is cleared by ``status_clear`` unless an addition
+       clamps in the same edge. The header's bit comes from
+       ``integration_saturated``, which the change does not touch.
    * - ``u_control`` (lane)
      - ``clk``
-     - Address 0x002 acts only with exactly one of bits 0 to 2 set. Bit 2
-       gives ``status_clear``.
+     - Bit 2 of a write to address 0x002 gives ``status_clear``. APPLY and
+       START keep their decode, since the top writes one command bit at a
+       time.
    * - ``u_ingest`` (lane)
      - ``clk``
      - ``status_format_error`` and ``status_span_error`` are cleared by
        ``status_clear`` unless their event comes in the same edge.
 
-The only new register is ``held_clear``. It is built from a spare ``hclk``
-flop of a group near the AHB slave, on the ungated branch, and keeps its
-value through a multiplexer at its ``D`` input, so no clock gate is added.
-Every other change is logic in front of existing registers.
+The two new terms of the AHB slave, ``clear_launch`` and
+``clear_refused``, are kept as nets in synthesis, so each of its changed
+registers differs from release 1.2 by these two terms, which the planner
+adds in front of it, and its state machine is not copied.
 
-The lane takes the clear two core cycles after the core takes the request,
-through the registers at both ends of the configuration port. The response
+The new registers are ``held_clear`` and ``status_clear``. ``held_clear``
+is built from a spare ``hclk`` flop of a group near the AHB slave and keeps
+its value through a multiplexer at its ``D`` input. ``status_clear`` is a
+spare ``clk`` flop near the configuration logic that holds a one-cycle
+pulse. Both are on the ungated branch, so no clock gate is added.
+``status_clear`` gives the clear a whole cycle from a register to reach
+the lane port registers and the fold engines, which lie up to 130 um away,
+through spare buffers, where a combinational net from the handshake's
+registers did not meet setup.
+Every other change is logic in front of existing registers. Each of those
+is on an ungated branch, except ``cfg_address`` and ``cfg_data``, whose
+gate ``u_data_gate`` the change opens in the clearing cycle. The other
+registers behind that gate load their usual step values then, which no
+strobe takes.
+``saturated_seen`` clears in the same edge as the fold's flags and ignores
+them in that edge, so a saturation clamped in the clearing edge reaches it
+one cycle later and is not lost.
+
+The top writes a whole word to the lane port at every step of APPLY and
+START (``cfg_data`` 0x1 and 0x2), and a seed beat goes to another address,
+so bit 2 is never left over from a CLEAR. The other holding registers have
+no reset either, so a fabric reset changes none of them while the core may
+still take a request.
+
+Release 1.3 is the ECO'd top with four ECO'd lanes. Neither ECO'd level
+works with the other level of release 1.2: a 1.2 lane ignores bit 2, and a
+1.2 top never sends it.
+
+The fold engines and ``saturated_seen`` take the clear one core cycle after
+the core takes the request, and each lane two cycles later, through the
+registers at both ends of the configuration port. The response
 then needs the acknowledge to pass the fabric's two-flop synchronizer, and a
 ``STATUS`` read after the response needs a new request to pass the core's,
 so a read always finds the bits cleared.
@@ -440,7 +509,7 @@ registers do. It is written only at a request launch, which waits for an
 idle handshake, and it is read only in the cycle of ``action_start``, after
 the core's request synchronizer has risen. The ECO configurations list it
 as a qualified crossing with that reason. The path from ``held_clear``
-through ``clear`` to the fold engines and the lane port registers is bounded
+through ``clear`` to ``status_clear`` is bounded
 by the constraint on every ``hclk`` to ``clk`` path, one core period without
 clock latency, so it is timed at 888.89 ps.
 
@@ -448,24 +517,34 @@ Timing
 ~~~~~~
 
 The new core paths start at the handshake's registers (``request_sync``,
-``armed``, ``busy``, ``acknowledge``) and at ``held_clear``, and end at the
-configuration port registers, ``saturated_seen`` and the four ``saturated``
-registers of the fold. The fold engines lie across the die from the
-configuration logic, so ``status_clear`` is the longest new net in the top
-and may need a spare buffer along the way. In the lane the new paths run
-from the configuration port registers to two status registers and to the
-register paths behind ``apply`` and ``start``, a few gates each. Hold at FF
-is checked on every new path, and a miss is mended in the patch with a spare
-buffer used as delay, never in the base layers. The stage stops where setup
-at SS falls under +20 ps or hold at FF under +8 ps.
+``armed``, ``busy``, ``acknowledge``) and at ``held_clear``, and end at
+``status_clear``. From ``status_clear``, a whole cycle reaches the
+configuration port registers, the enable of ``u_data_gate``,
+``saturated_seen`` and the four ``saturated`` registers of the fold across
+the die. In the lane the new paths run from
+the configuration port registers to two status registers, a few gates
+each. The planner buffers the long and heavily loaded nets (see "How the
+changed logic is found"). Hold at FF is checked on every new path. The
+stage stops where setup at SS falls under +20 ps or hold at FF under +8 ps.
+
+Status
+~~~~~~
+
+The lane's ECO passes its stage: five spare cells, setup at SS +26.9 ps
+and hold at FF +10.2 ps in the stage's report. The top's ECO does not
+close yet. Its patch takes 123 to 231 spare cells, depending on the form of
+the change, where the groups within about 40 um of the configuration logic
+hold about 130 of the types it needs, so the spares spread and the patch
+misses setup or the slew limit (runs/eco-clear-1.rst). Release 1.3 is
+therefore not built.
 
 Test
 ~~~~
 
-``held_clear`` and any other spare flop that the change uses stay off the
-scan chains, as every spare does, so scan neither loads nor observes them.
-doc/integration.rst lists them with the faults that scan therefore does not
-reach. The CLEAR tests, written from doc/interface.rst, are in tests/clear/
+``held_clear``, ``status_clear`` and any other spare flop that the change
+uses stay off the scan chains, as every spare does, so scan neither loads
+nor observes them. doc/integration.rst lists them with the faults that scan
+therefore does not reach. The CLEAR tests, written from doc/interface.rst, are in tests/clear/
 and run on the patched RTL and on the ECO'd netlists.
 
 Limitations

@@ -322,11 +322,24 @@ writes at most one word per cycle.
        [23:20] inverse scale
    * - 0x002
      - Command: bit 0 APPLY (switch at the next integration), bit 1 START
-       (switch at once and start)
+       (switch at once and start), bit 2 CLEAR (clear the sticky status
+       bits, from release 1.3)
    * - 0x003
      - Start span N, 32 bits, written before START
    * - 0x800 + 4c + w
      - Seed word beat w (0 to 3, bits 32w+31 to 32w) of channel c
+
+A command write must set exactly one of bits 0 to 2, as at the top's
+``COMMAND`` register, and bits 31 to 3 are ignored. The top checks this
+rule and never writes another value, so the lane does not check it again.
+The lane carries out the command of each bit that is set, START ahead of
+APPLY, so that a write of 0x3 starts the lane and its APPLY has no effect. A
+write with none of them set does nothing.
+
+From release 1.3, CLEAR clears ``status_format_error`` and
+``status_span_error``. A format or span event in the cycle in which the lane
+takes the CLEAR leaves its bit set. CLEAR changes no run, start, pending
+apply or configuration set. Release 1.2 ignores bit 2.
 
 The lane collects seed beats of one channel in order. Beat 0 starts a word,
 beats 1 to 3 must follow for the same channel, and beat 3 writes the whole
@@ -335,6 +348,10 @@ beats. The top sends the four beats of one word in four consecutive cycles.
 
 AHB-Lite registers
 ------------------
+
+The crossing between the two clocks is designed for the nominal clocks, and
+its orderings below hold for an ``hclk`` frequency from one fifth to two
+thirds of the ``clk`` frequency (0.22 at the nominal clocks).
 
 Only 32-bit accesses to word-aligned addresses below 0x100 are supported;
 any other size, or an unused address, gets an ERROR response. Registers in the
@@ -366,7 +383,8 @@ gets an ERROR response.
      - ``COMMAND``
      - WO, core
      - 0x0
-     - Bit 0 APPLY, bit 1 START (one command per write)
+     - Bit 0 APPLY, bit 1 START, bit 2 CLEAR (release 1.3), exactly one
+       per write
    * - 0x00C
      - ``START_SPAN``
      - RW
@@ -438,8 +456,9 @@ gets an ERROR response.
      - RO, core
      - 
      - [3:0] running, [7:4] discarding, [11:8] format error, [15:12] span
-       error, [19:16] apply pending, [23:20] profile saturated (sticky per
-       beam until a core reset)
+       error, [19:16] apply pending, [23:20] profile saturated. Bits
+       [11:8], [15:12] and [23:20] are sticky per lane or beam until a
+       core reset or, from release 1.3, a CLEAR.
    * - 0x09C
      - ``CORE_STATE``
      - RO
@@ -449,10 +468,54 @@ gets an ERROR response.
 
 SEED_WRITE gets an ERROR response, and writes nothing, unless all four
 ``SEED_DATA`` words have been written since the last SEED_WRITE that
-completed with OKAY, or since the fabric reset. A COMMAND write with neither
-or both command bits set gets ERROR. A read of a WO register returns 0, and a
-write to a RO register is ignored with OKAY. Every access to COMMAND,
-SEED_WRITE and STATUS takes at least one wait state.
+completed with OKAY, or since the fabric reset. A read of a WO register
+returns 0, and a write to a RO register is ignored with OKAY. Every access to
+COMMAND, SEED_WRITE and STATUS takes at least one wait state.
+
+Commands
+--------
+
+A ``COMMAND`` write must set exactly one of bits 0 to 2. A write with none
+of them set, or with more than one, gets ERROR and changes nothing. Bits 31
+to 3 are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Command
+     - ERROR when
+   * - 0
+     - APPLY: the lanes enabled at the last START and the fold take the
+       staging registers at their next integration
+     - An enabled lane still shows ``status_apply_pending``
+   * - 1
+     - START: the enabled lanes and the fold take the staging registers at
+       once and start at ``START_SPAN``
+     - A lane is running or discarding
+   * - 2
+     - CLEAR (release 1.3): clears ``STATUS`` [11:8], [15:12] and [23:20]
+     - Only as every core-side access, while the core is in reset
+
+CLEAR acts on every lane and beam, enabled or not, running or not. It
+changes no run, start, pending apply, integration, configuration set or
+profile, and the saturated bit in a profile header belongs to its profile
+and is not cleared. The OKAY response comes after the bits are cleared, so
+a ``STATUS`` read issued after the OKAY shows each bit at 0 unless a new
+event has set it since. An event before the clear is cleared with the rest,
+including one that came after the last ``STATUS`` read, so read ``STATUS``
+just before a CLEAR to see what it clears. Like every core-side access,
+CLEAR gets ERROR while the core is in reset and for 15 core cycles after its
+synchronized release, and then clears nothing.
+
+Release 1.2 has no CLEAR. It answers a ``COMMAND`` write of 0x4 with ERROR,
+because neither bit 0 nor bit 1 is set, so software can tell the releases
+apart by that response. ``ID`` is the same in both. Probe once ``CORE_STATE``
+reads 0 and before START, when no sticky bit can be set, so that the probe
+loses nothing and a core reset cannot turn its answer into ERROR. Release
+1.2 also ignores bit 2 where bit 0 or bit 1 alone is set, and carries out
+that command with OKAY, where release 1.3 answers ERROR. Under release 1.2,
+only a core reset clears the sticky bits.
 
 Profile format
 --------------
@@ -495,6 +558,33 @@ Ordering where requests meet
        new word. Which one a block near the write gets is free.
    * - Core-side access while the core is in reset
      - ERROR response; nothing is written.
+   * - CLEAR and a format or span event of a lane in the cycle in which the
+       lane takes the CLEAR
+     - Each lane takes the CLEAR in one core cycle, three cycles after the
+       core takes the request. An event in that cycle leaves its bit set,
+       and one in an earlier cycle is cleared, so no event after the clear
+       is lost. At the lane port, the CLEAR written in cycle c acts in
+       cycle c + 1, and ``status_format_error`` and ``status_span_error``
+       fall at the end of that cycle unless an event sets them there.
+   * - CLEAR and a beam's saturation in the cycle in which the fold takes
+       the CLEAR
+     - The fold takes the CLEAR in one core cycle, one cycle after the core
+       takes the request. A saturation that an addition of that cycle
+       clamps leaves the bit set, and one in an earlier cycle is cleared.
+       The profile's own saturated bit is untouched in every case.
+   * - CLEAR during a core reset, or within 15 core cycles after it
+     - ERROR response; nothing is cleared. The reset itself clears the
+       bits.
+   * - Core reset while a CLEAR is carried out
+     - The reset clears the bits in any case. The access ends with OKAY if
+       the acknowledge reached the fabric side first, and with ERROR
+       otherwise. After an ERROR, wait until ``CORE_STATE`` reads 0.
+   * - Fabric reset while a CLEAR is carried out
+     - The access is abandoned. The core either clears every bit or none.
+   * - CLEAR next to APPLY or START
+     - The commands cross one at a time, each after the previous one's
+       response. CLEAR changes neither the pending apply nor the start, and
+       an APPLY or START changes no sticky bit.
    * - Core reset while a SEED_WRITE is carried out
      - A reset asserted in or before the core cycle in which the lanes take
        seed beat 3 writes nothing, and the access ends with ERROR. A later

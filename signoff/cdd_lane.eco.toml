@@ -4,7 +4,7 @@ design = "build/eco/lane-$eco/design.json"
 
 # The ECO's name, as make eco-lane ECO=eco/NAME.patch gives it
 [vars]
-eco = "lane-trial"
+eco = "clear"
 
 [files]
 synth = "build/eco/lane-$eco/synth/cdd_lane.v"
@@ -68,3 +68,28 @@ top = "lane_tb"
 files = ["tb/ingest_driver.sv", "tb/lane_tb.sv"]
 plusargs = ["+test=lane"]
 timescale = "1ns/1ps"
+
+# The lane's command bit CLEAR of release 1.3, written from the interface text
+[[extra_bench]]
+top = "clear_lane_tb"
+files = ["tests/clear/clear_lane_tb.sv"]
+plusargs = ["+test=edge", "+test=commands"]
+timescale = "1ns/1ps"
+
+# Release 1.3's own targets for the ECO'd lane: the margins of release 1.2
+# and its layout held
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.020
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.008
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.008
+
+[[goal]]
+figure = "cells_added"
+max = 0

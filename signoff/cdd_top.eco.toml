@@ -9,7 +9,7 @@ patience = 3
 # and GDS the top places, and the whole sign-off run of that lane ECO, which
 # the levels check reads and which must have judged the same lane GDS file
 [vars]
-eco = "top-trial"
+eco = "clear"
 base = "build"
 lane_eco = "build/eco/lane-$eco"
 lane_run = "build/signoff/cdd_lane-eco"
@@ -93,6 +93,11 @@ reason = "request and acknowledge of the configuration handshake, and the core r
 
 [[crossing]]
 scheme = "qualified"
+from = ["u_config_cdc.held_clear"]
+reason = "the CLEAR flag of release 1.3, loaded with the rest of the request at its launch and held until the next one; the core reads it only in the cycle of action_start, after its request synchronizer has risen, through the gate that action_start opens"
+
+[[crossing]]
+scheme = "qualified"
 from = ["u_config_cdc.held_*"]
 reason = "request data held in fabric registers from the request until the acknowledge; the core takes it only after its request synchronizer has risen"
 
@@ -116,3 +121,32 @@ modes = ["func"]
 from = ["hresetn"]
 to = ["u_fabric_reset.stage1", "u_fabric_reset.stage2"]
 reason = "fabric reset synchronizer"
+
+# The CLEAR command of release 1.3, written from the interface text
+[[extra_bench]]
+top = "clear_tb"
+files = ["tests/clear/clear_tb.sv"]
+plusargs = ["+test=running", "+test=edge", "+test=core_reset", "+test=commands"]
+timescale = "1ns/1ps"
+
+# Release 1.3's own targets for the ECO'd top: the margins of release 1.2,
+# its layout held, and peak power within 1% of release 1.2's 162.1 mW
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.020
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.008
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.008
+
+[[goal]]
+figure = "power_mw"
+max = 163.7
+
+[[goal]]
+figure = "cells_added"
+max = 0
