@@ -23,6 +23,63 @@ check ran with three further seeds at each level (runs/drc-seeds-2.rst).
    design figures: cdd_top PASS, 0 failed
    bump sources: PASS, signoff/cdd_top.bumps.toml matches the 38 bumps of build/cdd_top/pnr/reports/bumps.txt (608 points)
 
+Recovery targets
+----------------
+
+Each figure comes from this release run (commit 3747baf:
+signoff-lane-7, signoff-top-6 and the project's checks of that run),
+against release 1.0's release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Measured
+     - Met
+   * - Placed cells as the specification estimates: 27,000 a lane, 16,500
+       in the top's own logic, about 125,000 in all
+     - 29,521 a lane, 30,362 in the top, 148,446 in all
+     - no, see below
+   * - At least 15% fewer placed cells in all than release 1.0 (at most
+       151,000)
+     - 148,446, 16.5% fewer than 177,714
+     - yes
+   * - At least 10% less peak power than release 1.0 (at most 168.4 mW)
+     - 160.9 mW, 14.0% less than 187.1 mW; a lane 36.6 mW (42.4)
+     - yes
+   * - Setup at SS at least +20 ps at each level and in flat timing
+     - lane +48.1, top +60.0, flat +39.0 ps
+     - yes
+   * - Hold at FF at least +8 ps
+     - lane +11.8, top +11.3, flat +12.0 ps
+     - yes
+   * - SLVT share no higher than at release 1.0 (lane 3.0%, top own 1.9%,
+       all 2.8%)
+     - lane 1.1% (316 of 29,521 cells), top own 1.1% (349 of 30,362), all 1.1% (1,613 of 148,446)
+     - yes
+   * - IR drop at peak: lane at most 0.4%, top at most 2.0% per rail, their
+       sum at the worst lane placement at most 2.4%
+     - lane 0.25%, top 1.36% on VDD and 1.36% on VSS, 1.61% at
+       ``u_lane1``
+     - yes
+   * - Dies within the limits' die-area goals (23,566 and 127,735 um2)
+     - 22,180 and 121,268 um2
+     - yes
+
+The specification's cell estimates were missed after three attempts, each
+aimed at a cause that the table of cells by unit (doc/units-1.0.rst)
+shows. The constant rotators of FFT stages 3 and 7 and the smaller Stokes
+unit removed arithmetic that the function did not need. The inverted delay
+lines and registers removed the inverters that the kit's QN-only flops
+add behind registers. The memory clock lead and the narrower hold margins
+removed half of the hold buffers. What limits the count now is what the
+layout adds to the synthesized netlists (26,249 and 25,933 cells):
+scan, 1,101 and 823 hold buffers, 1,661 and 2,572 timing repair buffers,
+and a clock tree of 220 and 721 buffers. The synthesized top alone is
+57% over its estimate, because the four fold engines keep a 48-bit phase
+adder, two settings sets and 128-bit forwarding each, and its clock tree
+grew with the fold engines' new clock gates (doc/units-1.1.rst).
+
 Same layout as the candidate
 ----------------------------
 

@@ -27,6 +27,53 @@ repair finds +10.2 ps against its 10 ps margin and passes the database
 through. The top has 373 more hold buffers. The run's rows of
 runs/signoff.csv are committed.
 
+Targets
+-------
+
+Release 1.2 keeps release 1.1's margins. Each figure comes from this
+run (commit 8ee1265: the whole sign-off of each level and the project's
+checks of that run).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Measured
+     - Met
+   * - Setup at SS at least +20 ps at each level and in flat timing
+     - lane +50.0, top +40.4, flat +35.9 ps
+     - yes
+   * - Hold at FF at least +8 ps at each level and in flat timing
+     - lane +10.1, top +14.7, flat +11.6 ps
+     - yes
+   * - IR at peak at most 0.4% in the lane, 2.0% per rail in the top, 2.4%
+       for their sum at the worst lane placement
+     - lane 0.22%, top 1.37% on VDD and 1.37% on VSS, 1.58% at ``u_lane1``
+     - yes
+   * - SLVT share no higher than in release 1.1 (lane 1.07%, top own 1.15%,
+       all 1.09%)
+     - lane 1.00% (300 of 29,930 cells), top own 0.81% (256 of 31,469), all 0.96% (1,456 of 151,189), spares counted
+     - yes
+   * - Peak power at most 2% above release 1.1's 160.9 mW (164.1 mW)
+     - 162.1 mW (+0.7%)
+     - yes
+   * - Placed cells other than spares within 1% of release 1.1's 148,446
+     - 29,270 a lane, 30,707 in the top, 147,787 in all (-0.4%); with the spares 29,930, 31,469 and 151,189
+     - yes
+   * - Placed cells as the specification estimates: 27,000 a lane, 16,500
+       in the top's own logic, about 125,000 in all
+     - 147,787 without the spares; missed, as in release 1.1, for the causes
+       given in runs/release-2.rst
+     - no
+   * - Spare cells about 2% of each level's placed cells
+     - 660 in the lane (2.2% of its placed cells), 762 in the top (2.4%), 3,402 in all
+     - yes
+   * - Every memory clock pin at most 60 ps of slew at TT; leads within
+       15 ps across a level
+     - lane: worst 21.4 ps at TT, leads 70.7 to 77.1 ps at SS (spread 6.4 ps); top: 21.2 ps, 85.4 to 87.7 ps (spread 2.3 ps); ``make memory-clock-lane`` and ``-top`` pass, on databases that are the
+       release run's byte for byte
+     - yes
+
 Figures
 -------
 
