@@ -530,8 +530,9 @@ stage stops where setup at SS falls under +20 ps or hold at FF under +8 ps.
 Status
 ~~~~~~
 
-The lane's ECO passes its stage: five spare cells, setup at SS +26.9 ps
-and hold at FF +10.2 ps in the stage's report. The top's ECO does not
+The lane's ECO passes its stage (five spare cells, setup at SS +26.9 ps in
+the stage's report) and the whole sign-off of signoff/cdd_lane.eco.toml,
+with setup at SS +43.5 ps and hold at FF +10.1 ps. The top's ECO does not
 close yet. Its patch takes 123 to 231 spare cells, depending on the form of
 the change, where the groups within about 40 um of the configuration logic
 hold about 130 of the types it needs, so the spares spread and the patch

@@ -43,6 +43,33 @@ the ECO'd lane's netlist (``make clear-lane-bench-netlist``, 5 s and 4 s),
 and fail on release 1.2's lane netlist, whose status output never falls
 after a CLEAR.
 
+The whole sign-off of the lane's ECO configuration then ran on this lane
+(``signoff run signoff/cdd_lane.eco.toml -D eco=clear -j 4 --out
+build/signoff/cdd_lane-eco``, 14 minutes, without ``--record``)::
+
+   SIGNOFF PASS cdd_lane-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The frozen check found no change of the base layers, ports, pins, outline
+or clock tree (no cell added, removed, moved or resized; 13 nets routed
+again). The goals of the configuration passed, 6 of 6.
+
+==============================  =============
+Figure                          cdd_lane-eco
+==============================  =============
+Setup at SS, func               +43.5 ps
+Hold at FF, func and shift      +10.1 ps
+Power at the workload           36.80 mW
+IR drop                         0.216%
+Coverage, lines and branches    99.8%, 99.6%
+Mutants                         29 of 30, 19 of 20
+Benches                         the lane's own, and the CLEAR bench's edge
+                                and commands runs, on the patched RTL and
+                                both netlists (gatesim, 22 of 22)
+==============================  =============
+
+The sign-off's setup figure is 16.6 ps better than the stage's own report,
+which times the layout with the flow's extraction.
+
 The top
 -------
 
@@ -144,6 +171,5 @@ The CLEAR benches pass on the patched RTL (``make eco-clear-bench``, 6 of 6
 runs) and the locked testbench passes on it (``make eco-bench-top``, 11 of
 11 runs and the lane's bench). The lane's ECO'd netlist passes the lane's
 CLEAR benches (``make clear-lane-bench-netlist``). The whole sign-off of the
-lane's ECO configuration ran on the lane above (runs/runs.rst,
-signoff-lane-eco-clear-1). Nothing of the top's ECO was signed off, and
+lane's ECO configuration ran on the lane above and passed. Nothing of the top's ECO was signed off, and
 no flat timing, IR map, scan shift or four-state check of an ECO'd top ran.

@@ -692,3 +692,47 @@ last column.
      - 
      - 
      - ci-5.rst
+   * - xcheck-netlist-1
+     - both
+     - 8ee1265 (inputs)
+     - four-state reset check on the routed netlists of release 1.2 and of the ECO trials, PASS; seen to fail on bad netlists
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - xcheck-netlist-1.rst
+   * - gds-stamps-1
+     - both
+     - 50c8b78
+     - two merges of one DEF give identical GDS bytes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - gds-stamps-1.rst
+   * - mutants-4
+     - lane
+     - 8ee1265 (inputs)
+     - five mutants-only sign-offs, 29 of 30 each; mutant 9's proof killed at its 20 s limit on a slow machine
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - mutants-4.rst
+   * - eco-clear-1
+     - both
+     - d624231 and later
+     - release 1.3's CLEAR as a metal-only ECO: lane PASS (stage and whole sign-off of cdd_lane-eco); top not closed in twelve tries
+     - lane +43.5 (sign-off); top -88 at best (flow)
+     - 
+     - lane +10.1 (FF)
+     - 
+     - 0 (router)
+     - 
+     - eco-clear-1.rst
