@@ -34,8 +34,8 @@ AO22x1         1
 OAI22x1        1
 SDFHx1         2      Off the scan chains, ``CLK`` on the ungated ``clk`` tree
 SDFHx1         2      Only in the top's groups near the AHB slave, on ``hclk``
-TIELOx1        2      Feed every spare input; spare outputs are left open (3 in
-                     groups with ``hclk`` flops)
+TIELOx1        2      Feed every spare input; spare outputs are left open
+                      (3 in groups with ``hclk`` flops)
 =============  =====  ===========================================================
 
 A spare is named ``spare_r<row>c<col>_<cell>_<n>`` (for example
@@ -425,12 +425,9 @@ and rtl/ stays release 1.2's. The change, by unit:
      - Change
    * - ``u_ahb_slave``
      - ``hclk``
-     - A ``COMMAND`` write of CLEAR alone, which release 1.2 answers with
-       ERROR, is launched as a status request (kind 3) with the new flag
-       ``request_clear`` (``clear_launch``). A write of bit 2 beside bit 0
-       or 1, which release 1.2 launches, is answered with ERROR
-       (``clear_refused``). The holding registers load at both, as release
-       1.2 loads them at the second (``request_load``).
+     - A ``COMMAND`` write is legal with exactly one of bits 0 to 2 set. A
+       CLEAR leaves as a status request (kind 3) with the new flag
+       ``request_clear``.
    * - ``u_config_cdc``
      - ``hclk``
      - ``held_clear``, a new register loaded with ``request_clear`` at each
@@ -460,11 +457,6 @@ and rtl/ stays release 1.2's. The change, by unit:
      - ``clk``
      - ``status_format_error`` and ``status_span_error`` are cleared by
        ``status_clear`` unless their event comes in the same edge.
-
-The two new terms of the AHB slave, ``clear_launch`` and
-``clear_refused``, are kept as nets in synthesis, so each of its changed
-registers differs from release 1.2 by these two terms, which the planner
-adds in front of it, and its state machine is not copied.
 
 The new registers are ``held_clear`` and ``status_clear``. ``held_clear``
 is built from a spare ``hclk`` flop of a group near the AHB slave and keeps

@@ -555,7 +555,7 @@ keep-out.
      - a new register bit on ``clk`` (and 2 more on ``hclk`` in the groups
        near the AHB slave)
    * - ``TIELOx1``
-     - 1
+     - 2 (3 in the groups with ``hclk`` flops)
      - holds every spare input low
 
 All spare cells are of the threshold flavor that most of the logic uses,

@@ -75,77 +75,53 @@ diff -ru a/rtl/lane/lane_ingest.sv b/rtl/lane/lane_ingest.sv
 diff -ru a/rtl/top/ahb_slave.sv b/rtl/top/ahb_slave.sv
 --- a/rtl/top/ahb_slave.sv
 +++ b/rtl/top/ahb_slave.sv
-@@ -27,7 +27,9 @@
-   input  logic        seed_complete,
+@@ -28,6 +28,7 @@
    output logic        seed_clear,
    output logic        request_launch,
-+  output logic        request_load,
    output logic [1:0]  request_kind,
 +  output logic        request_clear,
    input  logic        request_idle,
    input  logic        response_valid,
    input  logic        response_error,
-@@ -88,15 +90,34 @@
+@@ -83,19 +84,22 @@
+   // Check a core-side access once its write data is on the bus. The check
+   // waits for an idle handshake, so that after a fabric reset the core reset
+   // flag has passed its synchronizer.
+-  assign command_legal = (hwdata[1:0] == 2'b01) | (hwdata[1:0] == 2'b10);
++  assign command_legal = (hwdata[2:0] == 3'b001) | (hwdata[2:0] == 3'b010) | (hwdata[2:0] == 3'b100);
+   assign launch_refused = core_in_reset
                          | (data_crossing & (data_kind == KIND_COMMAND) & ~command_legal)
                          | (data_crossing & (data_kind == KIND_SEED) & ~seed_complete);
  
-+  // Launch a CLEAR alone as a status request that also clears the sticky
-+  // bits, and refuse bit 2 beside another command. Both nets are kept, so
-+  // that each register differs from release 1.2 by these two terms alone.
-+  (* keep *) logic clear_launch;
-+  (* keep *) logic clear_refused;
-+  logic            command_decided;
-+
-+  assign command_decided = (phase == PHASE_CORE) & request_idle & ~core_in_reset & data_crossing
-+                         & (data_kind == KIND_COMMAND);
-+  assign clear_launch = command_decided & (hwdata[2:0] == 3'b100);
-+  assign clear_refused = command_decided & hwdata[2] & command_legal;
-+
    always_comb begin
      case (data_kind)
 -      KIND_COMMAND: request_kind = hwdata[0] ? REQUEST_APPLY : REQUEST_START;
-+      KIND_COMMAND: request_kind = clear_launch ? REQUEST_STATUS : hwdata[0] ? REQUEST_APPLY : REQUEST_START;
++      KIND_COMMAND: request_kind = hwdata[2] ? REQUEST_STATUS : hwdata[0] ? REQUEST_APPLY : REQUEST_START;
        KIND_SEED:    request_kind = REQUEST_SEED;
        default:      request_kind = REQUEST_STATUS;
      endcase
    end
  
--  assign request_launch = (phase == PHASE_CORE) & request_idle & ~launch_refused & data_crossing;
++  // CLEAR crosses as a status request that also clears the sticky bits
 +  assign request_clear = (data_kind == KIND_COMMAND) & hwdata[2];
 +
-+  assign request_launch = ((phase == PHASE_CORE) & request_idle & ~launch_refused & data_crossing & ~clear_refused)
-+                        | clear_launch;
-+
-+  // Load the holding registers at a refused command with bit 2 as well, where
-+  // release 1.2 loaded them; no request is outstanding then, so nothing reads them.
-+  assign request_load = request_launch | clear_refused;
+   assign request_launch = (phase == PHASE_CORE) & request_idle & ~launch_refused & data_crossing;
    assign seed_clear = (phase == PHASE_PENDING) & response_valid & ~response_error & (data_kind == KIND_SEED);
  
-   // Data phase and response
-@@ -109,7 +130,7 @@
-       case (phase)
-         PHASE_CORE: begin
-           if (request_idle) begin
--            if (launch_refused) begin
-+            if ((launch_refused || clear_refused) && !clear_launch) begin
-               phase <= PHASE_ERROR;
-               hresp <= 1'b1;
-             end else if (data_crossing) begin
 diff -ru a/rtl/top/cdd_top.sv b/rtl/top/cdd_top.sv
 --- a/rtl/top/cdd_top.sv
 +++ b/rtl/top/cdd_top.sv
-@@ -105,6 +105,10 @@
+@@ -105,6 +105,9 @@
    logic [3:0]          profile_valid;
    logic [3:0]          profile_ready;
    logic [3:0]          saturated;
 +  logic                status_clear;
 +  logic                request_clear;
-+  logic                request_load;
 +  logic                held_clear;
  
    // Lane configuration and status
    logic [3:0]          cfg_valid;
-@@ -297,7 +301,8 @@
+@@ -297,7 +300,8 @@
      .profile_last            (profile_last[0]),
      .profile_valid           (profile_valid[0]),
      .profile_ready           (profile_ready[0]),
@@ -155,7 +131,7 @@ diff -ru a/rtl/top/cdd_top.sv b/rtl/top/cdd_top.sv
    );
  
    // Beam 1
-@@ -402,7 +407,8 @@
+@@ -402,7 +406,8 @@
      .profile_last            (profile_last[1]),
      .profile_valid           (profile_valid[1]),
      .profile_ready           (profile_ready[1]),
@@ -165,7 +141,7 @@ diff -ru a/rtl/top/cdd_top.sv b/rtl/top/cdd_top.sv
    );
  
    // Beam 2
-@@ -507,7 +513,8 @@
+@@ -507,7 +512,8 @@
      .profile_last            (profile_last[2]),
      .profile_valid           (profile_valid[2]),
      .profile_ready           (profile_ready[2]),
@@ -175,7 +151,7 @@ diff -ru a/rtl/top/cdd_top.sv b/rtl/top/cdd_top.sv
    );
  
    // Beam 3
-@@ -612,7 +619,8 @@
+@@ -612,7 +618,8 @@
      .profile_last            (profile_last[3]),
      .profile_valid           (profile_valid[3]),
      .profile_ready           (profile_ready[3]),
@@ -185,27 +161,23 @@ diff -ru a/rtl/top/cdd_top.sv b/rtl/top/cdd_top.sv
    );
  
    // verilator lint_on PINCONNECTEMPTY
-@@ -656,7 +664,9 @@
-     .seed_complete      (seed_complete),
+@@ -657,6 +664,7 @@
      .seed_clear         (seed_clear),
      .request_launch     (request_launch),
-+    .request_load       (request_load),
      .request_kind       (request_kind),
 +    .request_clear      (request_clear),
      .request_idle       (request_idle),
      .response_valid     (response_valid),
      .response_error     (response_error),
-@@ -698,7 +708,9 @@
-     .core_rst_n             (core_rst_n),
+@@ -699,6 +707,7 @@
      .scan_en                (scan_en),
      .request_launch         (request_launch),
-+    .request_load           (request_load),
      .request_kind           (request_kind),
 +    .request_clear          (request_clear),
      .lane_enable            (lane_enable),
      .start_span             (register_start_span),
      .channels               (channels),
-@@ -718,6 +730,7 @@
+@@ -718,6 +727,7 @@
      .core_in_reset          (core_in_reset),
      .action_start           (action_start),
      .held_kind              (held_kind),
@@ -213,7 +185,7 @@ diff -ru a/rtl/top/cdd_top.sv b/rtl/top/cdd_top.sv
      .held_enable            (held_enable),
      .held_start_span        (held_start_span),
      .held_channels          (held_channels),
-@@ -741,6 +754,7 @@
+@@ -741,6 +751,7 @@
      .scan_en                (scan_en),
      .action_start           (action_start),
      .action_kind            (held_kind),
@@ -221,7 +193,7 @@ diff -ru a/rtl/top/cdd_top.sv b/rtl/top/cdd_top.sv
      .held_enable            (held_enable),
      .held_start_span        (held_start_span),
      .held_channels          (held_channels),
-@@ -771,7 +785,8 @@
+@@ -771,7 +782,8 @@
      .set_step               (set_step),
      .start                  (fold_start),
      .start_span             (start_span),
@@ -234,17 +206,15 @@ diff -ru a/rtl/top/cdd_top.sv b/rtl/top/cdd_top.sv
 diff -ru a/rtl/top/config_cdc.sv b/rtl/top/config_cdc.sv
 --- a/rtl/top/config_cdc.sv
 +++ b/rtl/top/config_cdc.sv
-@@ -8,7 +8,9 @@
-   input  logic              scan_en,
+@@ -9,6 +9,7 @@
  
    input  logic              request_launch,
-+  input  logic              request_load,
    input  logic [1:0]        request_kind,
 +  input  logic              request_clear,
    input  logic [3:0]        lane_enable,
    input  logic [31:0]       start_span,
    input  logic [9:0]        channels,
-@@ -29,6 +31,7 @@
+@@ -29,6 +30,7 @@
  
    output logic              action_start,
    output logic [1:0]        held_kind,
@@ -252,38 +222,14 @@ diff -ru a/rtl/top/config_cdc.sv b/rtl/top/config_cdc.sv
    output logic [3:0]        held_enable,
    output logic [31:0]       held_start_span,
    output logic [9:0]        held_channels,
-@@ -103,7 +106,7 @@
-   // Holding registers, loaded only while the handshake is idle
-   cdd_clock_gate u_command_gate (
-     .clk         (hclk),
--    .enable      (request_launch & ((request_kind == REQUEST_APPLY) | (request_kind == REQUEST_START))),
-+    .enable      (request_load & ((request_kind == REQUEST_APPLY) | (request_kind == REQUEST_START))),
-     .test_enable (scan_en),
-     .gated_clk   (command_clock)
-   );
-@@ -122,7 +125,7 @@
- 
-   cdd_clock_gate u_seed_gate (
-     .clk         (hclk),
--    .enable      (request_launch & (request_kind == REQUEST_SEED)),
-+    .enable      (request_load & (request_kind == REQUEST_SEED)),
-     .test_enable (scan_en),
-     .gated_clk   (seed_clock)
-   );
-@@ -134,11 +137,19 @@
-   end
- 
-   always_ff @(posedge hclk) begin
--    if (request_launch) begin
-+    if (request_load) begin
-       held_kind <= request_kind;
+@@ -139,6 +141,14 @@
      end
    end
  
 +  // Keep the clear flag out of the fabric reset, as the rest of the held
 +  // request, so that a reset cannot change it while the core takes it
 +  always_ff @(posedge hclk) begin
-+    if (request_load) begin
++    if (request_launch) begin
 +      held_clear <= request_clear;
 +    end
 +  end

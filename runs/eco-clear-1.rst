@@ -134,6 +134,14 @@ The top
    * - 12
      - The two kept nets tried before any other form
      - The same plan: the kept nets do not match ``phase`` (below).
+   * - 13
+     - The AHB change written plainly again (the exactly-one check and the
+       kind of a CLEAR), with ``status_clear`` driving every clearing load
+     - 175 spares (32 buffers); setup -75.3 ps, on a copied path from
+       ``armed`` to ``cfg_valid``, and 44 limit violations, the worst a
+       gate of the layout (``_32013_``) driving new loads far away (slew
+       495 ps). The best of the tries, and the form that eco/clear.patch
+       keeps.
 
 Why the top does not close
 --------------------------
@@ -151,12 +159,15 @@ break the slew limit and lengthen the paths, on the hclk side as on the
 clk side.
 
 The AHB slave's state machine is the largest part. Release 1.2 and the
-patched RTL give its three state bits the same values in every reachable
-state, and the two kept nets then set and clear each bit. But synthesis
-gives the three unreachable codes other values in the two netlists, and the
-planner compares the endpoints in every state, so the solver's points fall
-in those codes and no patch of two terms matches. The state machine is then
-copied whole, through 20 or more spare stages from ``ahb_hwdata``.
+patched RTL of tries 9 to 12 give its three state bits the same values in
+every reachable state, and two kept nets then set and clear each bit. But
+synthesis gives the three unreachable codes, and other unreachable
+combinations of the slave's registers, other values in the two netlists,
+and the planner compares the endpoints in every state, so the solver's
+points fall there and no patch of two terms matches. A trial that limited
+the state bits to their five codes in the planner's simulation and proof
+still found such points, and was not kept. The state machine is then
+copied, through 20 or more spare stages from ``ahb_hwdata``.
 
 Next steps: a planner that compares the state machine only over its
 reachable codes (or an RTL that names every code), one that patches a
