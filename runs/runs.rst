@@ -736,3 +736,14 @@ last column.
      - 0 (router)
      - 
      - eco-clear-1.rst
+   * - ci-7
+     - both
+     - aef1d4b, 79070d4
+     - CI on fresh clones, 19 of 19 steps PASS (676 s and 472 s), with the locked bench and the CLEAR benches on the patched RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ci-7.rst
