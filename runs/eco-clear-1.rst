@@ -141,7 +141,26 @@ The top
        ``armed`` to ``cfg_valid``, and 44 limit violations, the worst a
        gate of the layout (``_32013_``) driving new loads far away (slew
        495 ps). The best of the tries, and the form that eco/clear.patch
-       keeps.
+       keeps. ``eco/clear-kept.patch`` keeps the form of tries 14 and 15, the
+start for the next tries.
+
+   * - 14
+     - The form of tries 9 to 12 with the fabric reset in both kept nets
+       (``eco/clear-kept.patch``)
+     - The state machine is no longer copied: ``phase``, ``request`` and
+       ``hresp`` take a set and a clear term each. 205 spares; setup -150.8
+       ps, on the copied term of ``cfg_valid``.
+   * - 15
+     - ``status_clear`` overrides the lane port registers after every other
+       assignment, so their terms are ``status_clear`` alone
+     - Setup -477 ps: the cone of ``held_clear``'s input, built from
+       groups up to 150 um west of the AHB slave, with buffers between
+       them; 73 limit violations.
+
+Try 14 showed why the kept nets did not match the state machine before:
+the slave's registers take the fabric reset synchronously, and a kept
+term without the reset sets a bit that the reset holds low. With
+``rst_n`` in both terms the planner matches every state bit.
 
 Why the top does not close
 --------------------------
@@ -158,7 +177,7 @@ planner then takes spares from groups 50 to 100 um away, and their wires
 break the slew limit and lengthen the paths, on the hclk side as on the
 clk side.
 
-The AHB slave's state machine is the largest part. Release 1.2 and the
+The AHB slave's state machine was the largest part. Release 1.2 and the
 patched RTL of tries 9 to 12 give its three state bits the same values in
 every reachable state, and two kept nets then set and clear each bit. But
 synthesis gives the three unreachable codes, and other unreachable
@@ -167,7 +186,10 @@ and the planner compares the endpoints in every state, so the solver's
 points fall there and no patch of two terms matches. A trial that limited
 the state bits to their five codes in the planner's simulation and proof
 still found such points, and was not kept. The state machine is then
-copied, through 20 or more spare stages from ``ahb_hwdata``.
+copied, through 20 or more spare stages from ``ahb_hwdata``. With the
+reset in the kept terms (try 14) it is no longer copied, but the patch
+still takes about 200 spares, and what remains is the supply near the
+configuration logic.
 
 Next steps: a planner that compares the state machine only over its
 reachable codes (or an RTL that names every code), one that patches a
