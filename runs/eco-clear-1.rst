@@ -141,9 +141,7 @@ The top
        ``armed`` to ``cfg_valid``, and 44 limit violations, the worst a
        gate of the layout (``_32013_``) driving new loads far away (slew
        495 ps). The best of the tries, and the form that eco/clear.patch
-       keeps. ``eco/clear-kept.patch`` keeps the form of tries 14 and 15, the
-start for the next tries.
-
+       keeps.
    * - 14
      - The form of tries 9 to 12 with the fabric reset in both kept nets
        (``eco/clear-kept.patch``)
@@ -161,6 +159,8 @@ Try 14 showed why the kept nets did not match the state machine before:
 the slave's registers take the fabric reset synchronously, and a kept
 term without the reset sets a bit that the reset holds low. With
 ``rst_n`` in both terms the planner matches every state bit.
+``eco/clear-kept.patch`` keeps the form of tries 14 and 15, the start for
+the next tries.
 
 Why the top does not close
 --------------------------
