@@ -23,6 +23,10 @@ form of the AHB change in the patch, on an idle machine:
    ci: wall time 472 s, logs in build/ci
    ci: 19 passed, 0 failed
 
+On commit cb58c10, whose later changes are records and the second form
+of the patch, eco/clear-kept.patch, which CI does not read: 19 of 19 steps
+passed in 454 s.
+
 The other twelve steps passed as before (lock, model, unit benches, the
 lane through global placement, its equivalence checks and floorplan
 targets, the early sign-offs, top synthesis and the mutant tests and

@@ -738,8 +738,8 @@ last column.
      - eco-clear-1.rst
    * - ci-7
      - both
-     - aef1d4b, 79070d4
-     - CI on fresh clones, 19 of 19 steps PASS (676 s and 472 s), with the locked bench and the CLEAR benches on the patched RTL
+     - aef1d4b, 79070d4, cb58c10
+     - CI on fresh clones, 19 of 19 steps PASS (676 s, 472 s and 454 s), with the locked bench and the CLEAR benches on the patched RTL
      - 
      - 
      - 
