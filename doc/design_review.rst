@@ -642,8 +642,9 @@ names a run that is still open, signoff/pending lists it.
        request.
      - medium
      - doc/interface.rst bounds ``hclk`` to between one fifth and two
-       thirds of ``clk`` (0.22 at the nominal clocks), the range over which
-       the crossing's orderings hold.
+       thirds of ``clk`` (0.22 at the nominal clocks), and requires
+       ``hresetn`` to stay low across at least one rising edge of ``hclk``.
+       Together they give the crossing's orderings.
      - None at other ratios; the benches run at the nominal clocks
    * - C5
      - "No event is lost to a clear" does not hold from software's side: an

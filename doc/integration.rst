@@ -189,7 +189,9 @@ two-flop synchronizer of its own clock, which asserts at once and releases
 two edges after the pin rises; these four flops are the only ones outside
 the scan chains. In functional mode each reset is held to one core period
 from its pin, with no hold check, so you may assert and release it
-asynchronously. With ``test_mode`` high the synchronizers are bypassed and
+asynchronously. Hold ``hresetn`` low across at least one rising edge of
+``hclk``, because the crossing needs that width to finish a request that
+the reset abandoned. With ``test_mode`` high the synchronizers are bypassed and
 the pins drive the resets directly. The lanes take ``rst_n`` already
 synchronized from the top.
 

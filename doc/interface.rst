@@ -33,8 +33,9 @@ Clocks and resets
      - Core reset, active low, asserted asynchronously and released
        synchronously to ``clk`` inside the top.
    * - ``hresetn``
-     - Fabric reset, active low, asserted asynchronously and released
-       synchronously to ``hclk`` inside the top.
+     - Fabric reset, active low, asserted asynchronously, held low across at
+       least one rising edge of ``hclk``, and released synchronously to
+       ``hclk`` inside the top.
 
 Top ports (``cdd_top``)
 -----------------------
@@ -256,7 +257,11 @@ of time, and a span starts with the ``first`` word of channel 0.
 The lane counts words from ``first``. ``first``, ``pol``, ``last`` and the
 channel order are checked against that count, and a mismatch sets ``status_format_error``;
 the words are still processed as the count places them. A word that arrives
-while the lane is idle before ``first`` is discarded.
+while the lane is idle before ``first`` is discarded and sets no error.
+
+The lane checks each word when it takes it from the top's register slices.
+The first words of a segment can wait there for a free segment buffer, a
+block period or more, and an error shows in ``STATUS`` only then.
 
 Block and output timing
 -----------------------
@@ -280,8 +285,8 @@ software issues START with ``START_SPAN`` = N. START while any lane is running
 or discarding gets an ERROR response, because blocks of the old run would
 still be in flight, so a restart is a core reset followed by START. Each enabled lane then accepts
 and discards input until the ``first`` word of channel 0 whose ``span`` equals
-N mod 16. That segment begins span N, and each later ``first`` word of channel 0
-begins the next span. When a span begins, ``span`` must equal the lane's span
+N mod 16. That segment begins span N, and each later ``first`` word of
+channel 0 of the lane's count begins the next span. When a span begins, ``span`` must equal the lane's span
 number mod 16, or ``status_span_error`` is set (the count is kept). Software
 must choose N ahead of the span that every beam is in, so that all beams begin
 at span N.
@@ -295,13 +300,20 @@ Configuration sets and apply
 The lane and the fold hold two configuration sets. Software writes the staging
 registers and then APPLY. Each lane and each beam of the fold keeps the apply
 pending and switches to the new set at the first block of its next
-integration. Every block is processed with one set in all its passes, and the
-set travels with it (``result_config``), so the fold switches with the first
-sample of that block. START also applies the staging registers, at once, to
-the enabled lanes. A core reset selects set 0, so the first integration
-after START uses set 1. An APPLY while any enabled lane still shows
-``status_apply_pending`` gets an ERROR response and changes nothing, so
-software polls ``STATUS`` between two APPLY commands.
+integration. A lane decides at the first word of an integration: the first
+integration whose first word the lane takes after the APPLY uses the new
+set, and an integration that has begun arriving keeps its set. Every block
+is processed with one set in all its passes, and the set travels with it
+(``result_config``), so the fold switches with the first sample of that
+block. A ``STATUS`` read issued after an APPLY's OKAY shows it pending in
+every lane that it went to.
+
+START also applies the staging registers, at once, to the enabled lanes. A
+core reset selects set 0, so the first integration after START uses set 1,
+unless an APPLY reaches the lanes before its first word. An APPLY while a
+lane enabled at the last START still shows ``status_apply_pending`` gets an
+ERROR response and changes nothing, so software polls ``STATUS`` between two
+APPLY commands.
 
 Lane configuration port
 -----------------------
@@ -359,6 +371,15 @@ fabric domain answer with no wait state. Commands and status reads cross to the
 core and answer with wait states. While the core is in reset, and for 15 core
 cycles after its synchronized release, every access to a core-side register
 gets an ERROR response.
+
+``CORE_STATE`` [0] follows the core reset through a two-flop synchronizer on
+``hclk``. It rises within one core cycle and two ``hclk`` cycles after
+``rst_n`` falls, at most three ``hclk`` cycles, and falls within two ``hclk``
+cycles after the 15-cycle window ends. A core-side access gets ERROR while
+``CORE_STATE`` reads 1, or when it rises during the access before the core
+has answered.
+
+Bits that a table does not define read as 0 and are ignored when written.
 
 .. list-table::
    :header-rows: 1
@@ -463,8 +484,9 @@ gets an ERROR response.
      - ``CORE_STATE``
      - RO
      - 
-     - [0] core in reset, seen from the fabric side (also 1 for two cycles
-       after a fabric reset, until the synchronized flag is known)
+     - [0] core in reset, seen from the fabric side through a two-flop
+       synchronizer (also 1 for two cycles after a fabric reset, until the
+       synchronized flag is known)
 
 SEED_WRITE gets an ERROR response, and writes nothing, unless all four
 ``SEED_DATA`` words have been written since the last SEED_WRITE that
@@ -486,9 +508,12 @@ to 3 are ignored.
      - Command
      - ERROR when
    * - 0
-     - APPLY: the lanes enabled at the last START and the fold take the
-       staging registers at their next integration
-     - An enabled lane still shows ``status_apply_pending``
+     - APPLY copies the staging registers when it is carried out, and the
+       lanes enabled at the last START and the fold switch to them at their
+       next integration. Staging writes after its OKAY wait for the next
+       APPLY or START.
+     - A lane enabled at the last START still shows
+       ``status_apply_pending``
    * - 1
      - START: the enabled lanes and the fold take the staging registers at
        once and start at ``START_SPAN``
@@ -521,8 +546,8 @@ Profile format
 --------------
 
 When an integration ends, its bank is read out as one profile of 513 words
-with ``readout_last`` on the last. Profiles of different beams may leave in any
-order, and never interleave.
+with ``readout_last`` on the last. Profiles of different beams never
+interleave. Bits that the table does not define read as 0.
 
 .. list-table::
    :header-rows: 1
@@ -607,7 +632,8 @@ Ordering where requests meet
    * - Back-pressure on a lane's result port
      - The lane stops starting blocks and lowers ``ingest_ready``.
    * - Two beams finish profiles together
-     - Readout order between beams is free.
+     - The readout serves the beams whose profiles wait in turn, starting
+       after the beam that it served last.
 
 Resets
 ------
