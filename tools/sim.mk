@@ -204,3 +204,58 @@ ECO_BENCHES += eco-clear-bench
 ECO_NETLIST_CHECKS += eco-clear-netlist
 
 .PHONY: eco-clear-bench eco-clear-netlist
+
+# Reset benches on a copy of the RTL laid out as rtl/ (RESETS_RTL), for example
+# make reset-bench RESETS_RTL=build/resets/rtl-before
+RESETS_RTL ?= rtl
+RESETS_DIR = $(patsubst %/,%,$(RESETS_RTL))
+RESETS_OUT = build/resets/$(subst /,_,$(RESETS_DIR))
+RESETS_TESTS = power_up core_edge fabric_edge core_short
+
+.PHONY: reset-bench FORCE_RESETS_LIST
+
+# File list with rtl/ taken from RESETS_RTL. The copy's files_top.f is
+# inlined, because a copy made from git still names its sources under rtl/.
+$(RESETS_OUT)/resets_tb.f: tests/resets/resets_tb.f FORCE_RESETS_LIST
+	@mkdir -p $(@D)
+	@test -f $(RESETS_DIR)/files_top.f || { echo "reset bench: no $(RESETS_DIR)/files_top.f"; exit 1; }
+	@sed -e '\,^-f rtl/files_top\.f$$,{r $(RESETS_DIR)/files_top.f' -e 'd}' $< | sed 's,^rtl/,$(RESETS_DIR)/,' > $@.new && \
+	  { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
+
+reset-bench-%: $(RESETS_OUT)/resets_tb.f
+	@echo "reset bench: $* on $(RESETS_RTL)"
+	@start=$$(date +%s); \
+	  $(SIM) sim --threads $(SIM_THREADS) --timescale 1ns/1ps -f $(RESETS_OUT)/resets_tb.f --top resets_tb --seed $(SIM_SEED) \
+	  +test=$* +period_ns=$(SIM_PERIOD_NS) > $(RESETS_OUT)/$*.log 2>&1; status=$$?; \
+	  grep -E "^\[[0-9]+\] (PASS|FAIL) " $(RESETS_OUT)/$*.log | sed 's/^\[[0-9]*\] /  /'; \
+	  verdict=$$(grep -E "^BENCH (PASS|FAIL)$$" $(RESETS_OUT)/$*.log | tail -n 1); \
+	  echo "  $${verdict:-no verdict} in $$(( $$(date +%s) - start )) s, log $(RESETS_OUT)/$*.log"; \
+	  [ $$status -eq 0 ] && [ "$$(tail -n 1 $(RESETS_OUT)/$*.log)" = "BENCH PASS" ]
+
+# Run every test, each to its end, and fail if any failed
+reset-bench:
+	@failed=0; for test in $(RESETS_TESTS); do $(MAKE) --no-print-directory reset-bench-$$test || failed=1; done; \
+	  exit $$failed
+
+# Reset benches on the routed netlists, the top's with its lane's
+RESETS_TOP_NETLIST ?= build/cdd_top/final/cdd_top.v
+RESETS_LANE_NETLIST ?= build/cdd_lane/final/cdd_lane.v
+RESETS_NETLIST_OUT ?= build/resets/netlist
+
+reset-bench-netlist: $(RESETS_TOP_NETLIST) $(RESETS_LANE_NETLIST)
+	@mkdir -p $(RESETS_NETLIST_OUT)
+	@python3 tests/xcheck/make_filelist.py --top-netlist $(RESETS_TOP_NETLIST) --lane-netlist $(RESETS_LANE_NETLIST) \
+	  --bench tests/resets/resets_tb.sv --name resets_tb.f --out $(RESETS_NETLIST_OUT) > $(RESETS_NETLIST_OUT)/filelist.log 2>&1 \
+	  || { cat $(RESETS_NETLIST_OUT)/filelist.log; echo "BENCH FAIL"; exit 1; }
+	@failed=0; for test in $(RESETS_TESTS); do \
+	  echo "reset bench: $$test on netlists"; \
+	  start=$$(date +%s); \
+	  $(SIM) sim --threads $(SIM_THREADS) -f $(RESETS_NETLIST_OUT)/resets_tb.f --top resets_tb --seed $(SIM_SEED) \
+	    +test=$$test +period_ns=$(SIM_PERIOD_NS) > $(RESETS_NETLIST_OUT)/$$test.log 2>&1; \
+	  status=$$?; grep -E "^\[[0-9]+\] (PASS|FAIL) " $(RESETS_NETLIST_OUT)/$$test.log | sed 's/^\[[0-9]*\] /  /'; \
+	  verdict=$$(grep -E "^BENCH (PASS|FAIL)$$" $(RESETS_NETLIST_OUT)/$$test.log | tail -n 1); \
+	  echo "  $${verdict:-no verdict} in $$(( $$(date +%s) - start )) s, log $(RESETS_NETLIST_OUT)/$$test.log"; \
+	  [ $$status -eq 0 ] && [ "$$(tail -n 1 $(RESETS_NETLIST_OUT)/$$test.log)" = "BENCH PASS" ] || failed=1; \
+	done; exit $$failed
+
+.PHONY: reset-bench-netlist
