@@ -17,8 +17,8 @@ SIGNOFF_OUT = build/signoff-runs
 SIGNOFF_FLAGS ?=
 
 .PHONY: help test model-check cases unit signoff-function-lane signoff-function-top \
-        signoff-early-lane signoff-early-top signoff signoff-base signoff-lane signoff-top project-checks \
-        eco-signoff-lane eco-signoff-top eco-checks
+        signoff-early-lane signoff-early-top signoff signoff-lane signoff-top project-checks \
+        eco-signoff eco-signoff-lane eco-signoff-top eco-checks
 
 help:
 	@echo "make test                  continuous integration steps (scripts/ci.py)"
@@ -29,9 +29,8 @@ help:
 	@echo "make synth-lane place-lane synthesis and placement of the lane"
 	@echo "make signoff-function-lane sign-off of lock, design, bench, coverage and mutants (also -top)"
 	@echo "make signoff-early-lane    early sign-off of constraints and taps (also -top)"
-	@echo "make signoff               release 1.3: release 1.2's layouts, the ECO of RELEASE_ECO at both"
-	@echo "                           levels, their whole sign-off and the project's checks on them"
-	@echo "make signoff-base          both levels to GDS, the whole sign-off and the project's checks"
+	@echo "make signoff               both levels to GDS, the whole sign-off and the project's checks"
+	@echo "make reset-bench           reset benches of the ports and the crossing"
 	@echo "make handoff               GDS, LEF, Liberty, netlist, SPEF and SDC of both levels"
 	@echo "make scan-shift            scan shift test of the routed netlists"
 	@echo "make xcheck-netlist        four-state reset check of the routed netlists"
@@ -71,14 +70,9 @@ check-place-%: place-%
 	@$(call PNR_RUN,$*,$(PNR_FLOW)/check_place.tcl,$(PNR_OUT_$*)/pnr/check_place.log,DB_IN=$(PNR_OUT_$*)/pnr/7_place.odb); \
 	  status=$$?; grep -E "^(PASS|FAIL)|^check_place" $(PNR_OUT_$*)/pnr/check_place.log; exit $$status
 
-# Release 1.3: the release change in metal only on release 1.2's layout of
-# both levels, the sign-off command one ECO'd level at a time, then the
+# Each level to GDS, the sign-off command one level at a time, then the
 # checks that the command does not make
-signoff: eco-signoff-lane eco-signoff-top eco-checks
-
-# Release 1.2: each level to GDS, the sign-off command one level at a time,
-# then the checks that the command does not make
-signoff-base: signoff-lane signoff-top project-checks
+signoff: signoff-lane signoff-top project-checks
 
 signoff-lane: final-lane
 	$(SIGNOFF) run signoff/cdd_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/cdd_lane
@@ -86,7 +80,13 @@ signoff-lane: final-lane
 signoff-top: signoff-lane final-top
 	$(SIGNOFF) run signoff/cdd_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/cdd_top
 
-project-checks: unit scan-shift flat-timing ir-maps figures-lane figures-top check-bump-sources
+project-checks: unit reset-bench scan-shift xcheck-netlist flat-timing ir-maps figures-lane figures-top \
+  check-bump-sources
+
+# A metal-only ECO of RELEASE_ECO on both levels of release 1.2, its sign-off
+# and the checks of the ECO'd layouts. Each ECO checks its base against
+# eco/release.sha256, so this runs only where the layout is release 1.2's.
+eco-signoff: eco-signoff-lane eco-signoff-top eco-checks
 
 # The top's levels check reads the lane's run, so the lane signs off first.
 eco-signoff-lane: $(ECO_DIR_lane)/summary.txt

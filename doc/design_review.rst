@@ -120,8 +120,10 @@ names a run that is still open, signoff/pending lists it.
      - high
      - Holding registers with no reset, loaded only while idle. The core acts
        only on a request seen after its own reset. A synchronized, stretched
-       core-reset flag ends a pending core-side access with ERROR.
-     - ``core_reset``, ``fabric_reset``, tests/unit/config_tb.sv
+       core-reset flag ends a pending core-side access with ERROR, and the
+       core arms for a new request only once that flag has fallen.
+     - ``core_reset``, ``fabric_reset``, tests/unit/config_tb.sv,
+       tests/resets/resets_tb.sv (``core_short``)
    * - R11
      - A span counter that restarts at 0 after a mid-stream core reset folds
        every later sample early, and software cannot see where the reset

@@ -11,10 +11,11 @@ so only the metal and via masks change.
 
 ``make eco-lane ECO=eco/NAME.patch`` runs the stage on the lane and
 ``make eco-top ECO=eco/NAME.patch`` on the top, which places the lane ECO
-of the same change. Without ``ECO``, both take the release's change,
-``RELEASE_ECO`` (eco/clear.patch), and ``make signoff`` signs off release
-1.3 from them. ``make eco-lane-at-top ECO=eco/NAME.patch`` takes a lane ECO
-into the top without touching the top's layout.
+of the same change. Without ``ECO``, both take ``RELEASE_ECO``
+(eco/clear.patch), and ``make eco-signoff`` signs off release 1.3 from
+them. ``make eco-lane-at-top ECO=eco/NAME.patch`` takes a lane ECO into the
+top without touching the top's layout. Neither ``make signoff`` nor CI runs
+an ECO stage.
 
 Spare cells
 -----------
@@ -118,14 +119,18 @@ stage keeps the checksums of the base's files in ``base/inputs.sha256`` and
 plans again when they change, so a second ``ECO_BASE`` never reuses a plan
 made for the first. ``make eco-bench-lane ECO=...`` (or ``eco-bench-top``)
 runs every test of the testbench and the lane's own bench on the patched
-RTL. CI runs both on ``RELEASE_ECO``.
+RTL.
 
 Signing off release 1.3
 -----------------------
 
 Release 1.3 is release 1.2 (commit 8ee1265) with the change in
-``RELEASE_ECO`` made in metal only at both levels. From a clean checkout
-with build/ empty, ``make signoff`` runs:
+``RELEASE_ECO`` made in metal only at both levels. The ECO stages check
+their base against release 1.2's files, so they run only at a commit whose
+rtl/ is release 1.2's, the last being 84ac9d9. From release 1.2.1 on,
+eco/clear.patch applies to rtl/ with its reset mends, and the release 1.3
+change awaits a base of its own. From a clean checkout of 84ac9d9 with
+build/ empty, ``make signoff`` runs:
 
 1. ``make final-lane final-top``, which builds release 1.2's layouts. The
    ECO stage checks them against eco/release.sha256 and stops if they
@@ -189,9 +194,10 @@ such as a four-state reset check, and ``ECO_NETLISTS_lane`` and
 ``ECO_BENCHES`` takes benches of the change on the patched RTL in
 ``build/eco/<level>-<NAME>/rtl/``.
 
-``make signoff-base`` runs release 1.2's own sign-offs and checks, which
-``make signoff`` leaves out, into ``build/signoff/cdd_lane/``,
-``build/signoff/cdd_top/`` and ``build/checks/``. ``make ir-maps`` and
+``make signoff`` runs the sign-offs and checks of the layouts that rtl/
+gives, which ``make eco-signoff`` leaves out, into
+``build/signoff/cdd_lane/``, ``build/signoff/cdd_top/`` and
+``build/checks/``. ``make ir-maps`` and
 ``make eco-ir-maps`` run the whole sign-offs first. To map a run that is
 already there, clear the target that writes it, for example ``make
 eco-ir-maps ECO_SIGNOFF_RUNS= ECO_IR_RUN=build/signoff-xyz`` (``SIGNOFF_RUNS``
@@ -415,7 +421,8 @@ Release 1.3: CLEAR
 Release 1.3 adds CLEAR, bit 2 of ``COMMAND``, which clears the sticky
 ``STATUS`` bits while the beams run (doc/interface.rst, "Commands"). It is
 built as ``eco/clear.patch`` on the layouts of release 1.2, at both levels,
-and rtl/ stays release 1.2's. The change, by unit:
+with rtl/ left as release 1.2's up to commit 84ac9d9. The patch now applies
+to the RTL of release 1.2.1. The change, by unit:
 
 .. list-table::
    :header-rows: 1
@@ -529,7 +536,9 @@ close yet. Its patch takes 123 to 231 spare cells, depending on the form of
 the change, where the groups within about 40 um of the configuration logic
 hold about 130 of the types it needs, so the spares spread and the patch
 misses setup or the slew limit (runs/eco-clear-1.rst). Release 1.3 is
-therefore not built.
+therefore not built. Release 1.2.1's new layouts replace release 1.2's, so
+the ECO of this change needs a new base, and the spare figures above hold
+for release 1.2's layouts only.
 
 Test
 ~~~~

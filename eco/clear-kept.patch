@@ -85,7 +85,7 @@ diff -ru a/rtl/top/ahb_slave.sv b/rtl/top/ahb_slave.sv
    input  logic        request_idle,
    input  logic        response_valid,
    input  logic        response_error,
-@@ -88,15 +90,34 @@
+@@ -90,15 +92,34 @@
                          | (data_crossing & (data_kind == KIND_COMMAND) & ~command_legal)
                          | (data_crossing & (data_kind == KIND_SEED) & ~seed_complete);
  
@@ -121,15 +121,15 @@ diff -ru a/rtl/top/ahb_slave.sv b/rtl/top/ahb_slave.sv
 +  assign request_load = request_launch | clear_refused;
    assign seed_clear = (phase == PHASE_PENDING) & response_valid & ~response_error & (data_kind == KIND_SEED);
  
-   // Data phase and response
-@@ -109,7 +130,7 @@
+   // The reset input asserts asynchronously, so the response is ready and
+@@ -116,7 +137,7 @@
        case (phase)
          PHASE_CORE: begin
            if (request_idle) begin
 -            if (launch_refused) begin
 +            if ((launch_refused || clear_refused) && !clear_launch) begin
                phase <= PHASE_ERROR;
-               hresp <= 1'b1;
+               error_held <= 1'b1;
              end else if (data_crossing) begin
 diff -ru a/rtl/top/cdd_top.sv b/rtl/top/cdd_top.sv
 --- a/rtl/top/cdd_top.sv
@@ -252,7 +252,7 @@ diff -ru a/rtl/top/config_cdc.sv b/rtl/top/config_cdc.sv
    output logic [3:0]        held_enable,
    output logic [31:0]       held_start_span,
    output logic [9:0]        held_channels,
-@@ -103,7 +106,7 @@
+@@ -108,7 +111,7 @@
    // Holding registers, loaded only while the handshake is idle
    cdd_clock_gate u_command_gate (
      .clk         (hclk),
@@ -261,7 +261,7 @@ diff -ru a/rtl/top/config_cdc.sv b/rtl/top/config_cdc.sv
      .test_enable (scan_en),
      .gated_clk   (command_clock)
    );
-@@ -122,7 +125,7 @@
+@@ -127,7 +130,7 @@
  
    cdd_clock_gate u_seed_gate (
      .clk         (hclk),
@@ -270,7 +270,7 @@ diff -ru a/rtl/top/config_cdc.sv b/rtl/top/config_cdc.sv
      .test_enable (scan_en),
      .gated_clk   (seed_clock)
    );
-@@ -134,11 +137,19 @@
+@@ -139,11 +142,19 @@
    end
  
    always_ff @(posedge hclk) begin

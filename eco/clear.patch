@@ -83,7 +83,7 @@ diff -ru a/rtl/top/ahb_slave.sv b/rtl/top/ahb_slave.sv
    input  logic        request_idle,
    input  logic        response_valid,
    input  logic        response_error,
-@@ -83,19 +84,22 @@
+@@ -85,19 +86,22 @@
    // Check a core-side access once its write data is on the bus. The check
    // waits for an idle handshake, so that after a fabric reset the core reset
    // flag has passed its synchronizer.
@@ -222,7 +222,7 @@ diff -ru a/rtl/top/config_cdc.sv b/rtl/top/config_cdc.sv
    output logic [3:0]        held_enable,
    output logic [31:0]       held_start_span,
    output logic [9:0]        held_channels,
-@@ -139,6 +141,14 @@
+@@ -144,6 +146,14 @@
      end
    end
  

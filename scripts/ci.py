@@ -32,9 +32,7 @@ STEPS = [
     ("fold proofs", "make fold-proofs", 2400, []),
     ("mutant tests", "make mutant-tests", 600, []),
     ("mutant proofs", "make mutant-proofs", 1200, []),
-    ("release patch, lane bench", "make eco-bench-lane", 300, []),
-    ("release patch, top bench", "make eco-bench-top", 300, []),
-    ("release patch, CLEAR benches", "make eco-clear-bench", 300, []),
+    ("reset benches", "make reset-bench", 300, []),
 ]
 
 # Queues run side by side, each on its own CPUs and its steps one after another. Steps that
@@ -42,8 +40,7 @@ STEPS = [
 QUEUES = [
     ["lane through global placement", "lane equivalence, synthesized", "lane equivalence, placed",
      "floorplan targets", "early sign-off, lane", "rotator proofs"],
-    ["sign-off function, lane", "release patch, lane bench", "release patch, top bench",
-     "release patch, CLEAR benches"],
+    ["sign-off function, lane", "reset benches"],
     ["sign-off function, top"],
     ["lock", "model", "unit benches", "mutant tests", "mutant proofs", "top synthesis", "early sign-off, top",
      "fold proofs"],

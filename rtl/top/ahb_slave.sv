@@ -65,6 +65,8 @@ module ahb_slave (
   logic       address_crossing;
   logic       command_legal;
   logic       launch_refused;
+  logic       ready_held;
+  logic       error_held;
 
   // Decode the address phase
   assign register_address = haddr[7:2];
@@ -99,24 +101,29 @@ module ahb_slave (
   assign request_launch = (phase == PHASE_CORE) & request_idle & ~launch_refused & data_crossing;
   assign seed_clear = (phase == PHASE_PENDING) & response_valid & ~response_error & (data_kind == KIND_SEED);
 
+  // The reset input asserts asynchronously, so the response is ready and
+  // OKAY from the moment the fabric reset falls, not from the next edge.
+  assign hreadyout = ready_held | ~rst_n;
+  assign hresp = error_held & rst_n;
+
   // Data phase and response
   always_ff @(posedge hclk) begin
     if (!rst_n) begin
       phase <= PHASE_IDLE;
-      hreadyout <= 1'b1;
-      hresp <= 1'b0;
+      ready_held <= 1'b1;
+      error_held <= 1'b0;
     end else begin
       case (phase)
         PHASE_CORE: begin
           if (request_idle) begin
             if (launch_refused) begin
               phase <= PHASE_ERROR;
-              hresp <= 1'b1;
+              error_held <= 1'b1;
             end else if (data_crossing) begin
               phase <= PHASE_PENDING;
             end else begin
               phase <= PHASE_IDLE;
-              hreadyout <= 1'b1;
+              ready_held <= 1'b1;
             end
           end
         end
@@ -125,10 +132,10 @@ module ahb_slave (
           if (response_valid) begin
             if (response_error) begin
               phase <= PHASE_ERROR;
-              hresp <= 1'b1;
+              error_held <= 1'b1;
             end else begin
               phase <= PHASE_IDLE;
-              hreadyout <= 1'b1;
+              ready_held <= 1'b1;
             end
           end
         end
@@ -136,19 +143,19 @@ module ahb_slave (
         // Go on to the second ERROR cycle
         PHASE_ERROR: begin
           phase <= PHASE_IDLE;
-          hreadyout <= 1'b1;
+          ready_held <= 1'b1;
         end
 
         default: begin
-          hresp <= 1'b0;
+          error_held <= 1'b0;
           if (transfer) begin
             if (!address_legal) begin
               phase <= PHASE_ERROR;
-              hreadyout <= 1'b0;
-              hresp <= 1'b1;
+              ready_held <= 1'b0;
+              error_held <= 1'b1;
             end else if (address_core) begin
               phase <= PHASE_CORE;
-              hreadyout <= 1'b0;
+              ready_held <= 1'b0;
             end else if (hwrite) begin
               phase <= PHASE_WRITE;
             end else begin

@@ -79,8 +79,13 @@ module config_cdc (
 
   // The acknowledge synchronizer resets to 1, so after a fabric reset the
   // fabric side waits for a fresh low acknowledge before it reloads the
-  // holding registers. That reload comes at least five hclk cycles after the
-  // request rose, and the core has finished any request by then.
+  // holding registers. When the fabric reset is held low across a rising
+  // hclk edge, that reload comes at least six hclk cycles after the request
+  // rose: nine core cycles with hclk at two thirds of clk, the fastest
+  // allowed. The core reads the holding registers for the last time at most
+  // eight core cycles after the request rose, so it has finished with them.
+  // A fabric reset that covers no rising hclk edge gives only five hclk
+  // cycles, which is too short at that ratio.
   cdd_sync #(.RESET_VALUE(1'b1)) u_acknowledge_sync (
     .clk      (hclk),
     .rst_n    (fabric_rst_n),
@@ -150,14 +155,17 @@ module config_cdc (
 
   assign action_start = armed & request_sync & ~busy & ~acknowledge;
 
-  // Arm on a low request, act once, acknowledge when done
+  // Arm on a low request once the core reset flag has fallen, act once,
+  // acknowledge when done. The fabric sees the flag only through its
+  // synchronizer, so it can launch a request in the first hclk cycles of a
+  // core reset and then answer it with ERROR; the core must not act on it.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       armed <= 1'b0;
       busy <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
-      if (!request_sync) begin
+      if (!request_sync && !core_reset_flag) begin
         armed <= 1'b1;
       end else if (action_start) begin
         armed <= 1'b0;

@@ -32,9 +32,14 @@ module ingest_slice (
   logic             accept;
   logic             send;
   logic             out_free;
+  logic             ready_held;
 
   assign in_word = {in_last, in_first, in_span, in_channel, in_pol, in_data};
   assign {out_last, out_first, out_span, out_channel, out_pol, out_data} = ~out_word;
+
+  // The reset input asserts asynchronously, so ready falls with it and no
+  // word is taken at the first edge of a reset.
+  assign in_ready = ready_held & rst_n;
 
   assign accept = in_valid & in_ready;
   assign send = out_valid & out_ready;
@@ -44,11 +49,11 @@ module ingest_slice (
   // after the consumer stalls, and the skid entry takes it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      in_ready <= 1'b0;
+      ready_held <= 1'b0;
       out_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
-      in_ready <= out_ready;
+      ready_held <= out_ready;
       if (out_free) begin
         out_valid <= skid_valid | accept;
         skid_valid <= 1'b0;

@@ -27,6 +27,7 @@ module readout (
   logic [63:0] skid_data;
   logic        skid_last;
   logic        out_free;
+  logic        valid_held;
 
   // Pick the next beam after the last owner
   always_comb begin
@@ -65,15 +66,18 @@ module readout (
     profile_ready[owner] = in_ready;
   end
 
-  // Output register with a skid entry behind it
-  assign out_free = ~readout_valid | readout_ready;
+  // Output register with a skid entry behind it. The reset input asserts
+  // asynchronously, so valid falls with it and no word leaves at the first
+  // edge of a reset.
+  assign readout_valid = valid_held & rst_n;
+  assign out_free = ~valid_held | readout_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      readout_valid <= 1'b0;
+      valid_held <= 1'b0;
       skid_valid <= 1'b0;
     end else if (out_free) begin
-      readout_valid <= skid_valid | in_fire;
+      valid_held <= skid_valid | in_fire;
       skid_valid <= 1'b0;
     end else if (in_fire) begin
       skid_valid <= 1'b1;
