@@ -238,8 +238,8 @@ reset-bench:
 	  exit $$failed
 
 # Reset benches on the routed netlists, the top's with its lane's
-RESETS_TOP_NETLIST ?= build/cdd_top/final/cdd_top.v
-RESETS_LANE_NETLIST ?= build/cdd_lane/final/cdd_lane.v
+RESETS_TOP_NETLIST ?= $(PNR_OUT_top)/final/cdd_top.v
+RESETS_LANE_NETLIST ?= $(PNR_OUT_lane)/final/cdd_lane.v
 RESETS_NETLIST_OUT ?= build/resets/netlist
 
 reset-bench-netlist: $(RESETS_TOP_NETLIST) $(RESETS_LANE_NETLIST)
