@@ -80,8 +80,10 @@ signoff-lane: final-lane
 signoff-top: signoff-lane final-top
 	$(SIGNOFF) run signoff/cdd_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/cdd_top
 
-project-checks: unit reset-bench scan-shift xcheck-netlist flat-timing ir-maps figures-lane figures-top \
-  check-bump-sources
+project-checks: unit reset-bench reset-bench-netlist scan-shift xcheck-netlist flat-timing ir-maps figures-lane \
+  figures-top check-bump-sources
+
+xcheck-netlist: $(PNR_OUT_lane)/final/cdd_lane.v $(PNR_OUT_top)/final/cdd_top.v
 
 # A metal-only ECO of RELEASE_ECO on both levels of release 1.2, its sign-off
 # and the checks of the ECO'd layouts. Each ECO checks its base against
