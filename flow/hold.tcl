@@ -50,27 +50,11 @@ proc extract {} {
   file delete $spef
 }
 
-extract
-set before [worst_hold]
-progress "worst hold on the extracted wires [format %.1f $before] ps, margin $pnr(final_hold_margin) ps"
-write_figures $reports/hold_before.txt [slack_figures]
-
-set added 0
-set rerouted 0
-set moved 0
-set rounds 0
-set violations 0
-if {$before < $pnr(final_hold_margin)} {
-  set places [instance_places $block]
-  set fill_cells [llength [lmap inst [$block getInsts] {expr {[[$inst getMaster] isFiller] ? 1 : [continue]}}]]
-  remove_fillers
-  progress "$fill_cells fill cells taken out"
-
-  repair_timing -hold -hold_margin $pnr(final_hold_margin) -setup_margin $pnr(setup_margin)
-  progress "worst hold after the repair, new nets estimated, [format %.1f [worst_hold]] ps"
-  detailed_placement
-
-  # the nets of new and changed instances, and of any that legalization moved
+# Count the new and changed instances, and any that legalization moved, and
+# list their nets
+proc changed_nets {block places} {
+  set added 0
+  set moved 0
   set touched [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -103,12 +87,110 @@ if {$before < $pnr(final_hold_margin)} {
       error "hold: the repair touched the clock net $name"
     }
   }
+  return [list $added $moved $touched]
+}
+
+extract
+set before [worst_hold]
+progress "worst hold on the extracted wires [format %.1f $before] ps, margin $pnr(final_hold_margin) ps"
+write_figures $reports/hold_before.txt [slack_figures]
+
+set added 0
+set rerouted 0
+set moved 0
+set rounds 0
+set violations 0
+if {$before < $pnr(final_hold_margin)} {
+  set places [instance_places $block]
+  set fill_cells [llength [lmap inst [$block getInsts] {expr {[[$inst getMaster] isFiller] ? 1 : [continue]}}]]
+  remove_fillers
+  progress "$fill_cells fill cells taken out"
+
+  repair_timing -hold -hold_margin $pnr(final_hold_margin) -setup_margin $pnr(setup_margin)
+  progress "worst hold after the repair, new nets estimated, [format %.1f [worst_hold]] ps"
+  detailed_placement
+  lassign [changed_nets $block $places] added moved touched
   progress "$added buffers added, $moved instances moved or resized, [llength $touched] nets to route"
 
   global_route -start_incremental
   unroute_nets $block $touched
   global_route -end_incremental
-  lassign [route_touched $block $touched $reports/hold_drc.rpt hold] rounds violations touched
+
+  # Move the new cells whose pins the held wires shut in, then route again.
+  # The router stops at the first such pin and warns of the others.
+  set shut_in {}
+  while 1 {
+    utl::teeStringBegin
+    set failed [catch {route_touched $block $touched $reports/hold_drc.rpt hold} result]
+    set said [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set names [lsort -unique [regexp -all -inline {No access point for \S+/} $said]]
+    set names [lmap match $names {regsub {^No access point for (\S+)/$} $match {\1}}]
+    if {$result ne "DRT-0073" || ![llength $names]} {
+      error $result
+    }
+    set blockages {}
+    foreach name $names {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [dict exists $places $name] || $name in $shut_in} {
+        error "hold: cannot move $name out of the held wires"
+      }
+      lappend shut_in $name
+      dict set spots $name [$inst getLocation]
+      set box [$inst getBBox]
+      lappend blockages [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    detailed_placement
+    foreach blockage $blockages {
+      odb::dbBlockage_destroy $blockage
+    }
+    foreach name $names {
+      if {[[$block findInst $name] getLocation] eq [dict get $spots $name]} {
+        error "hold: legalization left $name in place"
+      }
+    }
+    lassign [changed_nets $block $places] added moved touched
+    progress "moved [join $names {, }], whose pins had no access point; [llength $touched] nets to route"
+    global_route -start_incremental
+    unroute_nets $block $touched
+    global_route -end_incremental
+  }
+  lassign $result rounds violations touched
+
+  # Route the nets of any violation again from scratch. A held signal net
+  # beside a new wire joins them, since its fixed shape may leave the new
+  # wire no legal way past.
+  set retries 0
+  while {$violations && $retries < 3} {
+    incr retries
+    set stream [open $reports/hold_drc.rpt]
+    set named [lsort -unique [regexp -all -inline {net:\S+} [read $stream]]]
+    close $stream
+    set named [lmap match $named {string range $match 4 end}]
+    if {![llength $named]} {
+      error "hold: $violations router violations that name no net"
+    }
+    foreach name $named {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+        error "hold: router violation on $name, which the stage may not route again"
+      }
+      if {$name ni $touched} {
+        lappend touched $name
+      }
+    }
+    progress "$violations router violations; routing [join $named {, }] again"
+    global_route -start_incremental
+    unroute_nets $block $named
+    global_route -end_incremental
+    lassign [route_touched $block $touched $reports/hold_drc.rpt hold] more violations touched
+    incr rounds $more
+  }
+  if {$violations} {
+    error "hold: $violations router violations left after $retries more routes"
+  }
   set rerouted [llength $touched]
   set open_nets [unrouted $block $touched]
   if {[llength $open_nets]} {
