@@ -207,6 +207,36 @@ if {[catch {
   }
   progress "lane boundaries measured"
 
+  # measure the paths from each reset synchronizer to the ports it holds at once
+  set reset_paths {}
+  lappend lines "  reset to port, worst slack in ps"
+  foreach {reset ports} {
+    u_core_reset {ingest0_ready ingest1_ready ingest2_ready ingest3_ready readout_valid}
+    u_fabric_reset {ahb_hreadyout ahb_hresp}
+  } {
+    set through [get_pins -quiet $reset.u_bypass.u_select/Y]
+    if {[llength $through] != 1} {
+      give_up "no output pin of the $reset synchronizer's mux"
+    }
+    foreach port $ports {
+      with_output_to_variable text [list report_checks -path_delay max -through $through -to [get_ports $port] \
+        -format end -digits 2]
+      set setup [lindex [regexp -inline {(-?[0-9]+\.[0-9]+) \((?:MET|VIOLATED)\)} $text] 1]
+      with_output_to_variable text [list report_checks -path_delay min -through $through -to [get_ports $port] \
+        -format end -digits 2]
+      set hold [lindex [regexp -inline {(-?[0-9]+\.[0-9]+) \((?:MET|VIOLATED)\)} $text] 1]
+      if {$setup eq "" || $hold eq ""} {
+        give_up "no timed path from the $reset synchronizer to $port"
+      }
+      if {$setup < 0 || $hold < 0} {
+        set failed 1
+      }
+      lappend lines [format "    %-14s %-14s setup %8.2f  hold %8.2f" $reset $port $setup $hold]
+      lappend reset_paths $through $port
+    }
+  }
+  progress "reset paths to the ports measured"
+
   # list the worst endpoints
   foreach side {max min} check {setup hold} {
     with_output_to_variable text [list report_checks -path_delay $side -group_path_count 5 -format end -digits 2]
@@ -219,6 +249,10 @@ if {[catch {
   foreach lane $lanes {
     report_checks -path_delay max -through [get_pins $lane/*] -digits 2 >> $paths
     report_checks -path_delay min -through [get_pins $lane/*] -digits 2 >> $paths
+  }
+  foreach {through port} $reset_paths {
+    report_checks -path_delay max -through $through -to [get_ports $port] -digits 2 >> $paths
+    report_checks -path_delay min -through $through -to [get_ports $port] -digits 2 >> $paths
   }
 
   # measure the clock skew and the arrival at the registers of each level
