@@ -84,7 +84,7 @@ $(call PNR_STAGE,$1,2_scan,$(PNR_FLOW)/scan.tcl,$(PNR_OUT_$1)/pnr/1_floorplan.od
 $(call PNR_STAGE,$1,3_macros,$(PNR_FLOW)/$1/macros.tcl,$(PNR_OUT_$1)/pnr/2_scan.odb,macros)
 $(call PNR_STAGE,$1,4_taps,$(PNR_FLOW)/taps.tcl,$(PNR_OUT_$1)/pnr/3_macros.odb,taps)
 $(call PNR_STAGE,$1,5_pdn,$(PNR_FLOW)/$1/pdn.tcl,$(PNR_OUT_$1)/pnr/4_taps.odb,pdn)
-$(call PNR_STAGE,$1,6_pins,$(PNR_FLOW)/$1/pins.tcl,$(PNR_OUT_$1)/pnr/5_pdn.odb,pins)
+$(call PNR_STAGE,$1,6_pins,$(PNR_FLOW)/$1/pins.tcl,$(PNR_OUT_$1)/pnr/5_pdn.odb,pins,$(wildcard $(PNR_FLOW)/$1/pin_places.tcl))
 $(call PNR_STAGE,$1,7_place,$(PNR_FLOW)/place.tcl,$(PNR_OUT_$1)/pnr/6_pins.odb,place$(comma)spares,$(PNR_SDC_$1) $(PNR_FLOW)/spares.tcl $(PNR_VIEW_FILES_$1))
 
 $(call PNR_STAGE,$1,8_scan,$(PNR_SCAN_STITCH),$(PNR_OUT_$1)/pnr/7_place.odb,scan$(comma)spares,$(PNR_SCAN_INPUTS_$1),$(PNR_SCAN_ENV))

@@ -38,12 +38,40 @@ foreach name [ports_matching *] {
     lappend north $name
   }
 }
-set_io_pin_constraint -pin_names $ingest -region left:[channel_span u_lane0 u_lane1]
-set_io_pin_constraint -pin_names $readout -region right:[channel_span u_lane2 u_lane3]
-set_io_pin_constraint -pin_names $north -region [format "top:%.3f-%.3f" \
-  [expr {$center_x - $pnr(north_half_width)}] [expr {$center_x + $pnr(north_half_width)}]]
-place_pins -hor_layers $pnr(pin_layers) -ver_layers $pnr(pin_layers_vertical) \
-  -min_distance 2 -min_distance_in_tracks
+if {$pnr(pin_places) eq ""} {
+  set_io_pin_constraint -pin_names $ingest -region left:[channel_span u_lane0 u_lane1]
+  set_io_pin_constraint -pin_names $readout -region right:[channel_span u_lane2 u_lane3]
+  set_io_pin_constraint -pin_names $north -region [format "top:%.3f-%.3f" \
+    [expr {$center_x - $pnr(north_half_width)}] [expr {$center_x + $pnr(north_half_width)}]]
+  place_pins -hor_layers $pnr(pin_layers) -ver_layers $pnr(pin_layers_vertical) \
+    -min_distance 2 -min_distance_in_tracks
+} else {
+  # Keep the released pins, so that the block stays a drop-in replacement
+  source $pnr(pin_places)
+  set unit [$block getDbUnitsPerMicron]
+  set tech [[ord::get_db] getTech]
+  foreach {name shape} $pin_places {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "pins: $pnr(pin_places) names $name, which is no port"
+    }
+    lassign $shape layer x1 y1 x2 y2
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] {*}[lmap value [list $x1 $y1 $x2 $y2] \
+      {expr {round($value * $unit)}}]
+    $bpin setPlacementStatus FIRM
+  }
+  set unplaced {}
+  foreach name [ports_matching *] {
+    set bterm [$block findBTerm $name]
+    if {[llength [$bterm getBPins]] != 1 || [[lindex [$bterm getBPins] 0] getPlacementStatus] ni {FIRM FIXED LOCKED}} {
+      lappend unplaced $name
+    }
+  }
+  if {[llength $unplaced]} {
+    error "pins: [llength $unplaced] ports without a fixed place in $pnr(pin_places), such as [lrange $unplaced 0 4]"
+  }
+}
 
 write_figures $reports/pins.txt [list ingest_pins [llength $ingest] \
   readout_pins [llength $readout] north_pins [llength $north]]

@@ -76,6 +76,9 @@ set pnr(pin_layers_vertical) {M5 M7}
 set pnr(ingest_pins) {ingest*}
 set pnr(readout_pins) {readout*}
 set pnr(north_half_width) 80.0
+# Release 1.2's pin places, kept since then so that the block's abstract
+# keeps its pins; empty to place them afresh in the regions above
+set pnr(pin_places) $flow_dir/top/pin_places.tcl
 
 # place
 set pnr(place_density) 0.65
