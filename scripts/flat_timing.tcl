@@ -61,7 +61,8 @@ if {[catch {
   }
   progress "$corner corner, $mode mode"
 
-  # collect the memories of both levels
+  # collect the memories of both levels, with the layout settings' own paths
+  set flow_dir $root/flow
   source $root/flow/asap7.tcl
   set masters {}
   foreach level {lane top} {
