@@ -4,13 +4,20 @@ Vegreville-CDD integration notes
 These notes are for you if you put Vegreville-CDD (``cdd_top`` with its four
 hardened lanes ``cdd_lane``) on a chip. Ports, registers and formats are in
 doc/interface.rst; doc/plan.rst gives earlier planned sizes, which the build
-reports below supersede. These notes describe release 1.2 (commit
-8ee1265f6d9a2da5ecbe956e850d5be555d08627). Both levels are signed off, from one whole sign-off run of a
-clean checkout, with the release bars, and ``make handoff`` built the files
-below (runs/release-4.rst). Release 1.2 has the function, outlines, pins and
-bump map of release 1.1 (commit 3747baf98c684ebd76b0c0e99375009af2e0cb81)
-and adds spare cells to both levels' base layers, a memory clock branch,
-a hold repair on the routed layout and a metal-only ECO stage. Earlier releases keep their notes at their own
+reports below supersede. These notes describe release 1.2.1 (commit
+81bce42). Both levels are signed off, from one whole sign-off run of a
+clean checkout, with the release bars (runs/release-5.rst). ``make
+handoff`` built the lane's files below; the top's stops at its check of
+the plain shift-mode SDC, which reads 1.3 ps from the original against a
+1 ps limit (signoff/pending), so the top's hand-off of 1.2.1 is not built
+yet. Release 1.2.1 is release 1.2 (commit
+8ee1265f6d9a2da5ecbe956e850d5be555d08627) with three reset faults mended:
+``ingest<b>_ready`` and ``readout_valid`` now fall as ``rst_n`` falls,
+``ahb_hreadyout`` rises and ``ahb_hresp`` falls as ``hresetn`` falls, and
+a core-side access that gets ERROR in a short core reset is no longer
+carried out. The lane is release 1.2's, byte for byte. The top has new
+base layers, with release 1.2's outline, pins and bump map, so its
+abstract is a drop-in replacement. Earlier releases keep their notes at their own
 commits. Read "Known limitations" for what the sign-off estimates or leaves
 out.
 
@@ -161,7 +168,7 @@ bumps to the lane pins and the top's cells; each level is checked against
 its own share. At the workload (TT) a lane draws 36.8 mW, 13.4 mW of it in
 its memories, and the whole block 162.1 mW. The lane drops 0.22% and the
 top 1.37%, both worst at ``u_lane1``, 1.58% together (release run,
-runs/release-4.rst).
+runs/release-5.rst).
 
 Clocks and resets
 -----------------
@@ -169,10 +176,10 @@ Clocks and resets
 =====  ============  ===========  =======================  =====================
 Clock  Func period   Shift        Drives                   Latency, SS and FF
 =====  ============  ===========  =======================  =====================
-clk    888.89 ps     10 ns        Lanes, fold, ingest,     291.4-404.3 ps,
-       (1.125 GHz)   (100 MHz)    readout, chains 0-18     174.4-247.5 ps
-hclk   4 ns          10 ns        AHB-Lite slave, fabric   157.3-218.6 ps,
-       (250 MHz)     (100 MHz)    side of the crossing,    91.5-127.7 ps
+clk    888.89 ps     10 ns        Lanes, fold, ingest,     296.2-405.8 ps,
+       (1.125 GHz)   (100 MHz)    readout, chains 0-18     178.7-248.6 ps
+hclk   4 ns          10 ns        AHB-Lite slave, fabric   152.8-200.5 ps,
+       (250 MHz)     (100 MHz)    side of the crossing,    88.8-117.9 ps
                                   chain 19
 =====  ============  ===========  =======================  =====================
 
@@ -180,7 +187,7 @@ The two clocks are asynchronous. ``clk`` enters on the north edge and its
 tree starts from a buffer at the die's center. The latencies are those of
 the flat timing of both levels with extracted parasitics, over the top's
 and the lanes' registers (design figures of the release run,
-runs/release-4.rst). Both clocks have 27 ps setup and 8 ps hold uncertainty and 5%
+runs/release-5.rst). Both clocks have 27 ps setup and 8 ps hold uncertainty and 5%
 derating on cells and wires (10% on the memories). The crossings between
 them are held to one core period with no hold check and ask nothing of you.
 
@@ -194,6 +201,12 @@ asynchronously. Hold ``hresetn`` low across at least one rising edge of
 the reset abandoned. With ``test_mode`` high the synchronizers are bypassed and
 the pins drive the resets directly. The lanes take ``rst_n`` already
 synchronized from the top.
+
+``ingest<b>_ready`` and ``readout_valid`` are gated by the core reset, and
+``ahb_hreadyout`` and ``ahb_hresp`` by the fabric reset, after their
+synchronizers. They therefore change as the reset pin falls, through the
+synchronizer's asynchronous clear, and not at a clock edge. Their paths
+from the synchronizers' flops are timed against the port budgets below.
 
 Port budgets
 ------------
@@ -268,8 +281,8 @@ Spare cells and metal-only changes
 ----------------------------------
 
 Both levels carry groups of spare cells in their base layers: 44 groups of 15 cells on a grid
-of 18 um in the lane (660 cells), and 49 groups on a grid of 21 um in the top
-(762 cells, 9 groups with ``hclk`` flops).
+of 18 um in the lane (660 cells), and 46 groups on a grid of 21 um in the top
+(711 cells, 7 groups with ``hclk`` flops).
 Each group holds two ``INVx2``, a ``BUFx2``, two ``NAND2x1``, two
 ``NOR2x1``, an ``XOR2x1``, an ``XNOR2x1``, an ``AO22x1``, an ``OAI22x1``
 and two ``SDFHx1`` on ``clk``, all RVT, with their inputs tied low by
@@ -313,11 +326,11 @@ Threshold voltages
 The logic uses the kit's three threshold flavors, RVT, LVT and SLVT (cell
 names ending in ``_R``, ``_L`` and ``_SL``). The specification allows SLVT
 for at most 25% of the cells. The table counts the cells of the release
-netlists (``D.v``) of release 1.2, from the whole sign-off of commit
-8ee1265 from a clean checkout (runs/release-4.rst), with the area of their LEF
+netlists (``D.v``) of release 1.2.1, from the release run of commit
+81bce42 from a clean checkout (runs/release-5.rst), with the area of their LEF
 outlines. Decap cells, memories and lanes are left out, and the netlists
 hold no tap or filler cells. The spare cells, all RVT, are counted: 660 in
-each lane and 762 in the top. ``make figures-lane figures-top``
+each lane and 711 in the top. ``make figures-lane figures-top``
 (scripts/design_figures.py) prints the same table and fails when SLVT
 exceeds the limit.
 
@@ -328,14 +341,14 @@ Level                   Vt       Cells  Share  Area (um2)  Share
 \                       LVT      5,745  19.2%       834.9  16.8%
 \                       SLVT       300   1.0%        60.3   1.2%
 \                       All     29,930            4,961.7
-``cdd_top``, own cells  RVT     26,096  82.9%     4,610.1  86.2%
-\                       LVT      5,117  16.3%       663.7  12.4%
-\                       SLVT       256   0.8%        74.6   1.4%
-\                       All     31,469            5,348.4
-Top and four lanes      RVT    121,636  80.5%    20,876.0  82.9%
-\                       LVT     28,097  18.6%     4,003.3  15.9%
-\                       SLVT     1,456   1.0%       315.8   1.3%
-\                       All    151,189           25,195.1
+``cdd_top``, own cells  RVT     24,415  79.1%     4,373.4  82.4%
+\                       LVT      5,933  19.2%       817.1  15.4%
+\                       SLVT       537   1.7%       114.8   2.2%
+\                       All     30,885            5,305.3
+Top and four lanes      RVT    119,955  79.6%    20,639.3  82.1%
+\                       LVT     28,913  19.2%     4,156.7  16.5%
+\                       SLVT     1,737   1.2%       356.0   1.4%
+\                       All    150,605           25,152.0
 ======================  =====  =======  =====  ==========  =====
 
 Known limitations
@@ -360,10 +373,10 @@ Known limitations
 * No SDC covers capture with ``test_mode`` at 1 and ``scan_en`` at 0.
 * The sign-off's DRC checks a sample of each die's windows, not all of them.
 * Each memory's clock gate hangs on a branch of its own, which leads the
-  registers' mean arrival by 70.7 to 77.1 ps at SS in the lane and 85.4 to
-  87.7 ps in the top (26.4 to 30.7 and 34.5 to 36.8 ps at FF), with at most
+  registers' mean arrival by 70.7 to 77.1 ps at SS in the lane and 92.4 to
+  94.4 ps in the top (26.4 to 30.7 and 37.2 to 39.4 ps at FF), with at most
   21.4 ps of slew at a memory clock pin or gate at TT. The memory paths
-  keep at least 191 ps of setup into the memories and 73 ps of hold out of
+  keep at least 187 ps of setup into the memories and 73 ps of hold out of
   them at any corner. ``make memory-clock-lane`` and ``make
   memory-clock-top`` report each memory's lead and clock slew on the
   release layout; the sign-off's clock checks count register pins only.

@@ -747,3 +747,47 @@ last column.
      - 
      - 
      - ci-7.rst
+   * - resets-1
+     - top
+     - ca14fec, a1be9da, 0154a5c
+     - reset mends: tests/resets/ fail on 84ac9d9's RTL and pass on the mended RTL and its routed netlists; the top's hold stage moved two shut-in buffers and routed again
+     - +41.4 (flow, hold stage)
+     - 0
+     - +14.7 (FF, flow)
+     - 
+     - 0 (router, after a second route)
+     - 5351
+     - resets-1.rst
+   * - release-5a
+     - both
+     - 0154a5c
+     - clean-checkout make signoff: SIGNOFF PASS at both levels and the project's checks; not released, as 396 top pins had moved
+     - lane +50.0, top +46.2 (sign-off)
+     - 0
+     - lane +10.1, top +14.2 (FF)
+     - 
+     - 0
+     - 4962 / 5351
+     - release-5.rst
+   * - release-5
+     - both
+     - 81bce42, checks at 8a3d08a
+     - release 1.2.1: clean-checkout make signoff, SIGNOFF PASS at both levels, release 1.2's pins; flat timing failed on a script error and passed at 8a3d08a; top release bars PASS
+     - lane +50.0, top +38.3, flat +31.8
+     - 0
+     - lane +10.1, top +14.0, flat +11.6 (FF)
+     - 
+     - 0
+     - 4962 / 5305
+     - release-5.rst
+   * - ci-8
+     - both
+     - 0154a5c
+     - CI on a fresh clone, 17 of 17 steps PASS in 506 s, with the reset benches
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ci-8.rst

@@ -26,19 +26,19 @@ cdd_lane-eco,synth_cells,26420
 cdd_lane-eco,timed_endpoints,27940
 cdd_lane-eco,wire_length_um,165309
 cdd_top,bench_lane_msps,421.875
-cdd_top,cell_area_um2,5348.41
+cdd_top,cell_area_um2,5305.24
 cdd_top,core_area_um2,119677
 cdd_top,die_area_um2,121268
 cdd_top,excepted_endpoints,880
 cdd_top,exceptions,12
-cdd_top,hold_slack_ns,0.0147
+cdd_top,hold_slack_ns,0.014044
 cdd_top,max_delays_ns,10.8889
 cdd_top,period_ns,0.88889
-cdd_top,power_mw,162.078
-cdd_top,setup_slack_ns,0.040393
-cdd_top,synth_cells,25933
-cdd_top,timed_endpoints,34748
-cdd_top,wire_length_um,326333
+cdd_top,power_mw,162.101
+cdd_top,setup_slack_ns,0.038335
+cdd_top,synth_cells,25618
+cdd_top,timed_endpoints,34786
+cdd_top,wire_length_um,324560
 cdd_top-eco,bench_lane_msps,421.875
 cdd_top-eco,cell_area_um2,5348.41
 cdd_top-eco,core_area_um2,119677
