@@ -121,10 +121,13 @@ written and as plain SDC:
 Functional mode passes at every corner. The plain SDC refers each clock's
 port budgets to one register for all three corners, where the original
 picks the register nearest each corner's mean, and such registers differ
-by a picosecond or two. Which shift path now sets the worst slack, and
-whether it is the new path from ``rst_n`` through the bypassed
-synchronizer to the ingest and readout ports, was not traced. The item
-stands in signoff/pending, and the top's hand-off of 1.2.1 is not built.
+by a picosecond or two. Flat timing of the release layouts names the
+worst shift setup path at both corners: ``hresetn`` to ``ahb_hresp``
+(+1,216.0 ps at SS, +1,607.5 ps at FF), a port-to-port path through the
+bypassed fabric reset synchronizer that only release 1.2.1 has. Both its
+ends count from the reference register, so the choice of that register is
+the likely cause of the gap; this was not traced, and no mend was tried. The item stands in signoff/pending, and the top's
+hand-off of 1.2.1 is not built.
 
 Not run
 -------
