@@ -22,3 +22,8 @@ The top's mutants stood at 29 of 30 and 19 of 20 in that step. The other
 twelve steps passed as before (lock, model, unit benches, the lane through
 global placement, its equivalence checks and floorplan targets, the early
 sign-offs, top synthesis and the mutant tests and proofs).
+
+On commit ed56824, which adds the pin table of the top, the fix of flat
+timing and the records of release 1.2.1, on an idle machine: 17 of 17
+steps passed in 491 s (sign-off function of the top 491 s, of the lane
+260 s, reset benches 3 s).

@@ -782,8 +782,8 @@ last column.
      - release-5.rst
    * - ci-8
      - both
-     - 0154a5c
-     - CI on a fresh clone, 17 of 17 steps PASS in 506 s, with the reset benches
+     - 0154a5c, ed56824
+     - CI on fresh clones, 17 of 17 steps PASS (506 s and 491 s), with the reset benches
      - 
      - 
      - 
