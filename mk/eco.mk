@@ -183,23 +183,23 @@ $(ECO_DIR_$1)/handoff/SHA256SUMS: $(ECO_DIR_$1)/final/$(PNR_NAME_$1).gds $(ECO_D
 	$(call eco_start,$(ECO_DIR_$1),handoff)
 	@rm -rf $(ECO_DIR_$1)/handoff $(ECO_DIR_$1)/constraints
 	@mkdir -p $(ECO_DIR_$1)/handoff $(ECO_DIR_$1)/constraints
-	@for mode in $(HANDOFF_MODES); do \
+	@for mode in $(HANDOFF_MODES); do for corner in $(PNR_CORNERS); do \
 	  sdc=$$$$([ $$$$mode = func ] && echo $(PNR_SDC_$1) || echo $(PNR_SHIFT_SDC_$1)); \
-	  $$(call ECO_RUN,$1,$(PNR_FLOW)/write_handoff_sdc.tcl,$(ECO_DIR_$1)/constraints/$$$${mode}_sdc.log,\
+	  $$(call ECO_RUN,$1,$(PNR_FLOW)/write_handoff_sdc.tcl,$(ECO_DIR_$1)/constraints/$$$${mode}_$$$${corner}_sdc.log,\
 	    DB_IN=$(ECO_DIR_$1)/final/$(PNR_NAME_$1).odb SPEF_IN=$(ECO_DIR_$1)/final/$(PNR_NAME_$1).spef \
-	    MODE_SDC=$$$$sdc SDC_OUT=$(ECO_DIR_$1)/constraints/$(PNR_NAME_$1).$$$$mode.sdc) || exit 1; \
-	done
+	    MODE_SDC=$$$$sdc CORNER=$$$$corner SDC_OUT=$(ECO_DIR_$1)/constraints/$(PNR_NAME_$1).$$$$mode.$$$$corner.sdc) || exit 1; \
+	done; done
 	@cd $(PNR_ROOT) && env $(call PNR_ENV,$1) BLOCK_VIEWS=$(ECO_BLOCKS_$1) REPORTS=$(ECO_DIR_$1)/pnr/reports \
 	  $(PYTHON) scripts/check_handoff_sdc.py \
 	  --tool "$(PNR_PIN) $(PNR) $(PNR_FLAGS)" --db $(ECO_DIR_$1)/final/$(PNR_NAME_$1).odb \
 	  --spef $(ECO_DIR_$1)/final/$(PNR_NAME_$1).spef \
-	  --mode func $(PNR_SDC_$1) $(ECO_DIR_$1)/constraints/$(PNR_NAME_$1).func.sdc \
-	  --mode shift $(PNR_SHIFT_SDC_$1) $(ECO_DIR_$1)/constraints/$(PNR_NAME_$1).shift.sdc \
-	  --out $(ECO_DIR_$1)/constraints > $(ECO_DIR_$1)/constraints/sdc_check.log 2>&1 \
+	  --mode func $(PNR_SDC_$1) $(ECO_DIR_$1)/constraints/$(PNR_NAME_$1).func.{corner}.sdc \
+	  --mode shift $(PNR_SHIFT_SDC_$1) $(ECO_DIR_$1)/constraints/$(PNR_NAME_$1).shift.{corner}.sdc \
+	  --corners $(PNR_CORNERS) --out $(ECO_DIR_$1)/constraints > $(ECO_DIR_$1)/constraints/sdc_check.log 2>&1 \
 	  || { tail -20 $(ECO_DIR_$1)/constraints/sdc_check.log; exit 1; }
 	@for file in final/$(PNR_NAME_$1).gds final/$(PNR_NAME_$1).v final/$(PNR_NAME_$1).spef final/$(PNR_NAME_$1).def \
 	  views/$(PNR_NAME_$1).lef $(foreach corner,$(PNR_CORNERS),views/$(PNR_NAME_$1)_$(corner).lib) \
-	  $(foreach mode,$(HANDOFF_MODES),constraints/$(PNR_NAME_$1).$(mode).sdc); do \
+	  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(PNR_CORNERS),constraints/$(PNR_NAME_$1).$(mode).$(corner).sdc)); do \
 	  test -s $(ECO_DIR_$1)/$$$$file || { echo "eco: missing $(ECO_DIR_$1)/$$$$file"; exit 1; }; \
 	  cp $(ECO_DIR_$1)/$$$$file $(ECO_DIR_$1)/handoff/; \
 	done

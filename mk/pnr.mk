@@ -224,26 +224,27 @@ check-floorplan-top: $(PNR_OUT_top)/placed.def
 FORCE:
 
 # Hand-off views of a level: layout, abstract, timing views by corner, the
-# spare list, netlist, parasitics and constraints by mode, with a list of
-# checksums
+# spare list, netlist, parasitics and constraints by mode and corner, with a
+# list of checksums
 HANDOFF_OUT := $(PNR_ROOT)/build/handoff
 HANDOFF_MODES := func shift
 HANDOFF_SDC_func = $(PNR_SDC_$1)
 HANDOFF_SDC_shift = $(PNR_SHIFT_SDC_$1)
-HANDOFF_PLAIN = $(foreach mode,$(HANDOFF_MODES),$(PNR_OUT_$1)/handoff/$(PNR_NAME_$1).$(mode).sdc)
+HANDOFF_PLAIN = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(PNR_CORNERS),\
+  $(PNR_OUT_$1)/handoff/$(PNR_NAME_$1).$(mode).$(corner).sdc))
 HANDOFF_FILES = $(call PNR_FINAL,$1) $(PNR_OUT_$1)/final/$(PNR_NAME_$1).v $(PNR_OUT_$1)/final/$(PNR_NAME_$1).spef \
   $(PNR_OUT_$1)/final/$(PNR_NAME_$1).def $(call HANDOFF_PLAIN,$1)
 
-# Constraints of a mode in plain SDC, written from the final layout with its
-# parasitics and tree, so that the port budgets and reference pins are
-# resolved: $1 level, $2 mode
+# Constraints of a mode at a corner in plain SDC, written from the final
+# layout with its parasitics and tree, so that the port budgets and reference
+# pins are resolved: $1 level, $2 mode, $3 corner
 define HANDOFF_SDC_RULE
-$(PNR_OUT_$1)/handoff/$(PNR_NAME_$1).$2.sdc: $(call HANDOFF_SDC_$2,$1) $(PNR_OUT_$1)/final/$(PNR_NAME_$1).odb \
-  $(PNR_OUT_$1)/final/$(PNR_NAME_$1).spef $(PNR_VIEW_FILES_$1) $(PNR_FLOW)/write_handoff_sdc.tcl $(PNR_COMMON) $(PNR_TIMING)
-	@echo "handoff: $(PNR_NAME_$1) $2 constraints"
+$(PNR_OUT_$1)/handoff/$(PNR_NAME_$1).$2.$3.sdc: $(call HANDOFF_SDC_$2,$1) $(PNR_OUT_$1)/final/$(PNR_NAME_$1).odb \
+  $(PNR_OUT_$1)/final/$(PNR_NAME_$1).spef $(PNR_VIEW_FILES_$1) $(PNR_FLOW)/write_handoff_sdc.tcl $(PNR_COMMON)
+	@echo "handoff: $(PNR_NAME_$1) $2 constraints at $3"
 	@mkdir -p $$(@D)
-	@$$(call PNR_RUN,$1,$(PNR_FLOW)/write_handoff_sdc.tcl,$(PNR_OUT_$1)/handoff/$2_sdc.log,DB_IN=$(PNR_OUT_$1)/final/$(PNR_NAME_$1).odb \
-	  SPEF_IN=$(PNR_OUT_$1)/final/$(PNR_NAME_$1).spef MODE_SDC=$(call HANDOFF_SDC_$2,$1) SDC_OUT=$$@)
+	@$$(call PNR_RUN,$1,$(PNR_FLOW)/write_handoff_sdc.tcl,$(PNR_OUT_$1)/handoff/$2_$3_sdc.log,DB_IN=$(PNR_OUT_$1)/final/$(PNR_NAME_$1).odb \
+	  SPEF_IN=$(PNR_OUT_$1)/final/$(PNR_NAME_$1).spef MODE_SDC=$(call HANDOFF_SDC_$2,$1) CORNER=$3 SDC_OUT=$$@)
 endef
 
 # Both forms of the constraints timed at each mode and corner: $1 level
@@ -252,13 +253,14 @@ $(PNR_OUT_$1)/handoff/sdc_check.txt: $(call HANDOFF_PLAIN,$1) $(PNR_ROOT)/script
 	@echo "handoff: $(PNR_NAME_$1) constraints against the originals"
 	@cd $(PNR_ROOT) && env $(call PNR_ENV,$1) $(PYTHON) scripts/check_handoff_sdc.py --tool "$(PNR_PIN) $(PNR) $(PNR_FLAGS)" \
 	  --db $(PNR_OUT_$1)/final/$(PNR_NAME_$1).odb --spef $(PNR_OUT_$1)/final/$(PNR_NAME_$1).spef \
-	  $(foreach mode,$(HANDOFF_MODES),--mode $(mode) $(call HANDOFF_SDC_$(mode),$1) $(PNR_OUT_$1)/handoff/$(PNR_NAME_$1).$(mode).sdc) \
-	  --out $(PNR_OUT_$1)/handoff || { rm -f $$@; exit 1; }
+	  $(foreach mode,$(HANDOFF_MODES),--mode $(mode) $(call HANDOFF_SDC_$(mode),$1) $(PNR_OUT_$1)/handoff/$(PNR_NAME_$1).$(mode).{corner}.sdc) \
+	  --corners $(PNR_CORNERS) --out $(PNR_OUT_$1)/handoff || { rm -f $$@; exit 1; }
 
 handoff-$1: $(PNR_OUT_$1)/handoff/sdc_check.txt
 endef
 
-$(foreach level,lane top,$(foreach mode,$(HANDOFF_MODES),$(eval $(call HANDOFF_SDC_RULE,$(level),$(mode)))))
+$(foreach level,lane top,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(PNR_CORNERS),\
+  $(eval $(call HANDOFF_SDC_RULE,$(level),$(mode),$(corner))))))
 $(eval $(call HANDOFF_LEVEL,lane))
 $(eval $(call HANDOFF_LEVEL,top))
 

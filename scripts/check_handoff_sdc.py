@@ -91,14 +91,60 @@ def slack(tool, label, corner, sdc, out, environment):
         return None, f"session did not run: {error}"
     if status != 0 or not result_file.is_file():
         return None, f"session ended with exit {status} and no result, see {log}"
+    # worst slack, then a count and the slack of each pair of ports joined by
+    # a path, for setup and for hold; any other line is a fault
     figures = {}
-    for line in result_file.read_text().splitlines():
-        words = line.split()
-        if len(words) == 2 and words[0] in ("setup", "hold"):
-            figures[words[0]] = float(words[1])
-    if set(figures) != {"setup", "hold"}:
-        return None, f"unreadable {result_file}"
+    counts = {}
+    pairs = {"setup": {}, "hold": {}}
+    try:
+        for line in result_file.read_text().splitlines():
+            words = line.split()
+            if len(words) == 2 and words[0] in ("setup", "hold") and words[0] not in figures:
+                figures[words[0]] = float(words[1])
+            elif len(words) == 3 and words[0] == "port_paths" and words[1] in pairs and words[1] not in counts:
+                counts[words[1]] = int(words[2])
+            elif len(words) == 4 and words[0] in ("port_setup", "port_hold"):
+                check = words[0][len("port_"):]
+                if (words[1], words[2]) in pairs[check]:
+                    raise ValueError(f"{words[1]} to {words[2]} twice")
+                pairs[check][(words[1], words[2])] = float(words[3])
+            else:
+                raise ValueError(f"line '{line}'")
+    except ValueError as error:
+        return None, f"unreadable {result_file}: {error}"
+    if set(figures) != {"setup", "hold"} or set(counts) != set(pairs):
+        return None, f"unreadable {result_file}: a figure is missing"
+    for check, count in counts.items():
+        if count != len(pairs[check]):
+            return None, f"unreadable {result_file}: {count} {check} port pairs named, {len(pairs[check])} listed"
+    figures["pairs"] = pairs
     return figures, ""
+
+
+def compare_port_paths(name, corner, before, after, report):
+    # Each path from an input port to an output port times alike under both
+    # forms, pair by pair, whether or not it is the worst path
+    problems = []
+    worst = 0.0
+    for check in ("setup", "hold"):
+        original = before["pairs"][check]
+        plain = after["pairs"][check]
+        for pair in sorted(set(original) ^ set(plain)):
+            problems.append(f"{check} path {pair[0]} to {pair[1]} under one form only")
+        for pair in sorted(set(original) & set(plain)):
+            gap = abs(plain[pair] - original[pair])
+            worst = max(worst, gap)
+            if gap > LIMIT_PS:
+                problems.append(f"{check} {pair[0]} to {pair[1]}: {original[pair]:.2f} and {plain[pair]:.2f} ps")
+    count = len(before["pairs"]["setup"]) + len(before["pairs"]["hold"])
+    if problems:
+        detail = "; ".join(problems) + f" (original and plain; at most {LIMIT_PS:g} apart)"
+    elif count:
+        detail = (f"{len(before['pairs']['setup'])} setup and {len(before['pairs']['hold'])} hold pairs of ports, "
+                  f"each apart by at most {worst:.3f} ps (at most {LIMIT_PS:g})")
+    else:
+        detail = "no path joins an input port to an output port under either form"
+    report.item(not problems, f"{name} {corner} port to port", detail)
 
 
 def main():
@@ -106,7 +152,8 @@ def main():
     parser.add_argument("--tool", required=True, help="command line of the timing tool, which takes a script last")
     parser.add_argument("--db", required=True, type=pathlib.Path)
     parser.add_argument("--spef", required=True, type=pathlib.Path)
-    parser.add_argument("--mode", nargs=3, action="append", required=True, metavar=("NAME", "ORIGINAL", "PLAIN"))
+    parser.add_argument("--mode", nargs=3, action="append", required=True, metavar=("NAME", "ORIGINAL", "PLAIN"),
+                        help="a mode, its constraints and its plain constraints, with {corner} for the corner's name")
     parser.add_argument("--corners", nargs="+", default=["slow", "fast", "typical"])
     parser.add_argument("--out", required=True, type=pathlib.Path)
     args = parser.parse_args()
@@ -117,28 +164,36 @@ def main():
     environment = dict(os.environ, DB_IN=str(args.db.absolute()), SPEF_IN=str(args.spef.absolute()))
     report = Report()
 
+    # a plain file for each mode and corner
+    for name, _, plain in args.mode:
+        if "{corner}" not in plain:
+            parser.error(f"the plain constraints of {name} name no {{corner}}")
+
     # plain SDC commands only
     for name, _, plain in args.mode:
-        check_text(name, pathlib.Path(plain), report)
+        for corner in args.corners:
+            check_text(f"{name} {corner}", pathlib.Path(plain.replace("{corner}", corner)), report)
 
-    # same worst slack at every mode and corner
+    # same worst slack, and the same slack on each path between ports, in
+    # each mode at each corner
     for name, original, plain in args.mode:
         original = pathlib.Path(original).absolute()
-        plain = pathlib.Path(plain).absolute()
         for corner in args.corners:
+            corner_plain = pathlib.Path(plain.replace("{corner}", corner)).absolute()
             before, problem = slack(args.tool, f"{name}.original", corner, original, args.out, environment)
             if before is None:
                 report.item(False, f"{name} {corner}", f"original: {problem}")
                 continue
-            after, problem = slack(args.tool, f"{name}.plain", corner, plain, args.out, environment)
+            after, problem = slack(args.tool, f"{name}.plain", corner, corner_plain, args.out, environment)
             if after is None:
                 report.item(False, f"{name} {corner}", f"plain: {problem}")
                 continue
-            worst = max(abs(after[side] - before[side]) for side in before)
+            worst = max(abs(after[side] - before[side]) for side in ("setup", "hold"))
             report.item(worst <= LIMIT_PS, f"{name} {corner}",
-                        f"setup {before['setup']:.2f} and {after['setup']:.2f} ps, "
+                        f"{corner_plain.name}: setup {before['setup']:.2f} and {after['setup']:.2f} ps, "
                         f"hold {before['hold']:.2f} and {after['hold']:.2f} ps "
                         f"(original and plain; apart by {worst:.3f}, at most {LIMIT_PS:g})")
+            compare_port_paths(name, corner, before, after, report)
 
     verdict = "FAIL" if report.failed else "PASS"
     report.lines.append(f"sdc check: {verdict}, {report.failed} failed")
