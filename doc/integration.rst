@@ -6,11 +6,11 @@ hardened lanes ``cdd_lane``) on a chip. Ports, registers and formats are in
 doc/interface.rst; doc/plan.rst gives earlier planned sizes, which the build
 reports below supersede. These notes describe release 1.2.1 (commit
 81bce42). Both levels are signed off, from one whole sign-off run of a
-clean checkout, with the release bars (runs/release-5.rst). ``make
-handoff`` built the lane's files below; the top's stops at its check of
-the plain shift-mode SDC, which reads 1.3 ps from the original against a
-1 ps limit (signoff/pending), so the top's hand-off of 1.2.1 is not built
-yet. Release 1.2.1 is release 1.2 (commit
+clean checkout, with the release bars (runs/release-5.rst). The files
+below of both levels are built by ``make handoff`` at commit 62f4e18 from
+a clean checkout (runs/handoff-1.rst), on layouts byte for byte those of
+81bce42; that commit changes only how the constraints are written and
+checked. Release 1.2.1 is release 1.2 (commit
 8ee1265f6d9a2da5ecbe956e850d5be555d08627) with three reset faults mended:
 ``ingest<b>_ready`` and ``readout_valid`` now fall as ``rst_n`` falls,
 ``ahb_hreadyout`` rises and ``ahb_hresp`` falls as ``hresetn`` falls, and
@@ -45,8 +45,10 @@ File (``D`` is cdd_top, cdd_lane)  Content
                                    tap and filler cells
 ``D.spef``                         Parasitics, one extraction for all corners
 ``D.def``                          Routed layout
-``D.func.sdc``, ``D.shift.sdc``    Constraints of the two timing modes, plain
-                                   SDC in ps and fF
+``D.MODE.CORNER.sdc``              Constraints of each timing mode (``func``,
+                                   ``shift``) at each corner (``slow``,
+                                   ``fast``, ``typical``), plain SDC in ps
+                                   and fF
 ``D.spares.txt``                   Spare groups: name, center and free cells
 ``SHA256SUMS``                     Checksums of every file in the folder
 =================================  =============================================
@@ -62,32 +64,42 @@ Hand-off constraints
 The constraints in constraints/ count each port budget from the clock
 arrival at a register near the mean of the clock tree. That register is
 found once the tree is built, by procedures of the sign-off command that
-the constraints source. The handed-off SDCs hold the result instead. They
-are written after routing, from the final database. Each mode's constraints
-are read on the final layout, with its extracted parasitics and propagated
-clocks, at the slow, fast and typical corners in one session, and written
-out again with ``write_sdc``. Every budget is then a plain number with a
-``-reference_pin`` on the clock pin of one register in ``D.v`` for each
-clock. In a session with one corner loaded, as in the sign-off, the
-original constraints take the register nearest that corner's mean arrival,
-and registers at the same mean can differ by a picosecond or two in their
-early and late arrivals. The hand-off register is therefore the one whose
-early and late arrivals come closest, at every corner, to those of each
-corner's own register. The writer names
-the slow library in each ``set_driving_cell`` and repeats each memory's
-derate once a corner. Both are removed, so that the file reads the same at
-every corner, and ``set_units -time ps -capacitance fF`` is added. Use the
-SDCs with the handed-off netlist, whose pin names they carry.
+the constraints source, and it is a different register at each corner.
+The handed-off SDCs hold the result instead, one file for each mode and
+corner. Each is written after routing, from the final database, in a
+session with that one corner loaded, as the sign-off times it: the mode's
+constraints are read on the final layout with its extracted parasitics and
+propagated clocks, and written out again with ``write_sdc``. Every budget
+is then a plain number with a ``-reference_pin`` on the clock pin of the
+register that the original constraints pick at that corner, named as in
+``D.v``. Time each corner with its own file. One file for all corners
+would refer them to one register, whose early and late arrivals differ by
+a picosecond or two from each corner's own; a path from an input port to
+an output port counts from the late arrival at one end and the early
+arrival at the other, so it would take the difference twice. The writer
+names the corner's library in each ``set_driving_cell``; that is removed,
+so that the cell name alone stands, and ``set_units -time ps -capacitance
+fF`` is added. Use the SDCs with the handed-off netlist, whose pin names
+they carry.
+
+The top's shift mode times seven paths from an input port to an output
+port: from ``rst_n`` through the core reset synchronizer's test-mode bypass
+to ``ingest<b>_ready`` and ``readout_valid``, and from ``hresetn`` through
+the fabric reset synchronizer's bypass to ``ahb_hreadyout`` and
+``ahb_hresp``. The functional mode and the lane have none.
 
 Before the copy, scripts/check_handoff_sdc.py checks each SDC. It must hold
-SDC commands alone, with no ``source``, procedure or variable. The final
-layout must also have the same worst setup and hold slack under it as under
-the original constraints, within 1 ps, in each mode at each corner. Each of
-these timings is a session of its own with one corner loaded, as in the
-sign-off. In release 1.2 the two forms lie at most 0.26 ps apart in the
-lane and 0.57 ps in the top. The results are in build/cdd_lane/handoff/sdc_check.txt
-and build/cdd_top/handoff/sdc_check.txt, and ``make handoff`` stops when
-the check fails.
+SDC commands alone, with no ``source``, procedure or variable. Under it the
+final layout must also have the same worst setup and hold slack as under
+the original constraints, and the same worst setup and hold slack on each
+pair of ports that a path joins, within 1 ps, in each mode at each corner,
+and no such pair may be timed under one form only. Each of these timings
+is a session of its own with one corner loaded. In the run of 62f4e18 the
+two forms time alike to 0.000 ps in every mode and corner at both levels,
+the top's seven port pairs included (runs/handoff-1.rst). The results are
+in build/cdd_lane/handoff/sdc_check.txt and
+build/cdd_top/handoff/sdc_check.txt, and ``make handoff`` stops when the
+check fails.
 
 Outline and pins
 ----------------

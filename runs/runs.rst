@@ -791,3 +791,14 @@ last column.
      - 
      - 
      - ci-8.rst
+   * - handoff-1
+     - both
+     - 62f4e18
+     - clean-checkout make handoff of release 1.2.1's layouts (byte for byte), plain SDC per mode and corner; check PASS at both levels, 0.000 ps apart, the top's 7 port-to-port pairs included; the extended check fails on 1.2.1's single shift file
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - handoff-1.rst
