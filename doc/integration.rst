@@ -26,7 +26,7 @@ What you receive
 
 ``make handoff`` stands for ``make handoff-lane handoff-top``. Each builds its
 level through ``final-lane`` or ``final-top`` (routed GDS, abstract and timing
-views), writes and checks the constraints of both modes as plain SDC, copies
+views), writes and checks the constraints of both modes at each corner as plain SDC, copies
 the files below into build/handoff/cdd_lane/ or build/handoff/cdd_top/, and
 writes SHA256SUMS there. It stops with ``handoff: missing FILE`` when a file
 is absent or empty. Check a copy with ``sha256sum -c SHA256SUMS``. The files
