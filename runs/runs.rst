@@ -802,3 +802,14 @@ last column.
      - 
      - 
      - handoff-1.rst
+   * - ci-9
+     - both
+     - b213a84
+     - CI on a fresh clone, 17 of 17 steps PASS (532 s)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ci-9.rst
